@@ -1,0 +1,340 @@
+Clifden-SRCH interface
+======================
+
+The searcher is controlled over a command stream and reports over a result
+stream, both 32-bit valid/ready streams on ``clk_srch``. Samples arrive from
+the sample memory over a 64-bit AXI4-Stream on ``clk_smem``. This page gives
+everything that can be seen at the ports, so that a testbench can be written
+from it alone.
+
+Ports
+-----
+
+=============  ===  =====  ========  ====  =================================================
+port           dir  width  clock     edge  description
+=============  ===  =====  ========  ====  =================================================
+clk_smem       in   1                  N   sample clock, 768 MHz
+rst_smem_n     in   1                  N   sample-side reset, active low, asynchronous assert
+smem_tdata     in   64     clk_smem    N   eight samples, see below
+smem_tvalid    in   1      clk_smem    N
+smem_tlast     in   1      clk_smem    N   last beat of a pass
+smem_tready    out  1      clk_smem    N
+clk_srch       in   1                  S   searcher clock, 1.0752 GHz
+rst_srch_n     in   1                  S   searcher reset, active low, asynchronous assert
+cmd_data       in   32     clk_srch    S   command word
+cmd_valid      in   1      clk_srch    S
+cmd_last       in   1      clk_srch    S   last word of a command packet
+cmd_ready      out  1      clk_srch    S
+res_data       out  32     clk_srch    S   result word
+res_valid      out  1      clk_srch    S
+res_last       out  1      clk_srch    S   last word of a result packet
+res_ready      in   1      clk_srch    S
+scan_en        in   1                  W   scan shift enable, also the clock gates' test enable
+scan_in        in   16                 W   scan chain inputs
+scan_out       out  16                 W   scan chain outputs
+=============  ===  =====  ========  ====  =================================================
+
+A transfer takes place on a rising edge of the stream's clock where valid and
+ready are both high. Every stream follows the usual rules: valid, data and last
+are held until the transfer, and ready may change at any cycle. Every output
+comes straight from a register, apart from the reset gating described below.
+
+In functional mode ``scan_en`` is held low. ``scan_out`` is driven low until the
+scan chains are stitched in the layout.
+
+Samples
+~~~~~~~
+
+A beat holds eight consecutive samples of one antenna, spaced half a chip apart
+(7.68 Msample/s on air). Sample k of the beat is in byte k, with I in bits
+3:0 and Q in bits 7:4 of the byte, both two's complement (-8 to 7). Sample 0 is
+the earliest.
+
+A pass is one replay of the captured burst for one antenna. A job that measures
+S slots expects every pass to hold S x 5,120 + 512 samples, which is
+S x 640 + 64 beats, with ``smem_tlast`` on the last beat. The sample memory
+sends the passes of a job in the order the job uses them (see Jobs).
+
+A sample index n counts from 0 at the first sample of a pass. A slot timing,
+or position, is a sample index from 0 to 5,119.
+
+Command packets
+---------------
+
+Bits 31:28 of a packet's first word give its type. Every packet ends with
+``cmd_last`` on its last word.
+
+====  ================  =====  ===============================================
+type  packet            words  contents
+====  ================  =====  ===============================================
+1     job               1      the job word below
+2     register write    2      word 0 bits 7:0 the register address, word 1 the value
+3     group table write 3      word 0 bits 6:0 the table address, words 1 and 2 the entry
+====  ================  =====  ===============================================
+
+Job word
+~~~~~~~~
+
+=====  ========  =====================================================
+bits   field     meaning
+=====  ========  =====================================================
+31:28  type      1
+27:24  tag       returned in every result packet of the job
+23:20  periods   M, coherent periods per step-3 pass, 1 to 15
+19     long      coherent length N_coh: 0 for 512 chips, 1 for 1,024
+18     bank      group table bank for step 2
+17:15  peak      peak list entry that steps 2 and 3 use
+14:11  slots     S, slots per pass, 1 to 15
+10     dual      0 for one antenna, 1 for two
+9:3              ignored
+2:0    steps     bit 0 step 1, bit 1 step 2, bit 2 step 3
+=====  ========  =====================================================
+
+Registers
+~~~~~~~~~
+
+=======  ===========  =====  =======  =================================================
+address  name         bits   reset    meaning
+=======  ===========  =====  =======  =================================================
+0x00     STEP1_SHIFT  3:0    4        right shift of the step-1 energy before saturation
+0x01     STEP3_SHIFT  4:0    0        right shift of the step-3 energy before accumulation
+=======  ===========  =====  =======  =================================================
+
+Unused bits of the value are ignored. A write to another address is a bad
+command. Registers hold their value until the next write or ``clk_srch``
+reset.
+
+Group table
+~~~~~~~~~~~
+
+The table holds two banks of 64 entries. Table address bits 6 is the bank and
+bits 5:0 the group g. Entry (bank, g) gives, for frame slots 0 to 14, the
+secondary code number (0 to 15) that group g sends in that slot. Word 1 holds
+slots 0 to 7 (slot i in bits 4i+3:4i), word 2 holds slots 8 to 14 (slot i in
+bits 4(i-8)+3:4(i-8)), and bits 31:28 of word 2 are ignored. The table is a
+memory and is not cleared by reset, so a bank must be loaded before a job uses
+it. In the field it is loaded with the comma-free code of the 3GPP
+specification for spreading and modulation (FDD), section 5.2.3.2.
+
+A bad command is a packet of an unknown type, a packet whose length differs
+from the table above (``cmd_last`` early or late), a register write to an
+unknown address, or a job word with steps 0, slots 0, or periods 0 while step
+3 is requested.
+
+Jobs
+----
+
+A job runs the steps that its word requests, in the order 1, 2, 3, and sends
+one result packet after each step. Each step uses one pass per antenna, so a
+job with all three steps and two antennas uses six passes: step 1 antenna 0,
+step 1 antenna 1, step 2 antenna 0, and so on. The searcher does not know which
+antenna a pass holds. The first pass of each step starts that step's
+accumulation afresh and later passes add to it.
+
+A step that is not requested keeps its last result: step 2 then uses the peak
+list of the last step 1, and step 3 the group and frame slot of the last step
+2, or their reset values (no valid peaks, group 0, frame slot 0).
+
+Step 1: slot profile and peak list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The primary synchronization code is C_psc(i) = (1 + j) a_out(i div 16) a(i mod
+16) for chips i = 0 to 255, with
+
+* a = 1, 1, 1, 1, 1, 1, -1, -1, 1, -1, 1, -1, 1, -1, -1, 1
+* a_out = 1, 1, 1, -1, -1, 1, -1, -1, 1, 1, 1, -1, 1, -1, 1, 1
+
+(W-CDMA Mobile Communications System, chapter 2, section 2.2.2.1). Let
+c(i) = a_out(i div 16) a(i mod 16). For every sample index n of a pass with
+n + 511 inside the pass, the correlations are
+
+* CI(n) = sum over i = 0..255 of c(i) I(n + 2i)
+* CQ(n) = sum over i = 0..255 of c(i) Q(n + 2i)
+
+and the energy is e(n) = min((CI(n)^2 + CQ(n)^2) >> STEP1_SHIFT, 65,535). Both
+correlations lie within -2,048 to 2,047.
+
+The profile P(t) holds one 16-bit value for each position t = 0 to 5,119. For
+n = 0 to S x 5,120 - 1, e(n) is added to P(n mod 5,120) with saturation at
+65,535. In the first pass of step 1 the first slot (n < 5,120) writes e(n)
+without adding. Every later pass, antenna 1 included, adds.
+
+After the last pass the peak list is built by scanning t = 0 to 5,119 in
+order. Position t is a candidate when P(t) >= P((t - 1) mod 5,120) and
+P(t) >= P((t + 1) mod 5,120). The list holds up to eight entries sorted by
+falling energy and is empty when the scan starts. A candidate is inserted
+before the first entry whose energy is strictly smaller, or after the last
+valid entry, and the ninth entry drops off. So among equal energies the
+earlier position comes first.
+
+The profile takes the energies of four consecutive sample indices in a
+cycle. The searcher counts the ``clk_srch`` cycles of each step-1 pass from
+the one in which the profile takes e(0) to e(3) to the one in which it takes
+the last four, both included, and sums them over the job's step-1 passes. With
+samples always waiting in the FIFO a pass of S slots counts S x 1,280 cycles.
+
+Step 2: code group and frame timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step 2 uses position p of peak list entry ``peak`` (0 if that entry is not
+valid). For slot j = 0 to S - 1 of a pass, the on-time samples are
+r(i) = I(p + 5,120 j + 2i) and Q(...) for chips i = 0 to 255. With the
+common sequence z of section 2.2.2.1 (z = b, b, b, -b, b, b, -b, -b, b, -b, b,
+-b, -b, -b, -b, -b with b = a(0..7), -a(8..15)),
+
+* block sums BI(q) = sum over i = 16q..16q+15 of z(i) I(p + 5,120 j + 2i), and BQ(q) alike, for q = 0 to 15
+* for secondary code k = 0 to 15, SI(k) = sum over q of H(k, q) BI(q) and SQ(k) alike, where H is the 16 x 16 Sylvester Hadamard matrix, H(k, q) = (-1)^popcount(k and q)
+* E(j, k) = SI(k)^2 + SQ(k)^2, summed over the job's step-2 passes (no shift and no saturation are needed, since the sum stays below 2^31)
+
+Decoding then runs over groups g = 0 to 63 and shifts t = 0 to 14 with the
+selected bank:
+
+* metric(g, t) = sum over j = 0..S-1 of E(j, table(g, (j + t) mod 15))
+
+The best (g, t) is the first one in the order g, then t, whose metric is
+strictly larger than every earlier one. The second metric is the largest
+metric of every other (g, t). Burst slot j is then frame slot (j + t) mod 15,
+and the frame's first slot is s = (15 - t) mod 15.
+
+Step 3: scrambling code and path timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step 3 tests the eight primary scrambling codes of group g,
+n_k = 16 x (8g + k) for k = 0 to 7, at H = HYPOTHESES half-chip timings around
+position p (the same peak entry as step 2). Hypothesis h = 0 to H - 1 uses the
+sample offset d(h) = h - H/2.
+
+Step 3 integrates L = N_coh x M chips per pass, in M periods of N_coh chips.
+The window is placed at burst slot b, the smallest b >= 0 for which both
+
+* p + 5,120 b - H/2 >= 0, and
+* p + 5,120 b + 2 L + 3 H/2 - 5 <= S x 5,120 + 511.
+
+If no b from 0 to S - 1 fits, step 3 ends the job with error 3 before it takes
+any sample. The code phase at slot b is phi = 2,560 x ((b - s) mod 15), so code
+chip i lines up with sample p + 5,120 b + 2 (i - phi).
+
+The correlators for the two hypotheses 2u and 2u + 1 sit in one column pair
+of a systolic bank, and every column starts, copies and clears on the same
+cycle. So hypothesis h integrates the code chips i = phi + (h div 2) + c for
+c = 0 to L - 1, each against sample m = p + 5,120 b + 2 (i - phi) + d(h).
+
+The scrambling code follows the 3GPP specification for spreading and modulation
+(FDD), section 5.2.2. The x sequence has x(0) = 1, x(1..17) = 0,
+x(i + 18) = x(i + 7) + x(i); the y sequence has y(0..17) = 1,
+y(i + 18) = y(i + 10) + y(i + 7) + y(i + 5) + y(i), both modulo 2. For code n,
+z_n(i) = x((i + n) mod 262,143) + y(i) modulo 2, the real chip is
+SI = 1 - 2 z_n(i) and the imaginary chip is SQ = 1 - 2 z_n((i + 131,072) mod
+262,143), for i = 0 to 38,399. The code restarts at every frame, so code chip
+i of the window means code chip i mod 38,400. For each chip i and sample m of
+the window, and each code k,
+
+* the correlator adds I(m) SI + Q(m) SQ to its real sum and Q(m) SI - I(m) SQ to its imaginary sum (16-bit sums that cannot overflow),
+* after every N_coh chips each sum v becomes sat13((v + 2^(w - 1)) >> w) with w = 1 for N_coh = 512 and 2 for 1,024, where sat13 limits to -4,096..4,095 and >> is arithmetic,
+* the energy (VI^2 + VQ^2) >> STEP3_SHIFT is added to F(k, h) with saturation at 2^32 - 1. The first period of the first step-3 pass writes without adding.
+
+After the last pass the best (k, h) is the first in the order k, then h, whose
+F is strictly larger than every earlier one, and the second energy is the
+largest F of every other (k, h).
+
+Result packets
+--------------
+
+Bits 31:28 of a result packet's first word give its type and bits 27:24 the
+job's tag. ``res_last`` marks the last word.
+
+====  ========  =====  ====================================================
+type  packet    words  contents of words 1 onward
+====  ========  =====  ====================================================
+1     peaks     10     word 1: step-1 cycle count; words 2 to 9: list entries 0 to 7
+2     group     4      word 1: group and frame slot; word 2: best metric; word 3: second metric
+3     code      4      word 1: code and hypothesis; word 2: best energy; word 3: second energy
+15    error     1      none
+====  ========  =====  ====================================================
+
+==========  =====  ===========================================================
+word        bits   field
+==========  =====  ===========================================================
+header      3:0    peaks: number of valid entries; error: error code
+header      7:4    error: the step in progress (0 when no step had started)
+peaks 1     15:0   the step-1 cycle count
+peaks 2..9  31     entry valid
+peaks 2..9  28:16  position
+peaks 2..9  15:0   energy
+group 1     5:0    group g
+group 1     11:8   frame's first slot s
+code 1      2:0    k
+code 1      12:8   hypothesis h
+code 1      24:16  primary code number 8g + k (the scrambling code is 16 times this)
+==========  =====  ===========================================================
+
+Bits not listed are 0. An invalid peak entry reads 0.
+
+Error codes:
+
+====  =================================================================
+code  cause
+====  =================================================================
+1     bad command; the tag is the job word's when the packet was a job, else 0
+2     a pass ended early: ``smem_tlast`` came before beat S x 640 + 63
+3     the step-3 window fits nowhere in the burst
+4     ``rst_smem_n`` was asserted while the job still expected a pass
+====  =================================================================
+
+An error ends the job, and the steps after it do not run.
+
+Ordering and contention
+-----------------------
+
+* Packets are taken in order. While a job runs, a job packet, a register
+  write or a bad packet waits, with ``cmd_ready`` low, until the job's last
+  result word has been taken. A group table write is taken during a job, and
+  so are the packets behind it until one of the kinds that wait.
+* A group table write and a step-2 decoder read can meet in one cycle. The
+  read goes first and the write waits one cycle, with ``cmd_ready`` low. A
+  write to the bank that the running step 2 decodes takes effect at that
+  cycle, so the decoder sees the old or the new entry depending on timing;
+  write the other bank.
+* A result packet must be taken before the next step starts. While
+  ``res_ready`` is low the job waits, the FIFO fills, and ``smem_tready``
+  falls.
+* Samples that arrive between jobs, or between the steps of a job, wait in
+  the FIFO. The first beat that the FIFO delivers after a step starts is the
+  first beat of that step's pass.
+* A pass longer than expected: beats after beat S x 640 + 63 are dropped up
+  to and including the next tlast, and the job goes on.
+* Step 1 and step 2 take four samples per cycle and step 3 one chip (two
+  samples) per cycle, whenever samples are waiting.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block.
+
+``rst_srch_n``
+  Drops the running job and any result in flight. ``cmd_ready`` and
+  ``res_valid`` are low from the moment ``rst_srch_n`` falls until the
+  internal reset has been released, at most four ``clk_srch`` cycles after
+  ``rst_srch_n`` rises. A command word presented in the first cycle after that
+  rise is taken once ``cmd_ready`` rises. Registers return to their reset
+  values, the peak list empties, and group and frame slot return to 0. The
+  group table keeps its contents. The FIFO is emptied on both sides, and
+  ``smem_tready`` stays low until both sides are out of reset. If the sample
+  memory was in the middle of a pass (a beat without tlast was taken since
+  the last tlast), the write side then takes beats and drops them up to and
+  including the next tlast, so the next job starts on a pass boundary.
+
+``rst_smem_n``
+  ``smem_tready`` is low from the moment ``rst_smem_n`` falls until both sides
+  have released it, at most six ``clk_smem`` cycles after it rises. The FIFO
+  is emptied on both sides and the write side's mid-pass flag is cleared. A
+  running job that still expects a pass (one whose tlast has not reached the
+  read side) ends with error 4, even if its tlast beat had already been taken
+  at the port, because the burst behind a reset sample memory is not trusted.
+  A job whose passes have all been delivered finishes normally. Commands,
+  registers and results are not affected.
+
+A beat taken at the port in the few ``clk_smem`` cycles after ``rst_srch_n``
+falls, before the reset reaches the write side, is dropped with the rest of the
+FIFO.
