@@ -1,0 +1,24 @@
+// Simulation model of the fakeram7_128x64 macro: one port, read data one cycle after the read
+
+module fakeram7_128x64 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input  [6:0]       addr_in,
+  input  [63:0]     wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] memory [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
