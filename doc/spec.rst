@@ -1,0 +1,395 @@
+Clifden-SRCH specification
+==========================
+
+Clifden-SRCH is the cell searcher of our 3G/4G handset modem. It finds a WCDMA
+cell in three steps on a captured burst of samples that the sample memory
+replays once per pass, so the radio can sleep while the search runs. Step 1
+runs a matched filter for the primary synchronization code and builds a
+5,120-position slot profile, from which a peak list keeps the eight best slot
+timings. Step 2 correlates the secondary codes at one of those timings and
+decodes the code group and the frame timing. Step 3 correlates the common
+pilot against the group's eight scrambling codes around the frame timing. A
+sequencer takes jobs from the command stream and returns one result packet per
+step to the search DSP.
+
+The block is one flat level in ASAP7 with nine SRAMs, closed at 1.0752 GHz
+(930 ps, 35 times the 30.72 MHz LTE rate). What is seen at the ports, the
+packet formats and the arithmetic of every step are given in the interface
+specification (doc/interface.rst). This page covers the structure, the clocks,
+the memories, the floorplan and the budgets behind them. The code definitions
+follow W-CDMA Mobile Communications System, chapter 2 (Radio Transmission
+Systems), section 2.2.2, and the 3GPP specification for spreading and
+modulation (FDD), sections 5.2.2 and 5.2.3.
+
+Data flow
+---------
+
+Samples enter at the north edge on ``clk_smem`` (768 MHz) as 64-bit beats of
+eight half-chip samples, 4-bit I and Q each. They cross into ``clk_srch``
+through ``smem_fifo``, 16 beats of flip-flops with Gray pointers. Then
+``sample_dist`` unpacks the beats and feeds each step at its own rate: four
+samples a cycle to steps 1 and 2, and one chip (two samples) a cycle to step
+3. The sample bus is registered at most every 100 um on its way west to step 1
+and east to the step-3 bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 14
+
+   * - unit
+     - job
+     - memory
+     - first estimate (cells)
+   * - smem_fifo
+     - clock crossing, 64 bits
+     - flip-flops
+     - 2,600
+   * - sample_dist
+     - unpacking, pass position, pipelined distribution
+     -
+     - 800
+   * - psc_mf
+     - 16-tap inner filter and four-stage outer Golay correlator, four lanes
+     - 64x64, 2 x 32x46
+     - 7,000
+   * - psc_energy
+     - I² + Q², shift and saturation, four a cycle
+     -
+     - 1,600
+   * - profile_acc
+     - read-modify-write of the slot profile
+     - 3 x 256x128
+     - 1,800
+   * - peak_list
+     - eight best local maxima, one candidate a cycle
+     -
+     - 1,200
+   * - ssc_corr
+     - 16-chip block sums, 16-point FHT, slot-by-code energies
+     - 256x32
+     - 3,500
+   * - cfd
+     - comma-free decoding, 64 groups by 15 shifts
+     - 128x64
+     - 1,500
+   * - gold_gen (8)
+     - scrambling code generators with a 16-chip jump
+     -
+     - 1,600
+   * - cpich_bank
+     - HYPOTHESES columns of eight correlators, systolic
+     -
+     - 800 per column
+   * - cpich_energy
+     - drain, energies, accumulation, maximum
+     - 256x32
+     - 1,500
+   * - cmd_if, seq, res_if
+     - packets, registers, jobs and result packets
+     -
+     - 3,000
+
+With HYPOTHESES = 16 that is about 40,000 cells at synthesis and about 52,000
+placed once the clock tree, hold and repair buffers are in. The first
+synthesis counts them and sets HYPOTHESES (runs/ keeps the count).
+
+The step units are grouped in ``step1``, ``step2`` and ``step3``, each on its
+own gated clock. doc/units.rst gives the ports between units.
+
+Step 1
+~~~~~~
+
+The primary code is (1 + j) times a real 256-chip sequence, so I and Q are
+correlated separately with the real sequence and the (1 + j) only scales the
+energy. The real sequence is hierarchical: an inner 16-chip sequence a
+repeated under a 16-chip outer sequence. The inner 16-tap filter, with taps
+two samples apart, gives 8-bit outputs (16 x 8 at most in magnitude). The
+outer sequence is a Golay sequence, correlated by four stages with delays of
+128, 64, 16 and 32 chips, which are 64, 32, 8 and 16 cycles at four positions
+a cycle. The 64-cycle stage holds 8-bit I and Q for four lanes, exactly 64
+bits, in the 64x64 register file. The 32-cycle stage holds 9-bit values, 72
+bits, split over the two 32x46 register files. The 8- and 16-cycle stages are
+flip-flops. Each two-port delay reads the address that it will write one cycle
+later, so no cycle reads and writes the same word. The filter delivers 12-bit
+I and Q for four positions a cycle, 128 cycles after the pass starts.
+
+The profile holds 16-bit saturating energies, eight positions to a 128-bit
+word, 640 words across three 256x128 single-port macros by address range (the
+third is half used). The macros alternate read and write cycles, and a word is
+written back at most four cycles after its read. A word returns only 1,280
+cycles later, so no forwarding is needed. The first slot of a search writes
+without reading. A pass of S slots carries S x 5,120 + 512 samples, so every
+position is accumulated once per slot.
+
+After the last pass ``peak_list`` scans the profile at one position a cycle
+(5,120 cycles). A position is a candidate when it is at least as large as both
+circular neighbours. Each candidate is compared against all eight entries in
+one cycle and inserted by a shift, so that compare and shift is the unit's
+critical path.
+
+Step 2
+~~~~~~
+
+For the chosen peak, ``ssc_corr`` takes the on-time sample of each chip in
+the first 256 chips of every slot, multiplies it by the common sequence z,
+sums blocks of 16 chips and runs a 16-point FHT. The 16 secondary codes are
+the rows 16k of the 256-point Hadamard matrix times z, and those rows are
+constant over blocks of 16 chips, so block sums and a 16-point transform give
+all of them. The 16 energies per slot are accumulated over antennas in the
+256x32 (address slot x 16 + code, 240 words), and the first antenna writes
+without reading. The largest energy is 2 x 2,048² per antenna, so a 32-bit
+word holds the sum over two antennas and a 15-slot metric without saturation.
+
+``cfd`` then reads one group table word per group and, for each of the 15
+cyclic shifts, sums the energies of the S measured slots, at most
+64 x 15 x 15 = 14,400 single-port reads. The table holds two banks of 64
+words of fifteen 4-bit code numbers, so a configuration packet can load one
+bank while a job uses the other. A table write that meets a decoder read
+waits a cycle with ``cmd_ready`` low, and the table's clock is not behind the
+step-2 gate.
+
+Step 3
+~~~~~~
+
+The eight codes of group g are primary codes 16 x (8g + k). The window of
+N_coh x M chips starts at the first slot boundary b of the burst after which
+it fits, so it works for any S and any frame timing. Each ``gold_gen`` holds
+the x and y registers and is positioned before the window by a 16-chip jump
+per cycle: x by its code number plus the code phase 2,560 x ((b - s) mod 15),
+y by the code phase alone. That takes at most (8,176 + 35,840) / 16 = 2,751
+cycles. At the frame end the generators return to their frame-start state.
+
+``cpich_bank`` has HYPOTHESES columns, one per half-chip hypothesis, grouped
+in pairs that share a one-chip delay. Samples and code chips travel together
+along the bank through one register per column pair, and only the sample path
+gets the hypothesis delay, so no signal runs the length of the bank. Each
+correlator accumulates 16-bit I and Q, enough for 1,024 chips of full-scale
+input (16 x 1,024 = 16,384). Every column starts, copies and clears on the
+same cycle, so all hypotheses integrate exactly N_coh chips. At the copy the
+sums are rounded and saturated to 13 bits (a shift by log2(N_coh/256)) into a
+shadow chain that shifts one entry every two cycles into ``cpich_energy``. It
+computes I² + Q², shifts it by STEP3_SHIFT and accumulates it with saturation
+over periods and antennas in the 256x32 (address code x HYPOTHESES +
+hypothesis). The drain takes 16 x HYPOTHESES cycles, at most 384, so it ends
+well inside the shortest coherent period of 512 chips.
+
+Throughput
+~~~~~~~~~~
+
+The sample memory can send 8 x 768 = 6,144 Msample/s, and step 1 takes
+4 x 1,075.2 = 4,301 Msample/s, so the FIFO stays full and the searcher sets the
+pace. The table gives a 15-slot job with two antennas (S = 15, pass of 9,664
+beats).
+
+============================  =========================  ==============
+phase                          cycles                     at 930 ps
+============================  =========================  ==============
+step 1, two passes             2 x (19,200 + 128)         36 us
+peak list scan                 5,120                      4.8 us
+step 2, two passes             2 x (19,200 + 128)         36 us
+comma-free decoding            about 14,400               13 us
+step 3, two passes             2 x (2,751 + 38,656)       77 us
+============================  =========================  ==============
+
+Step 1 itself, counted from the first to the last profile update of each
+pass, takes 15 x 1,280 = 19,200 cycles a pass and 38,400 for both antennas,
+which is the specification's goal (at most 38,400).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 8 38
+
+   * - instance
+     - macro
+     - words x bits
+     - ports
+     - use
+   * - u_mf_delay64
+     - fakeregfile_64x64
+     - 64 x 64
+     - 1R1W
+     - outer Golay stage of 64 cycles
+   * - u_mf_delay32_lo, _hi
+     - fakeregfile_32x46
+     - 32 x 46
+     - 1R1W
+     - outer Golay stage of 32 cycles, 36 bits each
+   * - u_profile0 to u_profile2
+     - fakeram_256x128
+     - 256 x 128
+     - 1RW
+     - slot profile, words 0-255, 256-511, 512-639
+   * - u_ssc_energy
+     - fakeram7_256x32
+     - 256 x 32
+     - 1RW
+     - slot-by-code energies
+   * - u_group_table
+     - fakeram7_128x64
+     - 128 x 64
+     - 1RW
+     - two group table banks
+   * - u_cpich_energy
+     - fakeram7_256x32
+     - 256 x 32
+     - 1RW
+     - step-3 energies
+
+Every macro sits behind a wrapper, and each has our own simulation model in
+macros/. Their Liberty views are typical only, give read data 218 ps after the
+clock and need 50 ps of setup and hold. So every read is registered before
+use, the views are derated by 10% in timing (240 ps), and figures that rest on
+them are estimates.
+
+Clocks, resets and test
+-----------------------
+
+=========  ========  ===============  ===========================================
+clock      period    source           loads
+=========  ========  ===============  ===========================================
+clk_srch   930 ps    south edge       FIFO read side, control, group table, three step gates
+clk_smem   1,302 ps  north edge       FIFO write side only
+=========  ========  ===============  ===========================================
+
+There are no generated or divided clocks. ``clk_srch`` has one integrated
+clock gate per step and runs free into the FIFO read side, packets, sequencer
+and group table. Each gate is held open while the synchronized reset is
+asserted, so the synchronous resets behind it act (finding R1 of the design
+review). Above the leaf level both trees route on M5 and M6 with double
+spacing. Skew on ``clk_srch`` must stay within 80 ps. The macros' clock pins
+join the register tree, not a separate macro tree.
+
+Each reset is synchronized in its own domain, asserted at once and released
+after two edges. A reset of either domain also empties the FIFO on both
+sides, because each side receives the other's reset through a synchronizer.
+What each reset does at the ports is given in the interface specification.
+The datapath uses synchronous resets, because ASAP7's scan flip-flops have no
+asynchronous reset. Only the two reset synchronizers use flip-flops with an
+asynchronous set.
+
+Scan has 16 chains balanced within 10%, stitched by location after the first
+global placement, with lockup latches where a chain passes from ``clk_smem``
+to ``clk_srch`` flip-flops. In shift mode both clocks run at 100 MHz from one
+tester clock and are timed together. The reset synchronizers stay out of the
+chains, and no chain ends on a synchronizer's first stage. ``scan_en`` is also
+the clock gates' test enable.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - clk_srch, setup
+     - 930 ps, 30 ps uncertainty, 5% OCV, SS 0.63 V 100 C
+   * - clk_smem, setup
+     - 1,302 ps, 40 ps uncertainty
+   * - hold
+     - 8 ps uncertainty, at SS and FF
+   * - smem inputs, smem_tready
+     - 560 ps in, 600 ps out, against clk_smem
+   * - cmd inputs, cmd_ready
+     - 420 ps in, 420 ps out
+   * - res outputs, res_ready
+     - 465 ps out, 465 ps in
+   * - minimum port delay
+     - 0 ps
+   * - port driver and load
+     - BUFx2_ASAP7_75t_L, 10 fF
+
+A clk_srch cycle leaves about 755 ps of logic: 930 ps less a scan flip-flop's
+clock-to-output at SS (about 70 ps), setup (about 25 ps), the 30 ps
+uncertainty, and 5% OCV on the data path and the tree's uncommon part (about
+50 ps). A macro read takes 240 ps at sign-off. Every stream port is registered
+right at the boundary, which leaves about 400 ps for the pin-to-flop or
+flop-to-pin path. SLVT cells may be at most 28% of all cells.
+
+The crossings are the FIFO's Gray pointers and the two reset levels, each into
+a two-stage synchronizer. They are bounded by ``set_max_delay`` with the clock
+latency ignored, so the pointer bits arrive within one read clock of each
+other.
+
+Floorplan
+---------
+
+The outline is a strip between the sample memory (north) and the search DSP
+(south), about four times as long as it is high. Its area comes from 52%
+starting utilization, counted on the placed netlist before the clock tree and
+repair, with scan flip-flops, padding and macros in. Its height must clear the
+84 um profile macros. The plan's first estimate was 7,750 um² of cells and
+5,715 um² of macros, about 25,900 um², or 88 um by 294 um. The outline is
+measured on each placed run until RTL freeze and then frozen.
+
+The bands are sized from unit areas at one density, about 43% of the free area
+in each band, so the placer has no reason to pull a unit out of its band. The
+x figures are for a 294 um strip and scale with it.
+
+===============  ===========================================================
+x from west      contents
+===============  ===========================================================
+0 to 68 um       u_profile0 mirrored (pins east) flush with the west and south
+                 core edges, the read-modify-write channel with the peak list,
+                 u_profile1 (pins west), u_profile2 mirrored (pins east)
+                 against u_profile1's back
+68 to 124 um     u_profile2's own read-modify-write slice at its pins,
+                 psc_energy, psc_mf, the delay macros on the north edge with
+                 pins toward the filter
+124 to 199 um    smem_fifo and sample_dist under the north pins, ssc_corr and
+                 cfd with u_ssc_energy and u_group_table, cmd_if, seq and
+                 res_if over the south pins
+199 to 294 um    gold_gen, cpich_energy and u_cpich_energy at the west end,
+                 then the cpich_bank column pairs eastward
+===============  ===========================================================
+
+The profile is split so that each macro's read-modify-write registers and
+adders sit at its own pins. u_profile0 and u_profile1 share the channel
+between them, and u_profile2 has a slice east of it. The peak list reads
+u_profile2 through that slice's selected 16-bit position, so only a few nets
+cross the macros. Over the macros only M5 to M7 are free, since the macros
+block M1 to M4, and M7 loses a quarter of its tracks.
+
+Port pins sit on M5 on the north and south edges, samples north mid-strip and
+commands and results south mid-strip. The scan pins sit on M4 and M6 on the
+west edge, in the rows above u_profile0. Channels at the macros' pin edges
+leave room for about five hold buffers per input, because every macro input
+needs 50 ps of hold.
+
+Power
+-----
+
+M1 and M2 rails, M5 and M6 straps over the core, macro grids over the macros'
+M4 pins, and M8 and M9 straps at the top, where the block's supply pins are.
+M8 and M9 carry no signals. Static IR drop must stay within 3% per rail,
+counting 0.9 mW per 256x128 and 0.4 mW per other SRAM, which is 5.1 mW of
+macro power in all.
+
+Manufacturability rules
+-----------------------
+
+These are set by script from the installed kit at build time and checked on
+the routed database by our own rule-compliance report.
+
+* M7 tracks are reserved in groups of eight adjacent tracks every 32 tracks,
+  counted from the die's west edge on the kit's M7 track grid. Routing
+  blockages cover them, and the power grid's M6 to M8 via stacks use only free
+  tracks.
+* Clock nets above the leaf level get a non-default rule with double spacing
+  and route on M5 and M6, apart from pin access.
+* Every combinational cell with five or more signal pins (from the Liberty)
+  gets one site of padding on each side, which stays on through hold fixing
+  and ECOs.
+
+Verification
+------------
+
+The bit-exact model in model/ generates cases from synthetic downlink signals
+(primary, secondary and pilot channels with a chosen code, timing, paths and
+noise) and writes stimulus and expected packets to tests/cases/. The
+self-checking testbench in tb/ was written from the interface specification
+alone and reads them. tb/README.rst lists its runs.
