@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Write the testbench cases to tests/cases/ from fixed seeds."""
+
+import argparse
+import sys
+from pathlib import Path as FilePath
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(FilePath(__file__).resolve().parent))
+
+from codes import comma_free_table, permuted_table  # noqa: E402
+from downlink import Cell, Path, burst, phase_gain  # noqa: E402
+from srch_model import (  # noqa: E402
+    SLOT_SAMPLES, TAIL_SAMPLES, Searcher, pack_samples, pass_beats,
+)
+
+ROOT = FilePath(__file__).resolve().parent.parent
+GENERATOR = "model/make_cases.py"
+END_MARKER_WORD = 0xFFFFFFFFF
+END_MARKER_PASS = 0xFFFFFFFF
+LIMITS = {"beats": 15 * 640 + 64, "commands": 1024, "expected": 256, "passes": 16}
+
+TABLE = comma_free_table()
+TABLE_BANK1 = permuted_table(TABLE)
+
+
+# command words
+def job(tag, steps, slots, dual=False, peak=0, bank=0, long=False, periods=0):
+    word = ((1 << 28) | (tag << 24) | (periods << 20) | (int(long) << 19) | (bank << 18)
+            | (peak << 15) | (slots << 11) | (int(dual) << 10) | steps)
+    return [(1, word)]
+
+
+def register_write(address, value):
+    return [(0, (2 << 28) | address), (1, value)]
+
+
+def table_write(bank, group, symbols):
+    low = sum(int(symbols[i]) << (4 * i) for i in range(8))
+    high = sum(int(symbols[8 + i]) << (4 * i) for i in range(7))
+    return [(0, (3 << 28) | (bank << 6) | group), (0, low), (1, high)]
+
+
+def table_load(bank, table):
+    words = []
+    for group in range(64):
+        words += table_write(bank, group, table[group])
+    return words
+
+
+# bursts
+def make_burst(cells, slots, sigma, seed):
+    in_phase, quadrature = burst(cells, TABLE, slots * SLOT_SAMPLES + TAIL_SAMPLES, sigma, seed)
+    return pack_samples(in_phase, quadrature)
+
+
+def frame_slot_of(cell, path=0):
+    return cell.timing(path) // SLOT_SAMPLES % 15
+
+
+def slot_timing(cell, path=0):
+    return cell.timing(path) % SLOT_SAMPLES
+
+
+# checks on the model's own results
+def check(condition, case, message):
+    if not condition:
+        raise AssertionError(f"{case}: {message}")
+
+
+def check_step1(case, trace, cell, path=0):
+    positions = [position for position, _ in trace["peaks"]]
+    timing = slot_timing(cell, path)
+    check(timing in positions, case, f"slot timing {timing} not in the peak list {positions}")
+
+
+def check_step2(case, trace, cell, path=0, group=None):
+    group = cell.group if group is None else group
+    found = (trace["group"], trace["frame_slot"])
+    wanted = (group, frame_slot_of(cell, path))
+    check(found == wanted, case, f"step 2 found group and slot {found}, the burst has {wanted}")
+
+
+def check_step3(case, trace, cell, hypotheses, path=0):
+    hypothesis = hypotheses // 2 + slot_timing(cell, path) - trace["position"]
+    found = (trace["code"], trace["hypothesis"])
+    wanted = (cell.code, hypothesis)
+    check(found == wanted, case, f"step 3 found code and hypothesis {found}, the burst has {wanted}")
+
+
+# cases
+def workload(hypotheses):
+    seed = 101
+    random = np.random.Generator(np.random.PCG64(seed))
+    gains = [[phase_gain(m, random.uniform(0, 360)) for m in magnitudes]
+             for magnitudes in ([1.0, 0.55], [0.85, 0.6])]
+    bursts = []
+    for antenna in range(2):
+        serving = Cell(group=37, code=5, frame_start=3 * SLOT_SAMPLES + 1234, data=0.5,
+                       paths=[Path(0, gains[antenna][0]), Path(7, gains[antenna][1])])
+        neighbour = Cell(group=12, code=2, frame_start=41234, primary_sync=0.2,
+                         secondary_sync=0.2, pilot=0.3, data=0.3,
+                         paths=[Path(0, phase_gain(1.0, 40 + 90 * antenna))])
+        bursts.append(make_burst([serving, neighbour], 15, 1.2, seed + 1 + antenna))
+
+    commands = table_load(0, TABLE) + job(1, 7, 15, dual=True, periods=4)
+    passes = [(0, pass_beats(15)), (1, pass_beats(15))] * 3
+
+    def verify(jobs):
+        check_step1("workload", jobs[0], serving)
+        check(jobs[0]["peaks"][0][0] == slot_timing(serving), "workload", "the serving cell is not entry 0")
+        check_step2("workload", jobs[0], serving)
+        check_step3("workload", jobs[0], serving, hypotheses)
+
+    about = ("15 slots, two antennas, steps 1 to 3 on bank 0, N_coh 512, M 4. One cell of group 37, "
+             "code 5, with two paths seven half chips apart, a weaker cell of group 12 and noise.")
+    return bursts, commands, passes, verify, about
+
+
+def step1(hypotheses):
+    seed = 201
+    cell = Cell(group=5, code=3, frame_start=11 * SLOT_SAMPLES + 4321,
+                paths=[Path(0, phase_gain(1.0, 75))], data=0.4)
+    bursts = [make_burst([cell], 2, 1.0, seed)]
+    commands = job(2, 1, 2)
+    passes = [(0, pass_beats(2))]
+
+    def verify(jobs):
+        check_step1("step1", jobs[0], cell)
+        check(jobs[0]["peaks"][0][0] == slot_timing(cell), "step1", "the cell is not entry 0")
+
+    about = "2 slots, one antenna, step 1 only."
+    return bursts, commands, passes, verify, about
+
+
+def step2_s5(hypotheses):
+    seed = 301
+    first = Cell(group=20, code=1, frame_start=8 * SLOT_SAMPLES + 700, primary_sync=0.6,
+                 secondary_sync=0.6, paths=[Path(0, phase_gain(1.0, 10))])
+    # burst slot 0 is frame slot 9, so the frame starts at burst slot 6, after the pass
+    second = Cell(group=45, code=6, frame_start=6 * SLOT_SAMPLES + 2900, primary_sync=0.4,
+                  secondary_sync=0.4, paths=[Path(0, phase_gain(1.0, 200))], data=0.3)
+    bursts = [make_burst([first], 15, 1.0, seed), make_burst([second], 5, 1.0, seed + 1)]
+    commands = (table_load(0, TABLE) + job(3, 3, 15)
+                + job(4, 7, 5, periods=4))
+    passes = [(0, pass_beats(15))] * 2 + [(1, pass_beats(5))] * 3
+
+    def verify(jobs):
+        check_step1("step2_s5", jobs[0], first)
+        check_step2("step2_s5", jobs[0], first)
+        check_step1("step2_s5", jobs[1], second)
+        check_step2("step2_s5", jobs[1], second)
+        check(jobs[1]["frame_slot"] == 6, "step2_s5", "the frame does not start at burst slot 6")
+        check_step3("step2_s5", jobs[1], second, hypotheses)
+        # the first job's slots 5 to 14 must change the decision if they were summed
+        stale = jobs[0]["ssc_energy"][5:15]
+        fresh = jobs[1]["ssc_energy"]
+        table = TABLE
+        shifts = (np.arange(15)[None, :] + np.arange(15)[:, None]) % 15
+        wrong = np.concatenate([fresh, stale])[np.arange(15)[None, None, :], table[:, shifts]].sum(axis=2)
+        check(int(np.argmax(wrong)) // 15 != second.group, "step2_s5",
+              "stale energies would not change the decoded group")
+
+    about = ("A 15-slot job with steps 1 and 2 on a cell of group 20, then a 5-slot job with steps 1 "
+             "to 3 on a cell of group 45 whose burst starts at frame slot 9. The second decoder must "
+             "use slots 0 to 4 only. Summing the first job's slots 5 to 14 as well gives another group.")
+    return bursts, commands, passes, verify, about
+
+
+def step3_full_scale(hypotheses):
+    # A pilot turned by -45 degrees puts every on-time sample at +7 or -8 in line with the
+    # code, so the on-time sums reach about 15 per chip (16-bit sums near 15,300).
+    cell = Cell(group=0, code=3, frame_start=0, primary_sync=0.0, secondary_sync=0.0,
+                pilot=1.0, paths=[Path(0, 12 * (1 - 1j) / 2)])
+    bursts = [make_burst([cell], 2, 0.0, 401)]
+    commands = job(5, 4, 2, long=True, periods=1)
+    passes = [(0, pass_beats(2))]
+
+    def verify(jobs):
+        trace = jobs[0]
+        check(trace["position"] == 0 and trace["window_slot"] == 1, "step3_full_scale",
+              "the window does not start at burst slot 1 with p = 0")
+        check_step3("step3_full_scale", trace, cell, hypotheses)
+        check(trace["largest_sum"] >= 15000, "step3_full_scale",
+              f"largest correlator sum {trace['largest_sum']} is not near full scale")
+
+    about = ("Step 3 only, right after reset (p = 0, group 0, frame slot 0), S = 2, N_coh 1024, M 1. "
+             "A clean pilot of group 0, code 3, frame at burst sample 0, with every on-time sample "
+             "at full scale, so the on-time 16-bit sums reach 15,335. The 13-bit copy does "
+             "not saturate, because with 4-bit samples a sum of 1,024 chips rounds to at most "
+             "4,096 and reaches it only if every chip gives 16.")
+    return bursts, commands, passes, verify, about
+
+
+def window_error(hypotheses):
+    cell = Cell(group=9, code=0, frame_start=2 * SLOT_SAMPLES + 3000,
+                paths=[Path(0, phase_gain(1.2, 300))])
+    bursts = [make_burst([cell], 1, 0.8, 501)]
+    commands = job(6, 4, 1, long=True, periods=15) + job(7, 1, 1)
+    passes = [(0, pass_beats(1))]
+
+    def verify(jobs):
+        check(jobs[0].get("error") == 3, "window_error", "the long window did not give error 3")
+        check_step1("window_error", jobs[1], cell)
+
+    about = ("A step-3 job with S = 1, N_coh 1024 and M 15, whose window fits nowhere (error 3, "
+             "no pass taken), then a step-1 job with S = 1.")
+    return bursts, commands, passes, verify, about
+
+
+def tables(hypotheses):
+    cell = Cell(group=10, code=4, frame_start=13 * SLOT_SAMPLES + 1500,
+                paths=[Path(0, phase_gain(1.0, 130))], data=0.3)
+    bursts = [make_burst([cell], 3, 1.0, 601)]
+    commands = (table_load(0, TABLE) + job(8, 3, 3)
+                + table_load(1, TABLE_BANK1) + job(9, 2, 3, bank=1))
+    passes = [(0, pass_beats(3))] * 3
+    reversed_group = 63 - cell.group
+
+    def verify(jobs):
+        check_step1("tables", jobs[0], cell)
+        check_step2("tables", jobs[0], cell)
+        check_step2("tables", jobs[1], cell, group=reversed_group)
+
+    about = ("Bank 0 is loaded, a job with steps 1 and 2 runs on it (S = 3), bank 1 is loaded with "
+             "the groups in reverse order while that job runs, then a step-2 job runs on bank 1. "
+             "The cell is group 10, which bank 1 holds as group 53.")
+    return bursts, commands, passes, verify, about
+
+
+def errors(hypotheses):
+    cell = Cell(group=33, code=7, frame_start=5 * SLOT_SAMPLES + 250,
+                paths=[Path(0, phase_gain(1.0, 20))])
+    bursts = [make_burst([cell], 1, 0.8, 701)]
+    commands = ([(0, 0x70000000), (1, 0x12345678)]
+                + [(0, 0x20000000), (0, 0x00000005), (1, 0x00000000)]
+                + register_write(0x05, 3)
+                + job(10, 1, 0)
+                + job(11, 0, 1)
+                + job(12, 4, 1, periods=0)
+                + job(13, 1, 1)
+                + job(14, 1, 1))
+    passes = [(0, 500), (0, pass_beats(1))]
+
+    def verify(jobs):
+        codes = [trace.get("error") for trace in jobs]
+        check(codes == [1, 1, 1, 2, None], "errors", f"job errors {codes}")
+        check_step1("errors", jobs[4], cell)
+
+    about = ("Error 1 for a packet of unknown type (two words), a register write of three words, a "
+             "register write to address 0x05, and jobs with slots 0, steps 0, and periods 0 with "
+             "step 3. Then a step-1 job whose pass ends after 500 of 704 beats (error 2), then a "
+             "step-1 job with S = 1 that succeeds. The register writes that fail leave "
+             "STEP1_SHIFT at 4.")
+    return bursts, commands, passes, verify, about
+
+
+def config(hypotheses):
+    cell = Cell(group=58, code=2, frame_start=9 * SLOT_SAMPLES + 3333,
+                paths=[Path(0, phase_gain(1.0, 60)), Path(60, phase_gain(0.7, 250))], data=0.3)
+    bursts = [make_burst([cell], 3, 0.8, 801)]
+    commands = (register_write(0x00, 6) + register_write(0x01, 3) + table_load(0, TABLE)
+                + job(15, 7, 3, peak=1, long=True, periods=2))
+    passes = [(0, pass_beats(3))] * 3
+
+    def verify(jobs):
+        check(jobs[0]["peaks"][1][0] == slot_timing(cell, 1), "config",
+              "the second path is not peak list entry 1")
+        check_step2("config", jobs[0], cell, path=1)
+        check_step3("config", jobs[0], cell, hypotheses, path=1)
+
+    about = ("STEP1_SHIFT = 6 and STEP3_SHIFT = 3, then steps 1 to 3 with S = 3, one antenna, "
+             "N_coh 1024, M 2, on peak list entry 1, which is the second of two paths, "
+             "30 chips after the first.")
+    return bursts, commands, passes, verify, about
+
+
+CASES = {
+    "workload": workload,
+    "step1": step1,
+    "step2_s5": step2_s5,
+    "step3_full_scale": step3_full_scale,
+    "window_error": window_error,
+    "tables": tables,
+    "errors": errors,
+    "config": config,
+}
+
+
+# files
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, bursts, commands, passes, expected, about, hypotheses):
+    folder.mkdir(parents=True, exist_ok=True)
+    for number in range(2):
+        beats = bursts[number] if number < len(bursts) else np.zeros(1, dtype=np.uint64)
+        write_lines(folder / f"burst{number}.hex", [f"{int(beat):016x}" for beat in beats])
+    write_lines(folder / "passes.hex",
+                [f"{(burst << 28) | count:08x}" for burst, count in passes] + [f"{END_MARKER_PASS:08x}"])
+    write_lines(folder / "commands.hex",
+                [f"{(last << 32) | word:09x}" for last, word in commands] + [f"{END_MARKER_WORD:09x}"])
+    write_lines(folder / "expected.hex",
+                [f"{(last << 32) | word:09x}" for last, word in expected] + [f"{END_MARKER_WORD:09x}"])
+    header = f"Generated by {GENERATOR} (HYPOTHESES = {hypotheses}); do not edit."
+    (folder / "about.txt").write_text(header + "\n" + about + "\n")
+
+
+def build(name, hypotheses):
+    bursts, commands, passes, verify, about = CASES[name](hypotheses)
+    model = Searcher(hypotheses)
+    expected = model.run(commands, bursts, passes)
+    check(model.next_pass == len(passes), name, f"the jobs took {model.next_pass} of {len(passes)} passes")
+    verify(model.jobs)
+
+    for burst_beats in bursts:
+        check(burst_beats.size <= LIMITS["beats"], name, "burst too long")
+    check(len(commands) <= LIMITS["commands"], name, "too many command words")
+    check(len(expected) <= LIMITS["expected"], name, "too many result words")
+    check(len(passes) <= LIMITS["passes"], name, "too many passes")
+    return bursts, commands, passes, expected, about, model
+
+
+def summary(name, model, expected):
+    parts = []
+    for trace in model.jobs:
+        tag = (trace["word"] >> 24) & 15
+        if trace.get("error"):
+            parts.append(f"tag {tag} error {trace['error']}")
+            continue
+        found = []
+        if "peaks" in trace:
+            position, energy = trace["peaks"][0]
+            found.append(f"peak {position}/{energy}")
+        if "group" in trace:
+            found.append(f"group {trace['group']} slot {trace['frame_slot']}")
+        if "code" in trace:
+            found.append(f"code {trace['code']} h {trace['hypothesis']} b {trace['window_slot']}")
+        parts.append(f"tag {tag} " + ", ".join(found))
+    return f"{name:17s} {len(expected):3d} words: " + "; ".join(parts)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="case folder")
+    parser.add_argument("--hypotheses", type=int, default=16)
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    arguments = parser.parse_args()
+
+    out = FilePath(arguments.out)
+    for name in arguments.names or CASES:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        bursts, commands, passes, expected, about, model = build(name, arguments.hypotheses)
+        write_case(out / name, bursts, commands, passes, expected, about, arguments.hypotheses)
+        print(summary(name, model, expected))
+        if name == "workload":
+            trace = model.jobs[0]
+            print(f"workload step 1: {trace['step1_cycles']} clk_srch cycles "
+                  f"({trace['slots']} slots x 1280 x {1 + trace['dual']} passes)")
+
+
+if __name__ == "__main__":
+    main()
