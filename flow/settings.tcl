@@ -1,0 +1,98 @@
+# Flow settings by stage, sourced by every stage script
+
+set design srch
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$flow_root/build/srch"}]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_cells {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32 fakeram7_128x64}
+set macro_lefs [lmap cell $macro_cells { string cat $platform_dir/lef/$cell.lef }]
+set rc_script $platform_dir/setRC.tcl
+
+# Slow corner Liberty, every flavor; the macros come last because the first file sets the units
+set vt_flavors {LVT RVT SLVT}
+set slow_libs {}
+foreach vt $vt_flavors {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set macro_libs [lmap cell $macro_cells { string cat $platform_dir/lib/NLDM/$cell.lib }]
+
+# Synthesis
+set hypotheses 16
+set slvt_max_share 0.28
+# DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops go in by swap after the floorplan.
+# The tiny xp cells are kept out, as the kit does, because they crowd M1 and M2 pin access.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Floorplan
+set start_utilization 0.52
+set aspect_target 4.0
+set site_width 0.054
+set row_height 0.270
+set core_margin 1.080
+# North strip above the profile macros: scan pins on the west edge, and the clk_smem entry
+set profile_height 84.0
+set north_channel 4.32
+# Strip length the band table is drawn for; x positions scale with the real width
+set reference_width 294.0
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_pitch_tracks 8
+
+# Macro table: pattern, x of the lower-left corner on the reference strip, row (south, middle or north),
+# distance of the macro's top from the north core edge for the north row, orientation. The macros' pins
+# are on their west edge as drawn, so R0 faces the pins west and MY mirrors them east.
+set macro_plan {
+  u_profile0      0.0    south   0.0   MY
+  u_profile1      {}     south   0.0   R0
+  u_profile2      {}     south   0.0   MY
+  u_mf_delay64    98.0   north   0.0   R0
+  u_mf_delay32_hi 98.0   north   30.0  R0
+  u_mf_delay32_lo 98.0   north   48.8  R0
+  u_ssc_energy    136.0  middle  0.0   MY
+  u_group_table   170.0  middle  0.0   R0
+  u_cpich_energy  201.0  middle  0.0   MY
+}
+# East edge of u_profile2 on the reference strip; u_profile1 and u_profile2 sit back to back against it
+set profile_band_east 68.0
+# Band centres for the pin groups on the reference strip
+set north_pin_centre 161.0
+set south_pin_centre 161.0
+
+# Manufacturability rules
+set reserved_layer M7
+set reserved_group 8
+set reserved_period 32
+set clock_ndr clock_double_space
+set padding_min_pins 5
+set padding_sites 1
+
+# Routing layers
+set signal_layers M1-M7
+set clock_layers M5-M6
+set min_signal_layer M2
+set max_signal_layer M7
+set power_layers {M8 M9}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.540
+set m5_strap {-width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513}
+set m7_strap_width 0.544
+set m8_strap {-width 1.600 -spacing 1.600 -pitch 20.000 -offset 4.000}
+set m9_strap {-width 1.600 -spacing 1.600 -pitch 20.480 -offset 4.000}
+
+# Placement
+set place_density 0.60
+set threads 8
