@@ -320,7 +320,10 @@ block.
   rise is taken once ``cmd_ready`` rises. Registers return to their reset
   values, the peak list empties, and group and frame slot return to 0. The
   group table keeps its contents. The FIFO is emptied on both sides, and
-  ``smem_tready`` stays low until both sides are out of reset. If the sample
+  ``smem_tready`` stays low until both sides are out of reset. With
+  ``rst_smem_n`` high, ``smem_tready`` rises at most 20 ``clk_smem`` cycles
+  after ``rst_srch_n`` rises, because the read side holds the write side
+  closed for twelve ``clk_srch`` cycles after its own release. If the sample
   memory was in the middle of a pass (a beat without tlast was taken since
   the last tlast), the write side then takes beats and drops them up to and
   including the next tlast, so the next job starts on a pass boundary.

@@ -1,0 +1,5 @@
+tests/unit/sample_path/sync_bit_late.sv
+rtl/reset_sync.sv
+rtl/smem_fifo.sv
+rtl/sample_dist.sv
+tests/unit/sample_path/sample_path_tb.sv
