@@ -27,7 +27,7 @@ foreach vt $vt_flavors {
 set macro_libs [lmap cell $macro_cells { string cat $platform_dir/lib/NLDM/$cell.lib }]
 
 # Synthesis
-set hypotheses 16
+set hypotheses 8
 set slvt_max_share 0.28
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops go in by swap after the floorplan.
 # The tiny xp cells are kept out, as the kit does, because they crowd M1 and M2 pin access.

@@ -123,15 +123,23 @@ def step1(hypotheses):
     seed = 201
     cell = Cell(group=5, code=3, frame_start=11 * SLOT_SAMPLES + 4321,
                 paths=[Path(0, phase_gain(1.0, 75))], data=0.4)
-    bursts = [make_burst([cell], 2, 1.0, seed)]
+    # weaker cells whose slot timings fall in the other two profile macros' ranges
+    others = [Cell(group=17, code=1, frame_start=2 * SLOT_SAMPLES + 901, primary_sync=0.35,
+                   paths=[Path(0, phase_gain(0.8, 15))]),
+              Cell(group=40, code=6, frame_start=7 * SLOT_SAMPLES + 2603, primary_sync=0.45,
+                   paths=[Path(0, phase_gain(0.8, 190))])]
+    bursts = [make_burst([cell] + others, 2, 1.0, seed)]
     commands = job(2, 1, 2)
     passes = [(0, pass_beats(2))]
 
     def verify(jobs):
         check_step1("step1", jobs[0], cell)
         check(jobs[0]["peaks"][0][0] == slot_timing(cell), "step1", "the cell is not entry 0")
+        for other in others:
+            check_step1("step1", jobs[0], other)
 
-    about = "2 slots, one antenna, step 1 only."
+    about = ("2 slots, one antenna, step 1 only. Three cells with slot timings 4321, 901 and 2603, "
+             "one in the range of each profile macro.")
     return bursts, commands, passes, verify, about
 
 
@@ -258,7 +266,7 @@ def errors(hypotheses):
 
 
 def config(hypotheses):
-    cell = Cell(group=58, code=2, frame_start=9 * SLOT_SAMPLES + 3333,
+    cell = Cell(group=58, code=7, frame_start=9 * SLOT_SAMPLES + 3333,
                 paths=[Path(0, phase_gain(1.0, 60)), Path(60, phase_gain(0.7, 250))], data=0.3)
     bursts = [make_burst([cell], 3, 0.8, 801)]
     commands = (register_write(0x00, 6) + register_write(0x01, 3) + table_load(0, TABLE)
@@ -273,7 +281,21 @@ def config(hypotheses):
 
     about = ("STEP1_SHIFT = 6 and STEP3_SHIFT = 3, then steps 1 to 3 with S = 3, one antenna, "
              "N_coh 1024, M 2, on peak list entry 1, which is the second of two paths, "
-             "30 chips after the first.")
+             "30 chips after the first. The cell uses code 7 of its group.")
+    return bursts, commands, passes, verify, about
+
+
+def step3_noise(hypotheses):
+    bursts = [make_burst([], 2, 2.5, 901), make_burst([], 2, 2.5, 902)]
+    commands = job(0, 4, 2, dual=True, periods=4)
+    passes = [(0, pass_beats(2)), (1, pass_beats(2))]
+
+    def verify(jobs):
+        check(jobs[0].get("error") is None and "code" in jobs[0], "step3_noise", "step 3 did not finish")
+
+    about = ("Step 3 only, right after reset (p = 0, group 0, frame slot 0), S = 2, two antennas, "
+             "N_coh 512, M 4, on noise alone. No correlator stands out, so a fault that biases any "
+             "one of them makes it the best or second.")
     return bursts, commands, passes, verify, about
 
 
@@ -286,6 +308,7 @@ CASES = {
     "tables": tables,
     "errors": errors,
     "config": config,
+    "step3_noise": step3_noise,
 }
 
 
@@ -346,7 +369,7 @@ def summary(name, model, expected):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="case folder")
-    parser.add_argument("--hypotheses", type=int, default=16)
+    parser.add_argument("--hypotheses", type=int, default=8)
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args()
 

@@ -7,7 +7,7 @@
 // the layout, so scan_in is unread here and scan_out is tied low.
 
 module srch #(
-  parameter int HYPOTHESES = 16
+  parameter int HYPOTHESES = 8
 ) (
   input  logic        clk_smem,
   input  logic        rst_smem_n,
