@@ -4,4 +4,4 @@ source [file join [file dirname [info script]] settings.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(DEF)
-save_image -width 1600 $::env(IMAGE)
+save_image -width 900 $::env(IMAGE)
