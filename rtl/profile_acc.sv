@@ -58,7 +58,7 @@ module profile_acc #(
       ahead_valid[ENERGY_LATENCY:1] <= ahead_valid[ENERGY_LATENCY-1:0];
     end
     ahead_half[ENERGY_LATENCY:1] <= ahead_half[ENERGY_LATENCY-1:0];
-    if (pass_start) begin
+    if (reset || pass_start) begin
       early_half <= 1'b0;
     end else if (correlation_valid) begin
       early_half <= ~early_half;
@@ -110,7 +110,7 @@ module profile_acc #(
   assign issue_last = issue_slot == last_slot && issue_word == 10'(PROFILE_WORDS - 1);
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (reset || pass_start) begin
       issue_word <= '0;
       issue_slot <= '0;
     end else if (issue) begin
@@ -156,7 +156,7 @@ module profile_acc #(
   assign count_last = arrive_valid && arrive_count[14:8] == last_quad_high && &arrive_count[7:0];
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (reset || pass_start) begin
       arrive_count <= '0;
     end else if (arrive_valid) begin
       arrive_count <= arrive_count + 15'd1;
@@ -199,7 +199,7 @@ module profile_acc #(
   end
 
   always_ff @(posedge clk) begin
-    if (scan_start) begin
+    if (reset || scan_start) begin
       scan_position <= 13'(PROFILE_POSITIONS - 1);
       scan_count <= '0;
     end else if (scanning) begin

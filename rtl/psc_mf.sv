@@ -3,8 +3,8 @@
 // lane, and a four-stage Golay correlator over the outer sequence (delays of
 // 64, 32, 8 and 16 quads) turns those into the 256-chip correlation. Every
 // lane advances only on a valid quad, so the sample stream may have gaps.
-// The output for quad k leaves 128 quads after it entered, together with the
-// keep flag that came in with the newer quad.
+// The correlation of quad k leaves with input quad k + 128 and carries that
+// quad's keep flag. The inputs are expected straight from registers.
 
 module psc_mf (
   input  logic              clk,
@@ -17,6 +17,7 @@ module psc_mf (
   output logic [3:0][11:0]  correlation_q
 );
 
+  // Bit k is set where the inner sequence a(k) is +1
   localparam logic [15:0] INNER_CODE = 16'b1001_0101_0011_1111;
 
   // Each outer stage k forms a = a' + w d(b') and b = a' - w d(b'), where d
