@@ -98,14 +98,14 @@ def workload(hypotheses):
              for magnitudes in ([1.0, 0.55], [0.85, 0.6])]
     bursts = []
     for antenna in range(2):
-        serving = Cell(group=37, code=5, frame_start=3 * SLOT_SAMPLES + 1234, data=0.5,
+        serving = Cell(group=37, code=5, frame_start=1 * SLOT_SAMPLES + 1234, data=0.5,
                        paths=[Path(0, gains[antenna][0]), Path(7, gains[antenna][1])])
         neighbour = Cell(group=12, code=2, frame_start=41234, primary_sync=0.2,
                          secondary_sync=0.2, pilot=0.3, data=0.3,
                          paths=[Path(0, phase_gain(1.0, 40 + 90 * antenna))])
         bursts.append(make_burst([serving, neighbour], 15, 1.2, seed + 1 + antenna))
 
-    commands = table_load(0, TABLE) + job(1, 7, 15, dual=True, periods=4)
+    commands = table_load(0, TABLE) + job(1, 7, 15, dual=True, periods=6)
     passes = [(0, pass_beats(15)), (1, pass_beats(15))] * 3
 
     def verify(jobs):
@@ -114,8 +114,10 @@ def workload(hypotheses):
         check_step2("workload", jobs[0], serving)
         check_step3("workload", jobs[0], serving, hypotheses)
 
-    about = ("15 slots, two antennas, steps 1 to 3 on bank 0, N_coh 512, M 4. One cell of group 37, "
-             "code 5, with two paths seven half chips apart, a weaker cell of group 12 and noise.")
+    about = ("15 slots, two antennas, steps 1 to 3 on bank 0, N_coh 512, M 6. One cell of group 37, "
+             "code 5, with two paths seven half chips apart, a weaker cell of group 12 and noise. "
+             "Burst slot 0 is frame slot 14, so the step-3 window of 3,072 chips runs over the "
+             "frame end and the generators must restart the code.")
     return bursts, commands, passes, verify, about
 
 
@@ -287,15 +289,16 @@ def config(hypotheses):
 
 def step3_noise(hypotheses):
     bursts = [make_burst([], 2, 2.5, 901), make_burst([], 2, 2.5, 902)]
-    commands = job(0, 4, 2, dual=True, periods=4)
-    passes = [(0, pass_beats(2)), (1, pass_beats(2))]
+    commands = table_load(0, TABLE) + job(0, 6, 2, dual=True, periods=4)
+    passes = [(0, pass_beats(2)), (1, pass_beats(2))] * 2
 
     def verify(jobs):
         check(jobs[0].get("error") is None and "code" in jobs[0], "step3_noise", "step 3 did not finish")
 
-    about = ("Step 3 only, right after reset (p = 0, group 0, frame slot 0), S = 2, two antennas, "
-             "N_coh 512, M 4, on noise alone. No correlator stands out, so a fault that biases any "
-             "one of them makes it the best or second.")
+    about = ("Steps 2 and 3 right after reset, so on position 0 of an empty peak list, with S = 2, "
+             "two antennas, N_coh 512, M 4, on noise alone. No correlator stands out, so a fault "
+             "that biases any one of them makes it the best or second. Position 0 also needs no "
+             "skip before the first slot in step 2.")
     return bursts, commands, passes, verify, about
 
 
