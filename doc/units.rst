@@ -65,7 +65,7 @@ fifo_valid, fifo_data[63:0], fifo_last, fifo_ready     in/out  FIFO read side
 pass_start                                             in   pulse: start a pass
 pass_chip_rate                                         in   with pass_start: 0 four samples a cycle, 1 one chip a cycle
 pass_slots[3:0]                                        in   with pass_start: S
-pass_abort                                             in   pulse: stop the pass now
+pass_abort                                             in   pulse: stop the pass, or a tail drop, now
 pass_done                                              out  pulse: the pass's last expected group has been sent
 pass_early                                             out  pulse: tlast came early, the pass has ended
 quad_valid, quad_data[31:0], quad_first, quad_last     out  samples 4q to 4q + 3, sample k in byte k

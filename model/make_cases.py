@@ -287,18 +287,22 @@ def config(hypotheses):
     return bursts, commands, passes, verify, about
 
 
-def step3_noise(hypotheses):
+def noise(hypotheses):
     bursts = [make_burst([], 2, 2.5, 901), make_burst([], 2, 2.5, 902)]
-    commands = table_load(0, TABLE) + job(0, 6, 2, dual=True, periods=4)
-    passes = [(0, pass_beats(2)), (1, pass_beats(2))] * 2
+    commands = (table_load(0, TABLE) + job(0, 6, 2, dual=True, periods=4)
+                + register_write(0x00, 12) + job(1, 1, 2))
+    passes = [(0, pass_beats(2)), (1, pass_beats(2))] * 2 + [(0, pass_beats(2))]
 
     def verify(jobs):
-        check(jobs[0].get("error") is None and "code" in jobs[0], "step3_noise", "step 3 did not finish")
+        check(jobs[0].get("error") is None and "code" in jobs[0], "noise", "step 3 did not finish")
+        check(jobs[1].get("error") is None and "peaks" in jobs[1], "noise", "step 1 did not finish")
 
-    about = ("Steps 2 and 3 right after reset, so on position 0 of an empty peak list, with S = 2, "
-             "two antennas, N_coh 512, M 4, on noise alone. No correlator stands out, so a fault "
-             "that biases any one of them makes it the best or second. Position 0 also needs no "
-             "skip before the first slot in step 2.")
+    about = ("Two jobs on noise alone. First steps 2 and 3 right after reset, so on position 0 of an "
+             "empty peak list, with S = 2, two antennas, N_coh 512, M 4. No correlator stands out, "
+             "so a fault that biases any one of them makes it the best or second, and position 0 "
+             "needs no skip before the first slot in step 2. Then step 1 with S = 2 and "
+             "STEP1_SHIFT = 12, which leaves energies of a few LSB, so a fault that biases one lane "
+             "of a profile slice fills the peak list with that lane.")
     return bursts, commands, passes, verify, about
 
 
@@ -311,7 +315,7 @@ CASES = {
     "tables": tables,
     "errors": errors,
     "config": config,
-    "step3_noise": step3_noise,
+    "noise": noise,
 }
 
 

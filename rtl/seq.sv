@@ -405,7 +405,7 @@ module seq (
       // A sample-side reset also ends any tail drop left from an over-long pass, so
       // the next pass is not eaten up to its tlast
       dist_pass_abort <= (issue_abort & dist_open & ~dist_pass_done & ~dist_pass_early)
-                         | (smem_in_reset & ~dist_open & ~issue_pass);
+                         | (smem_reset_rise & ~dist_open & ~issue_pass);
 
       step1_pass_start <= issue_pass & step_select[0];
       step2_pass_start <= issue_pass & step_select[1];

@@ -57,11 +57,11 @@ module dist_standin (
         chip_rate_log[passes] <= pass_chip_rate;
         passes <= passes + 1;
       end else if (pass_abort) begin
-        if (!running) begin
-          $error("dist: abort without a pass");
+        // An abort with no pass open ends a tail drop in the real distributor
+        if (running) begin
+          aborts <= aborts + 1;
         end
         running <= 1'b0;
-        aborts <= aborts + 1;
       end else if (running) begin
         if (remaining == 0) begin
           running <= 1'b0;
