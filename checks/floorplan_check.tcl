@@ -41,7 +41,7 @@ else { pass [format "utilization %.1f%%" $utilization] }
 set facing {
   u_profile0 east  u_profile1 west  u_profile2 east
   u_mf_delay64 west  u_mf_delay32_hi west  u_mf_delay32_lo west
-  u_ssc_energy east  u_group_table west  u_cpich_energy east
+  u_ssc_energy east  u_group_table west  u_cpich_energy west
 }
 dict for {pattern side} $facing {
   set inst [macro $pattern]
@@ -235,6 +235,39 @@ foreach net [$block getNets] {
 }
 if {$on_reserved} { fail "$on_reserved supply shapes on reserved $reserved_layer tracks" } \
 elseif {[llength $blocked] == $expected} { pass "[llength $blocked] reserved $reserved_layer groups, no supply shape on them" }
+
+# Band densities: standard cells over the free area of each band of the floorplan table
+# The bands are drawn for the reference strip and scale with the core's width. A band far denser than
+# the others pushes its units out, so the densest may be at most 1.5 times the sparsest.
+set bands {0.0 68.0 124.0 199.0 294.0}
+set scale [expr {[um [$core dx]] / $reference_width}]
+set band_cells {}
+set band_free {}
+for {set band 0} {$band < 4} {incr band} {
+  lappend band_cells 0.0
+  set x0 [expr {[um [$core xMin]] + [lindex $bands $band] * $scale}]
+  set x1 [expr {[um [$core xMin]] + [lindex $bands [expr {$band + 1}]] * $scale}]
+  set free [expr {($x1 - $x0) * [um [$core dy]]}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set overlap [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
+    if {$overlap > 0} { set free [expr {$free - $overlap * [um [$box dy]]}] }
+  }
+  lappend band_free $free
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2 - [um [$core xMin]]}]
+  set band [expr {min(3, max(0, [lsearch -bisect -real $bands [expr {$x / $scale}]]))}]
+  lset band_cells $band [expr {[lindex $band_cells $band] + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set densities [lmap cells $band_cells free $band_free { expr {100.0 * $cells / $free} }]
+set listed [join [lmap density $densities { format %.0f%% $density }] ", "]
+if {[tcl::mathfunc::max {*}$densities] > 1.5 * [tcl::mathfunc::min {*}$densities]} {
+  fail "band densities $listed, the densest more than 1.5 times the sparsest"
+} else { pass "band densities $listed" }
 
 if {[llength $failures]} { error "floorplan check: [llength $failures] failures in $def_file" }
 puts "floorplan check: passed on $def_file"

@@ -12,6 +12,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDefUnits]} }
+proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 
 # Starting area: every flop counted as its scan twin, padding on the wide cells, macros in full
 source $flow_root/flow/padding.tcl
@@ -101,6 +102,20 @@ foreach {pattern reference_x row drop orientation} $macro_plan {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-40s %-17s %s at %.3f %.3f" [$inst getName] [$master getName] $orientation $x $y]
 }
+
+# Fence for u_profile2's read-modify-write slice at its pins
+# Left free, the placer pulls the slice's registers into the channel beside u_profile0 and u_profile1,
+# 30 um from its own macro's pins. An exclusive fence east of the macro keeps them at the pins.
+set slice_insts [lmap inst [$block getInsts] { expr {[string match $slice_fence_pattern [$inst getName]] ? $inst : [continue]} }]
+if {![llength $slice_insts]} { error "floorplan: no instance matches $slice_fence_pattern" }
+set fence_x0 [expr {$profile2_x + $profile_width + $macro_halo}]
+set fence_x1 [expr {$fence_x0 + $slice_fence_width}]
+set region [odb::dbRegion_create $block slice2_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $fence_x0] [dbu $core_y0] [dbu $fence_x1] [dbu $core_y1]
+set group [odb::dbGroup_create $region slice2_fence]
+foreach inst $slice_insts { $group addInst $inst }
+puts [format "floorplan: %d slice registers fenced at x %.1f to %.1f um" [llength $slice_insts] $fence_x0 $fence_x1]
 
 # Taps; rows are cut around the macros, which keeps the halo clear of cells
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

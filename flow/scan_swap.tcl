@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive flavor]} continue
   set nets {}
   foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
+  if {$group ne "NULL"} { $group addInst $scan_flop }
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
   }

@@ -61,13 +61,17 @@ set macro_plan {
   u_mf_delay32_lo 98.0   north   48.8  R0
   u_ssc_energy    136.0  middle  0.0   MY
   u_group_table   170.0  middle  0.0   R0
-  u_cpich_energy  201.0  middle  0.0   MY
+  u_cpich_energy  201.0  middle  0.0   R0
 }
 # East edge of u_profile2 on the reference strip; u_profile1 and u_profile2 sit back to back against it
 set profile_band_east 68.0
 # Band centres for the pin groups on the reference strip
 set north_pin_centre 161.0
 set south_pin_centre 161.0
+
+# Fence that holds u_profile2's read-modify-write registers at the macro's pins
+set slice_fence_pattern u_step1.u_profile_acc.u_slice2.*
+set slice_fence_width 8.0
 
 # Manufacturability rules
 set reserved_layer M7
@@ -96,3 +100,43 @@ set m9_strap {-width 1.600 -spacing 1.600 -pitch 20.480 -offset 4.000}
 # Placement
 set place_density 0.60
 set threads 8
+
+# Fast corner Liberty for hold; the SRAM views are typical only and serve both corners
+set fast_libs {}
+foreach vt $vt_flavors {
+  foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                 SEQ_%s_FF_nldm_220123.lib SIMPLE_%s_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+
+# Scan stitching
+set scan_chain_count 16
+set scan_column_width 5.0
+set lockup_cell DLLx1_ASAP7_75t_L
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set scan_enable_cell BUFx4_ASAP7_75t_L
+set scan_enable_leaf_fanout 24
+set scan_enable_branch_fanout 8
+
+# Clock tree
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_sink_cluster 24
+set setup_margin 0
+# Hold is fixed to 15 ps beyond the SDC's 8 ps uncertainty, for the step from estimated to extracted wires
+set hold_margin 15
+
+# Global routing
+# Capacity kept free on the lower layers for pin access and the router's own detours
+set route_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# Worst setup slack below which detailed routing is not started
+set route_setup_floor -50
+set route_threads $threads
+
+# Finish
+# One set for each threshold flavor, because the filler must carry the implant of the cells beside it
+set filler_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+set cell_gds_files [lmap flavor {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds }]
+set klayout_technology $platform_dir/KLayout/asap7.lyt
