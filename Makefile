@@ -8,7 +8,8 @@ export BUILD_DIR
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place check-floorplan ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
+.PHONY: test-model test-signoff test-ci-flow test-equiv test-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -81,5 +82,142 @@ check-floorplan: $(BUILD_DIR)/place.odb
 # CI: synthesis through global placement
 ci-flow: place check-floorplan
 
+# Equivalence of the placed netlist with the RTL
+# EQUIV_NETLIST=FILE checks another netlist, such as a copy with one gate swapped
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(EQUIV_DIR)/place.v
+
+$(EQUIV_DIR)/place.v: $(BUILD_DIR)/place.odb
+	@mkdir -p $(EQUIV_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(EQUIV_DIR)/write_netlist.tcl
+	$(PNR) $(EQUIV_DIR)/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+
+equiv: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	$(EQUIV) $(EQUIV_NETLIST) $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/run $(RTL)
+
+# Early sign-off: constraints and taps on the placed design
+SIGNOFF_CONFIG := signoff/srch.toml
+
+early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
+
+# CI test: every step runs, and any failure fails the target
+TEST_STEPS := model signoff ci-flow equiv early
+
+test-model:
+	python3 tests/model/check_model.py
+
+test-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+
+test-ci-flow: ci-flow
+test-equiv: equiv
+test-early: early
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory test-$$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "test: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Own simulations
+
+SIM_DIR = $(CURDIR)/build/sims
+BUILT_HYPOTHESES := $(shell sed -n 's/.*parameter int HYPOTHESES = \([0-9]*\).*/\1/p' rtl/srch.sv)
+
+.PHONY: xcheck unit unit-control unit-sample-path unit-step1 unit-step2 unit-step3
+
+# $(call logged_run,NAME,LOG,COMMAND,PASS_LINE) runs COMMAND into LOG and prints one
+# result line. A run passes on exit status 0 with PASS_LINE as its last line, not
+# counting the simulator's own report lines, which begin with "- ".
+define logged_run
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s%N); $(3) > $(2) 2>&1; status=$$?; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); seconds=$$((tenths / 10)).$$((tenths % 10)); \
+	last=$$(grep -v '^- ' $(2) | grep -v '^\s*$$' | tail -n 1); \
+	if [ $$status -eq 0 ] && echo "$$last" | grep -q '$(4)'; then \
+	  printf 'PASS %s (%s s)\n' '$(1)' $$seconds; \
+	else \
+	  printf 'FAIL %s (exit %s, %s s, %s)\n' '$(1)' $$status $$seconds '$(2)'; \
+	  grep -v '^- ' $(2) | tail -n 8; exit 1; \
+	fi
+endef
+
+# Four-state reset check
+# XCHECK_ROOT runs it from another project root, such as a changed copy of the RTL.
+XCHECK_ROOT = .
+
+xcheck:
+	$(call logged_run,xcheck,$(SIM_DIR)/xcheck/run.log,cd $(XCHECK_ROOT) && $(SIM) $(SIM_OPTIONS) -f tests/xcheck/files.f --top xcheck_tb --seed 1,^XCHECK PASS$$)
+
+# Top-level testbench built with another HYPOTHESES (sim-h24, sim-h16, sim-h8)
+# Each size gets its own project root in $(SIM_DIR)/hN, with a copy of the RTL
+# whose default is changed, cases generated for that size and links to tb/ and
+# macros/. The copies keep their dates, so an unchanged RTL is not rebuilt.
+HYPOTHESES_RUNS = workload step3_full_scale config noise step2_s5
+
+sim-h%:
+	@mkdir -p $(SIM_DIR)/h$*/rtl
+	@cp -p $(filter-out rtl/srch.sv,$(wildcard rtl/*.sv)) $(SIM_DIR)/h$*/rtl/
+	@sed 's/parameter int HYPOTHESES = [0-9]*/parameter int HYPOTHESES = $*/' rtl/srch.sv > $(SIM_DIR)/h$*/srch.sv.new
+	@grep -q 'parameter int HYPOTHESES = $*$$' $(SIM_DIR)/h$*/srch.sv.new || { echo "FAIL sim-h$*: HYPOTHESES not set in the copy"; exit 1; }
+	@cmp -s $(SIM_DIR)/h$*/srch.sv.new $(SIM_DIR)/h$*/rtl/srch.sv || mv $(SIM_DIR)/h$*/srch.sv.new $(SIM_DIR)/h$*/rtl/srch.sv
+	@ln -sfn $(CURDIR)/tb $(SIM_DIR)/h$*/tb
+	@ln -sfn $(CURDIR)/macros $(SIM_DIR)/h$*/macros
+	@ln -sfn $(CURDIR)/tests/xcheck/icg_model.sv $(SIM_DIR)/h$*/icg_model.sv
+	@python3 -c "import json; design = json.load(open('design.json')); print('\n'.join(design['files'] + design['bench']['files']))" > $(SIM_DIR)/h$*/files.f
+	@ls macros/*.v >> $(SIM_DIR)/h$*/files.f
+	@echo icg_model.sv >> $(SIM_DIR)/h$*/files.f
+	$(call logged_run,sim-h$* cases,$(SIM_DIR)/h$*/cases.log,python3 model/make_cases.py --hypotheses $* --out $(SIM_DIR)/h$*/tests/cases $(HYPOTHESES_RUNS),)
+	$(call logged_run,sim-h$* build,$(SIM_DIR)/h$*/build.log,cd $(SIM_DIR)/h$* && $(VERILATOR) $(VERILATOR_OPTIONS) --timescale 1ns/1ps --top-module srch_tb -f files.f --Mdir obj -o srch_tb,)
+	@failed=0; for run in $(HYPOTHESES_RUNS); do \
+	  $(MAKE) --no-print-directory sim-run-h$* RUN=$$run || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SIM-H$* PASS"; else echo "SIM-H$* FAIL"; exit 1; fi
+
+sim-run-h%:
+	$(call logged_run,sim-h$* $(RUN),$(SIM_DIR)/h$*/run_$(RUN).log,cd $(SIM_DIR)/h$* && obj/srch_tb $(VERILATOR_RUN_OPTIONS) +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
+
+# Unit testbenches, each with the simulator it was written for
+UNIT_BENCHES = control sample-path step1 step2 step3
+
+unit:
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) --no-print-directory unit-$$bench || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "UNIT PASS"; else echo "UNIT FAIL"; exit 1; fi
+
+# control_tb holds rst_n low from time zero, so its reset synchronizer sees no
+# falling edge. From a random start the result unit's assertions can then fire
+# before the first clock edge, so this bench starts from zeros as it was written.
+unit-control:
+	$(call logged_run,unit control build,$(SIM_DIR)/unit/control/build.log,$(VERILATOR) $(VERILATOR_OPTIONS) --timescale 1ns/1ps --top-module control_tb -f tests/unit/control/files.f --Mdir $(SIM_DIR)/unit/control/obj -o control_tb,)
+	$(call logged_run,unit control,$(SIM_DIR)/unit/control/run.log,$(SIM_DIR)/unit/control/obj/control_tb +verilator+seed+1,^BENCH PASS$$)
+
+unit-sample-path:
+	$(call logged_run,unit sample_path,$(SIM_DIR)/unit/sample_path/files.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files.f --top sample_path_tb --seed 1 +seed=1,^PASS sample_path_tb)
+	$(call logged_run,unit sample_path late synchronizer,$(SIM_DIR)/unit/sample_path/files_late.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files_late.f --top sample_path_tb --seed 1 +seed=1,^PASS sample_path_tb)
+
+unit-step1:
+	$(call logged_run,unit step1,$(SIM_DIR)/unit/step1.log,tests/unit/step1/run.sh $(SIM_DIR)/unit/step1,BENCH PASS)
+
+unit-step2:
+	$(call logged_run,unit step2,$(SIM_DIR)/unit/step2.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/step2/step2.f --top step2_tb --seed 1,^PASS step2 unit bench)
+
+unit-step3:
+	$(call logged_run,unit step3 build,$(SIM_DIR)/unit/step3/build.log,$(VERILATOR) $(VERILATOR_OPTIONS) -GHYPOTHESES=$(BUILT_HYPOTHESES) --top-module step3_tb -f tests/unit/step3/files.f --Mdir $(SIM_DIR)/unit/step3/obj -o step3_tb,)
+	$(call logged_run,unit step3,$(SIM_DIR)/unit/step3/run.log,$(SIM_DIR)/unit/step3/obj/step3_tb $(VERILATOR_RUN_OPTIONS),^step3_tb PASS)
+
+# Back end: scan stitching, clock tree, routing, finish and ECO
+-include flow/backend.mk
+
+# Own sign-off scripts: rule compliance, targets, scan shift
+-include checks/checks.mk

@@ -44,3 +44,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Stream ports in scan shift
+# The shift constraints keep the functional port budgets against the 100 MHz tester clock, so the
+# stream ports are held to the same figures in that mode.
+[[timing.port]]
+name = "smem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+
+# Clock-domain crossings, all in smem_fifo, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_srch_n", "rst_smem_n"]
+reason = "asserted asynchronously at the port, each reaches only the clear of its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smem_fifo.write_pointer_gray"]
+to = ["u_smem_fifo.g_pointer_sync*.u_write_pointer_sync.*"]
+reason = "Gray-coded write pointer, so at most one bit changes per clk_smem cycle and the read side sees the old or the new count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smem_fifo.read_pointer_gray"]
+to = ["u_smem_fifo.g_pointer_sync*.u_read_pointer_sync.*"]
+reason = "Gray-coded read pointer, so at most one bit changes per clk_srch cycle and the write side sees the old or the new count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smem_fifo.write_in_reset", "u_smem_fifo.write_open"]
+reason = "reset level and open flag of the write side, levels that are held for many clk_srch cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smem_fifo.srch_active"]
+reason = "reset level of the read side, held low for at least twelve clk_srch cycles after each reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smem_fifo.entries"]
+to = ["u_smem_fifo.output_register"]
+reason = "FIFO words are written on clk_smem and read through the read mux only once the write pointer that covers them has crossed, so a word is stable while it is read"
