@@ -59,3 +59,15 @@ explains the run.
      -
      - 28,961
      - placed_h8.rst
+   * - fenced slice
+     - 670ba54
+     - 8
+     - global placement
+     - 51,879
+     - 9.3
+     - 0.0
+     -
+     -
+     -
+     - 28,846
+     - slice_fence.rst
