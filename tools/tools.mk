@@ -6,6 +6,9 @@ SYNTH = gatesyn tools/synth.tcl
 # Place and route: $(PNR) SCRIPT.tcl runs one stage script and exits, non-zero on any Tcl error
 PNR = laypnr -exit
 
+# Hook sourced by the routing and ECO stages before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/route_hook.tcl
+
 # Simulation: $(SIM) -f FILES.f --top TOP --seed N
 SIM = poppy sim
 
