@@ -122,15 +122,22 @@ set scan_enable_branch_fanout 8
 # Clock tree
 set clock_root_cell BUFx12_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_cell BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+# Longest trunk segment below the clock layers that still counts as the way into a buffer's pin
+set clock_pin_access_length 1.0
 set clock_sink_cluster 24
 set setup_margin 0
 # Hold is fixed to 15 ps beyond the SDC's 8 ps uncertainty, for the step from estimated to extracted wires
 set hold_margin 15
 
 # Global routing
-# Capacity kept free on the lower layers for pin access and the router's own detours
-set route_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# M4 is the only horizontal layer that reaches the SRAM pins, and the profile macros' pin edges need nearly
+# every M4 track there, so it keeps more than the kit's 0.25 (at 0.25, and with M2 at 0.5, a few gcells
+# at u_profile1 and u_profile2 overflowed). M6 loses its strap tracks in the router's own count already.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.20 M6 0.00 M7 0.20}
+# Signal layers that the SRAMs block, kept clear in the die margin beside a macro on the core edge
+set macro_blocked_layers {M2 M3 M4}
 # Worst setup slack below which detailed routing is not started
 set route_setup_floor -50
 set route_threads $threads

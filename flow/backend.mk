@@ -1,0 +1,76 @@
+# Back end: scan stitching, clock tree, routing, finish and ECO, each from the last stage's database
+
+.PHONY: scan-stitch cts route finish eco layout
+
+PYTHON_EXE ?= python3
+FINAL_DIR = $(BUILD_DIR)/final
+STAGE_COMMON = flow/load_design.tcl flow/stage_report.tcl flow/padding.tcl constraints/func.sdc $(SETTINGS)
+
+# $(call pnr_stage,NAME) runs flow/NAME.tcl into NAME.log and prints its run time
+define pnr_stage
+	@start=$$(date +%s); \
+	$(PNR) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): $$(($$(date +%s) - start)) s"
+endef
+
+# Scan stitching, port buffers and design repair
+SCAN_STITCH_INPUTS = $(BUILD_DIR)/place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/scan_stitch.sha: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(SCAN_STITCH_INPUTS))
+
+$(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.sha
+	$(call pnr_stage,scan_stitch)
+	@tail -1 $(BUILD_DIR)/reports/scan_chains.rpt
+
+scan-stitch: $(BUILD_DIR)/scan_stitch.odb
+
+# Clock tree and repair at both corners
+CTS_INPUTS = $(BUILD_DIR)/scan_stitch.odb flow/cts.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/cts.sha: $(BUILD_DIR)/scan_stitch.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha
+	$(call pnr_stage,cts)
+	@head -5 $(BUILD_DIR)/reports/cts_figures.rpt
+
+cts: $(BUILD_DIR)/cts.odb
+
+# Global and detailed routing
+ROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/route.tcl flow/trunk_layers.tcl $(PRE_GLOBAL_ROUTE_TCL) $(STAGE_COMMON)
+$(BUILD_DIR)/route.sha: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha
+	$(call pnr_stage,route)
+	@head -5 $(BUILD_DIR)/reports/route_figures.rpt
+
+route: $(BUILD_DIR)/route.odb
+
+# Finish: filler, final database, DEF, netlist and parasitics, then the GDS
+# The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
+FINISH_INPUTS = $(BUILD_DIR)/route.odb flow/finish.tcl flow/merge_gds.py $(STAGE_COMMON)
+$(BUILD_DIR)/finish.sha: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+# finish.tcl writes the merge's arguments from the flow settings
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py @$(FINAL_DIR)/merge_gds.args
+
+$(FINAL_DIR)/srch.odb: $(BUILD_DIR)/finish.sha
+	$(call pnr_stage,finish)
+	$(merge_gds)
+
+finish: $(FINAL_DIR)/srch.odb
+
+# ECO on the routed database; it always rewrites the final files and the GDS
+ECO_INPUTS = $(BUILD_DIR)/route.odb flow/finish.tcl flow/eco.tcl flow/trunk_layers.tcl flow/merge_gds.py $(PRE_GLOBAL_ROUTE_TCL) $(STAGE_COMMON)
+$(BUILD_DIR)/eco.sha: $(FINAL_DIR)/srch.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD_DIR)/reports/eco_figures.rpt: $(BUILD_DIR)/eco.sha
+	$(call pnr_stage,eco)
+	$(merge_gds)
+	@head -5 $@
+
+eco: $(BUILD_DIR)/reports/eco_figures.rpt
+
+layout: eco

@@ -1,0 +1,126 @@
+# Clock tree, trunk rule, timing repair at both corners and legalization
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage_input $build_dir/scan_stitch.odb
+set clock_tree_built 0
+source $flow_root/flow/load_design.tcl
+source $flow_root/flow/stage_report.tcl
+apply_padding
+
+set block [ord::get_db_block]
+
+proc register_clock_pin {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]}
+}
+proc macro_clock_pin {iterm} {
+  expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk rclk wclk}}
+}
+proc clock_repeater {inst} { regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName] }
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+  return NULL
+}
+
+# SRAM clock pins
+# They are taken off their nets while the tree is built, because the builder would give them a macro tree
+# of their own, clocked well ahead of the registers that read and write them.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![macro_clock_pin $iterm] || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins held off the tree"
+
+# Tree
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+  -sink_clustering_size $clock_sink_cluster -apply_ndr none
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] clock tree cells"
+
+# SRAM clock pins: each gets a buffer of its own beside it, driven from the net that feeds the nearest
+# register leaf below its own gate, so it sits at the same depth as those registers. A pin loads 25 fF,
+# as much as a whole register leaf, hence the larger cell.
+set index 0
+foreach {iterm root} $macro_clocks {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_registers 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[register_clock_pin $load]} { set drives_registers 1; continue }
+      if {[clock_repeater [$load getInst]]} { lappend pending [output_net [$load getInst]] }
+    }
+    if {!$drives_registers} continue
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq "" || ![clock_repeater [$driver getInst]]} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $driver] }
+  }
+  if {$best eq ""} { error "cts: no register leaf below [$root getName] for $pin_name" }
+  set leaf_cell [[lindex $best 1] getInst]
+  set parent [[lindex [lmap iterm [$leaf_cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  set master [[ord::get_db] findMaster $macro_clock_cell]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+  $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] connect $parent
+  [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
+  $iterm connect $net
+  puts "cts: $pin_name clocked by clkbuf_macro_$index beside [$leaf_cell getName] on [$parent getName]"
+  incr index
+}
+
+# Trunk rule: every clock net above the leaf level, from the ports down through repeaters and gates
+set pending [list [[$block findBTerm clk_srch] getNet] [[$block findBTerm clk_smem] getNet]]
+set trunks 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set leaf 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[register_clock_pin $load] || [macro_clock_pin $load]} { set leaf 1; continue }
+    set next [output_net [$load getInst]]
+    if {$next ne "NULL"} { lappend pending $next }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr $clock_ndr -net [$net getName]
+    incr trunks
+  }
+}
+puts "cts: $clock_ndr on $trunks trunk nets"
+
+# Constraints again with the tree built, so that port delays follow the mean register arrival
+set ::clock_tree_built 1
+read_sdc $flow_root/constraints/func.sdc
+estimate_parasitics -placement
+stage_report cts_tree
+
+# Timing repair, setup at the slow corner and hold at both
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $setup_margin
+set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: repair added $setup_cells cells for setup and [expr {[llength [$block getInsts]] - $cells_before}] for hold"
+
+apply_padding
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+stage_report cts
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

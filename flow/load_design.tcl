@@ -1,0 +1,23 @@
+# Kit, both corners, a stage database and the functional constraints
+# The caller sets stage_input and clock_tree_built before sourcing this file.
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+
+read_db $stage_input
+
+set ::clock_tree_built $clock_tree_built
+read_sdc $flow_root/constraints/func.sdc
+
+source $rc_script
+# The platform prices clock wires at 51 ohm/um, well above the M5 and M6 that the trunks use
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_thread_count $threads
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+source $flow_root/flow/padding.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layers
