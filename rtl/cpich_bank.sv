@@ -11,9 +11,9 @@ module cpich_bank #(
   input  logic        reset,
 
   input  logic        step,
-  input  logic        load,
-  input  logic        add,
+  input  logic        accumulate,
   input  logic        last,
+  input  logic        clear,
   input  logic [15:0] code,
   input  logic [19:0] sample,
 
@@ -27,45 +27,36 @@ module cpich_bank #(
 
   // Control fan-out, first level
   logic [GROUPS-1:0] group_step;
-  logic [GROUPS-1:0] group_load;
-  logic [GROUPS-1:0] group_add;
+  logic [GROUPS-1:0] group_accumulate;
   logic [GROUPS-1:0] group_last;
+  logic [GROUPS-1:0] group_clear;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     always_ff @(posedge clk) begin
       if (reset) begin
-        group_step[group] <= 1'b0;
-        group_load[group] <= 1'b0;
-        group_add[group]  <= 1'b0;
-        group_last[group] <= 1'b0;
+        group_step[group]       <= 1'b0;
+        group_accumulate[group] <= 1'b0;
+        group_last[group]       <= 1'b0;
+        group_clear[group]      <= 1'b0;
       end else begin
-        group_step[group] <= step;
-        group_load[group] <= load;
-        group_add[group]  <= add;
-        group_last[group] <= last;
+        group_step[group]       <= step;
+        group_accumulate[group] <= accumulate;
+        group_last[group]       <= last;
+        group_clear[group]      <= clear;
       end
     end
   end
 
-  // Copy marker for the energy unit, in step with the pairs
-  logic head_step;
-  logic head_last;
-  logic head_step_late;
-  logic head_last_late;
+  // Copy marker for the energy unit, high in the cycle that the pairs load their shadow chains
+  logic last_delayed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_step      <= 1'b0;
-      head_last      <= 1'b0;
-      head_step_late <= 1'b0;
-      head_last_late <= 1'b0;
-      copy           <= 1'b0;
+      last_delayed <= 1'b0;
+      copy         <= 1'b0;
     end else begin
-      head_step      <= step;
-      head_last      <= last;
-      head_step_late <= head_step;
-      head_last_late <= head_last;
-      copy           <= head_step_late & head_last_late;
+      last_delayed <= step && accumulate && last;
+      copy         <= last_delayed;
     end
   end
 
@@ -93,18 +84,18 @@ module cpich_bank #(
     localparam int GROUP = (PAIRS - 1 - pair) / PAIRS_PER_GROUP;
 
     cpich_column_pair u_pair (
-      .clk       (clk),
-      .reset     (reset),
-      .step_in   (group_step[GROUP]),
-      .load_in   (group_load[GROUP]),
-      .add_in    (group_add[GROUP]),
-      .last_in   (group_last[GROUP]),
-      .code_in   (pair_code[pair + 1]),
-      .sample_in (pair_sample[pair + 1]),
-      .code_out  (pair_code[pair]),
-      .sample_out(pair_sample[pair]),
-      .chain_in  (pair_chain[pair]),
-      .chain_out (pair_chain[pair + 1])
+      .clk          (clk),
+      .reset        (reset),
+      .step_in      (group_step[GROUP]),
+      .accumulate_in(group_accumulate[GROUP]),
+      .last_in      (group_last[GROUP]),
+      .clear_in     (group_clear[GROUP]),
+      .code_in      (pair_code[pair + 1]),
+      .sample_in    (pair_sample[pair + 1]),
+      .code_out     (pair_code[pair]),
+      .sample_out   (pair_sample[pair]),
+      .chain_in     (pair_chain[pair]),
+      .chain_out    (pair_chain[pair + 1])
     );
   end
 

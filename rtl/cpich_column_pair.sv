@@ -1,16 +1,17 @@
 // Two neighboring hypothesis columns of the pilot correlator bank.
 // Samples and code chips pass through on every chip step; the samples take one extra
-// chip of delay here, which gives each pair its own timing. The 32 sums are copied
-// into a shadow chain that shifts one half entry (I or Q) per cycle toward the head.
+// chip of delay here, which gives each pair its own timing. At the last chip of a period
+// the 32 sums are copied into a shadow chain that shifts one half entry (I or Q) per
+// cycle toward the head.
 
 module cpich_column_pair (
   input  logic        clk,
   input  logic        reset,
 
   input  logic        step_in,
-  input  logic        load_in,
-  input  logic        add_in,
+  input  logic        accumulate_in,
   input  logic        last_in,
+  input  logic        clear_in,
 
   input  logic [15:0] code_in,
   input  logic [19:0] sample_in,
@@ -23,24 +24,21 @@ module cpich_column_pair (
 
   // Local control copies
   logic step;
-  logic load;
-  logic add;
+  logic accumulate;
   logic last;
-  logic copy;
+  logic clear;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      step <= 1'b0;
-      load <= 1'b0;
-      add  <= 1'b0;
-      last <= 1'b0;
-      copy <= 1'b0;
+      step       <= 1'b0;
+      accumulate <= 1'b0;
+      last       <= 1'b0;
+      clear      <= 1'b0;
     end else begin
-      step <= step_in;
-      load <= load_in;
-      add  <= add_in;
-      last <= last_in;
-      copy <= step & last;
+      step       <= step_in;
+      accumulate <= accumulate_in;
+      last       <= last_in;
+      clear      <= clear_in;
     end
   end
 
@@ -64,8 +62,12 @@ module cpich_column_pair (
   // Sample e carries A = I + Q in bits 10e+4:10e and B = Q - I in bits 10e+9:10e+5.
   // With the code chip (SI, SQ) the real term is A, -B, B or -A and the imaginary
   // term B, A, -A or -B, so each term is a choice of A or B and a sign.
-  logic [15:0] sum_i [2][8];
-  logic [15:0] sum_q [2][8];
+  // The last chip of a period goes into the shadow chain straight from the adders and
+  // leaves the sums at zero, so no control signal sits in front of the adders.
+  logic [15:0] sum_i  [2][8];
+  logic [15:0] sum_q  [2][8];
+  logic [15:0] next_i [2][8];
+  logic [15:0] next_q [2][8];
 
   for (genvar e = 0; e < 2; e++) begin : g_hypothesis
     logic [4:0] a_value;
@@ -80,8 +82,6 @@ module cpich_column_pair (
       logic        swap;
       logic [15:0] term_i;
       logic [15:0] term_q;
-      logic [15:0] base_i;
-      logic [15:0] base_q;
 
       assign chip_i = code[2 * k];
       assign chip_q = code[2 * k + 1];
@@ -89,38 +89,42 @@ module cpich_column_pair (
 
       assign term_i = {{11{swap ? b_value[4] : a_value[4]}}, swap ? b_value : a_value} ^ {16{chip_q}};
       assign term_q = {{11{swap ? a_value[4] : b_value[4]}}, swap ? a_value : b_value} ^ {16{chip_i}};
-      assign base_i = load ? 16'd0 : sum_i[e][k];
-      assign base_q = load ? 16'd0 : sum_q[e][k];
+
+      assign next_i[e][k] = sum_i[e][k] + term_i + 16'(chip_q);
+      assign next_q[e][k] = sum_q[e][k] + term_q + 16'(chip_i);
 
       always_ff @(posedge clk) begin
-        if (load || add) begin
-          sum_i[e][k] <= base_i + term_i + 16'(chip_q);
-          sum_q[e][k] <= base_q + term_q + 16'(chip_i);
+        if (clear || (step && accumulate && last)) begin
+          sum_i[e][k] <= '0;
+          sum_q[e][k] <= '0;
+        end else if (step && accumulate) begin
+          sum_i[e][k] <= next_i[e][k];
+          sum_q[e][k] <= next_q[e][k];
         end
       end
 
 `ifndef SYNTHESIS
-      logic [16:0] wide_i;
-      logic [16:0] wide_q;
-
-      assign wide_i = {sum_i[e][k][15], sum_i[e][k]} + {term_i[15], term_i} + 17'(chip_q);
-      assign wide_q = {sum_q[e][k][15], sum_q[e][k]} + {term_q[15], term_q} + 17'(chip_i);
-
-      sum_i_overflow : assert property (@(posedge clk) disable iff (reset) add |-> wide_i[16] == wide_i[15]);
-      sum_q_overflow : assert property (@(posedge clk) disable iff (reset) add |-> wide_q[16] == wide_q[15]);
+      // Two operands of one sign that give a sum of the other sign have overflowed.
+      sum_i_overflow : assert property (@(posedge clk) disable iff (reset)
+        step && accumulate && sum_i[e][k][15] == term_i[15] |-> next_i[e][k][15] == term_i[15]);
+      sum_q_overflow : assert property (@(posedge clk) disable iff (reset)
+        step && accumulate && sum_q[e][k][15] == term_q[15] |-> next_q[e][k][15] == term_q[15]);
 `endif
     end
   end
 
   // Shadow chain
   // Entry 4k + 2e holds the real sum of code k, hypothesis e, and entry 4k + 2e + 1 its imaginary sum.
+  logic        copy;
   logic [15:0] shadow [32];
+
+  assign copy = step && accumulate && last;
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_shadow
     logic [15:0] copied;
     logic [15:0] shifted;
 
-    assign copied = entry % 2 == 0 ? sum_i[(entry / 2) % 2][entry / 4] : sum_q[(entry / 2) % 2][entry / 4];
+    assign copied = entry % 2 == 0 ? next_i[(entry / 2) % 2][entry / 4] : next_q[(entry / 2) % 2][entry / 4];
 
     if (entry == 31) begin : g_tail
       assign shifted = chain_in;

@@ -83,8 +83,10 @@ module step3 #(
   assign window_fits = window_base >= 17'(HALF)
                     && window_base + window_span <= window_limit;
 
-  logic [15:0] code_begin;
-  logic [15:0] window_begin;
+  // The window's first code chip meets the head of the bank on chip code_ready + 1,
+  // and the columns start integrating on chip window_ready + 1.
+  logic [15:0] code_ready;
+  logic [15:0] window_ready;
   logic        sample_parity;
   logic [15:0] phase_chip;
   logic [16:0] window_anchor;
@@ -159,19 +161,19 @@ module step3 #(
           slot_boundary <= slot_boundary + 4'd1;
           slot_offset   <= slot_offset == 4'd14 ? 4'd0 : slot_offset + 4'd1;
         end
-        jump_count    <= {3'd0, job_group, 3'd0};
-        sample_parity <= window_anchor[0];
-        code_begin    <= window_anchor[16:1];
-        window_begin  <= window_anchor[16:1] + 16'(HALF);
-        phase_chip    <= 16'(slot_offset) * 16'd2560;
+        jump_count <= {3'd0, job_group, 3'd0};
       end
       SETUP_JUMP_GROUP: begin
         if (jump_count != 12'd0) begin
           jump_count <= jump_count - 12'd1;
         end
+        sample_parity <= window_anchor[0];
+        code_ready    <= window_anchor[16:1] - 16'd1;
+        phase_chip    <= 16'(slot_offset) * 16'd2560;
       end
       SETUP_JUMP_CODE: begin
-        jump_count <= jump_count + 12'd1;
+        jump_count   <= jump_count + 12'd1;
+        window_ready <= code_ready + 16'(HALF);
       end
       SETUP_SAVE: begin
         jump_count <= 12'(slot_offset) * 12'd160;
@@ -249,10 +251,10 @@ module step3 #(
         if (in_valid && in_last) begin
           chips_ended <= 1'b1;
         end
-        if (chip_index == code_begin - 16'd1) begin
+        if (chip_index == code_ready) begin
           code_live <= 1'b1;
         end
-        if (chip_index == window_begin - 16'd1) begin
+        if (chip_index == window_ready) begin
           integrating <= 1'b1;
         end
         if (integrating && period_end && period == job_periods - 4'd1) begin
@@ -321,7 +323,7 @@ module step3 #(
 
     gold_gen u_gold_gen (
       .clk    (clk),
-      .load   (setup_start),
+      .load   (setup_state == SETUP_PREPARE),
       .jump_x (jump_x),
       .jump_y (setup_state == SETUP_JUMP_PHASE && jump_count != 12'd0),
       .save   (setup_state == SETUP_SAVE),
@@ -358,23 +360,23 @@ module step3 #(
 
   // Bank input
   logic        bank_step;
-  logic        bank_load;
-  logic        bank_add;
+  logic        bank_accumulate;
   logic        bank_last;
+  logic        bank_clear;
   logic [15:0] bank_code;
   logic [19:0] bank_sample;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      bank_step <= 1'b0;
-      bank_load <= 1'b0;
-      bank_add  <= 1'b0;
-      bank_last <= 1'b0;
+      bank_step       <= 1'b0;
+      bank_accumulate <= 1'b0;
+      bank_last       <= 1'b0;
+      bank_clear      <= 1'b0;
     end else begin
-      bank_step <= step;
-      bank_load <= step && integrating && phase == 10'd0;
-      bank_add  <= step && integrating && phase != 10'd0;
-      bank_last <= step && integrating && period_end;
+      bank_step       <= step;
+      bank_accumulate <= integrating;
+      bank_last       <= integrating && period_end;
+      bank_clear      <= pass_start;
     end
   end
 
@@ -394,14 +396,14 @@ module step3 #(
   ) u_bank (
     .clk      (clk),
     .reset    (reset),
-    .step     (bank_step),
-    .load     (bank_load),
-    .add      (bank_add),
-    .last     (bank_last),
-    .code     (bank_code),
-    .sample   (bank_sample),
-    .copy     (copy),
-    .chain_out(chain_data)
+    .step      (bank_step),
+    .accumulate(bank_accumulate),
+    .last      (bank_last),
+    .clear     (bank_clear),
+    .code      (bank_code),
+    .sample    (bank_sample),
+    .copy      (copy),
+    .chain_out (chain_data)
   );
 
   cpich_energy #(

@@ -103,6 +103,7 @@ module step3_tb;
   // Burst and job
   byte samples [];
   int  errors = 0;
+  int  setup_cycles_worst = 0;
   int  job_group;
   int  job_frame_slot;
   int  job_position;
@@ -312,6 +313,9 @@ module step3_tb;
       end
     end
     failed = setup_error;
+    if (cycles > setup_cycles_worst) begin
+      setup_cycles_worst = cycles;
+    end
     if (setup_done && setup_error) begin
       $error("setup_done and setup_error together");
       errors++;
@@ -482,8 +486,8 @@ module step3_tb;
     run_job("noisy pilot with gaps", 2, 30, pilot_code, pilot_hypothesis);
 
     // Window from slot 1 because p < H/2, and a code phase of 35,840 chips that
-    // wraps the code at 38,400 inside the window
-    set_job(40, 2, H / 2 - 1, 3, 1, 3, 1);
+    // wraps the code at 38,400 inside the window; group 63 makes this the longest setup
+    set_job(63, 2, H / 2 - 1, 3, 1, 3, 1);
     pilot_code = 2;
     pilot_hypothesis = H - 1;
     make_burst(pilot_code, pilot_hypothesis, 4, 2);
@@ -499,6 +503,13 @@ module step3_tb;
     pilot_hypothesis = H / 2;
     make_burst(pilot_code, pilot_hypothesis, 8, 0);
     run_job("full-scale pilot", 1, 0, pilot_code, pilot_hypothesis);
+
+    // Window ending on the last sample of the burst, so the bank finishes after chip_last
+    set_job(50, 6, 1540 - 3 * H / 2, 1, 0, 4, 2);
+    pilot_code = 1;
+    pilot_hypothesis = 2;
+    make_burst(pilot_code, pilot_hypothesis, 3, 2);
+    run_job("window at the end", 1, 20, pilot_code, pilot_hypothesis);
 
     // All zero: every energy ties at 0
     set_job(9, 14, 300, 1, 0, 1, 0);
@@ -571,6 +582,7 @@ module step3_tb;
     end
 
     if (errors == 0) begin
+      $display("longest setup: %0d cycles", setup_cycles_worst);
       $display("step3_tb PASS (HYPOTHESES %0d, seed %0d)", H, seed);
       $finish;
     end else begin
