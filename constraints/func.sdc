@@ -55,12 +55,21 @@ set_output_delay {*}$outside -min 0 $res_outputs
 set_input_delay {*}$outside -max 465 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
-# Scan ports
-# The chains are idle in this mode: scan_in reaches only the scan inputs of flops that case analysis
-# deselects, and scan_out carries no function, so neither is timed here.
-set_false_path -from [get_ports {scan_in[*]}]
-# See above: scan_out is a test output only.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports, against clk_srch
+# The chains are idle in this mode, but the ports keep a budget like the command stream's, so that the
+# stitched SI paths and the last flop of each chain stay timed.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 420 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 420 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+# Some chains begin on the FIFO's clk_smem flops, so their scan input crosses into clk_smem, which is
+# unrelated to clk_srch in this mode. The bound keeps that wire short like the other crossings.
+set smem_flops [all_registers -clock clk_smem]
+set_max_delay -ignore_clock_latency 930 -from $scan_inputs -to $smem_flops
+# See above: across unrelated clocks hold is meaningless, and scan_en at 0 deselects SI in this mode.
+set_false_path -hold -from $scan_inputs -to $smem_flops
 
 # Resets
 # rst_srch_n and rst_smem_n are asserted asynchronously and reach only the clear pins of their reset

@@ -1,6 +1,6 @@
 # Back end: scan stitching, clock tree, routing, finish and ECO, each from the last stage's database
 
-.PHONY: scan-stitch cts route finish eco layout
+.PHONY: scan-stitch cts hold-shift route finish eco layout
 
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD_DIR)/final
@@ -35,9 +35,20 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha
 
 cts: $(BUILD_DIR)/cts.odb
 
+# Hold repair in scan shift mode
+HOLD_SHIFT_INPUTS = $(BUILD_DIR)/cts.odb flow/hold_shift.tcl constraints/shift.sdc $(STAGE_COMMON)
+$(BUILD_DIR)/hold_shift.sha: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(HOLD_SHIFT_INPUTS))
+
+$(BUILD_DIR)/hold_shift.odb: $(BUILD_DIR)/hold_shift.sha
+	$(call pnr_stage,hold_shift)
+	@head -5 $(BUILD_DIR)/reports/hold_shift_shift_figures.rpt
+
+hold-shift: $(BUILD_DIR)/hold_shift.odb
+
 # Global and detailed routing
-ROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/route.tcl flow/trunk_layers.tcl $(PRE_GLOBAL_ROUTE_TCL) $(STAGE_COMMON)
-$(BUILD_DIR)/route.sha: $(BUILD_DIR)/cts.odb FORCE
+ROUTE_INPUTS = $(BUILD_DIR)/hold_shift.odb flow/route.tcl flow/trunk_layers.tcl $(PRE_GLOBAL_ROUTE_TCL) $(STAGE_COMMON)
+$(BUILD_DIR)/route.sha: $(BUILD_DIR)/hold_shift.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha

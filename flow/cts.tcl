@@ -46,9 +46,9 @@ puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] clock tree cells
 # register leaf below its own gate, so it sits at the same depth as those registers. A pin loads 25 fF,
 # as much as a whole register leaf, hence the larger cell.
 set index 0
-foreach {iterm root} $macro_clocks {
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$iterm getAvgXY] found pin_x pin_y
+foreach {macro_pin root} $macro_clocks {
+  set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   set pending [list $root]
   while {[llength $pending]} {
@@ -77,7 +77,7 @@ foreach {iterm root} $macro_clocks {
   $net setSigType CLOCK
   [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] connect $parent
   [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
-  $iterm connect $net
+  $macro_pin connect $net
   puts "cts: $pin_name clocked by clkbuf_macro_$index beside [$leaf_cell getName] on [$parent getName]"
   incr index
 }

@@ -1,5 +1,5 @@
-# Kit, both corners, a stage database and the functional constraints
-# The caller sets stage_input and clock_tree_built before sourcing this file.
+# Kit, both corners, a stage database and one mode's constraints
+# The caller sets stage_input and clock_tree_built, and may set sdc_mode (func by default).
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -11,7 +11,8 @@ foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
 read_db $stage_input
 
 set ::clock_tree_built $clock_tree_built
-read_sdc $flow_root/constraints/func.sdc
+if {![info exists sdc_mode]} { set sdc_mode func }
+read_sdc $flow_root/constraints/$sdc_mode.sdc
 
 source $rc_script
 # The platform prices clock wires at 51 ohm/um, well above the M5 and M6 that the trunks use

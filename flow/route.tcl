@@ -1,7 +1,7 @@
 # Global route with repair, then detailed route and antenna check
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage_input $build_dir/cts.odb
+set stage_input $build_dir/hold_shift.odb
 set clock_tree_built 1
 source $flow_root/flow/load_design.tcl
 source $flow_root/flow/stage_report.tcl

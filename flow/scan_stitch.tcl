@@ -184,7 +184,7 @@ while {[llength $level_sinks] > $fanout} {
       incr sum_y $y
     }
     set index [llength $next_sinks]
-    set cell [new_cell $scan_enable_cell scan_enable_${level}_$index \
+    set cell [new_cell $scan_enable_cell scan_enable_buffer_${level}_$index \
       [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     set net [new_net scan_enable_${level}_$index]
     [$cell findITerm Y] connect $net

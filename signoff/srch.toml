@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/srch/synth/srch.v"
+synth = "build/srch/synth.v"
 def = "build/srch/final/srch.def"
 gds = "build/srch/final/srch.gds"
 
@@ -65,6 +65,19 @@ name = "res_*"
 modes = ["shift"]
 input_ns = [0.0, 0.465]
 output_ns = [0.0, 0.465]
+
+# Scan ports: the command stream's budget in functional mode, 3 ns at the 10 ns tester clock in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 # Clock-domain crossings, all in smem_fifo, and the asynchronous resets
 [[crossing]]
