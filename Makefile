@@ -108,7 +108,7 @@ test-model:
 	python3 tests/model/check_model.py
 
 test-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 test-ci-flow: ci-flow
 test-equiv: equiv

@@ -323,12 +323,21 @@ The outline is a strip between the sample memory (north) and the search DSP
 starting utilization, counted on the placed netlist before the clock tree and
 repair, with scan flip-flops, padding and macros in. Its height must clear the
 84 um profile macros. The plan's first estimate was 7,750 um² of cells and
-5,715 um² of macros, about 25,900 um², or 88 um by 294 um. The outline is
-measured on each placed run until RTL freeze and then frozen.
+5,715 um² of macros, about 25,900 um², or 88 um by 294 um.
+
+The synthesized netlist at RTL freeze (HYPOTHESES 8) holds 8,614 um² of
+cells with every flip-flop counted as its scan twin, 532 um² of padding and
+5,715 um² of macros. At 52% that asks for 28,846 um² of core. The height is
+set by the profile macros (84 um) and the 4.32 um north channel above them,
+88.56 um in whole rows, so the core is 325.728 by 88.560 um and the die, with
+a 1.08 um margin, 327.888 by 90.720 um (29,746 um², aspect 3.6). That outline
+is frozen in the flow settings.
 
 The bands are sized from unit areas at one density, about 43% of the free area
 in each band, so the placer has no reason to pull a unit out of its band. The
-x figures are for a 294 um strip and scale with it.
+x figures are for a 294 um strip and scale with it (by 1.108 on the frozen
+core). The floorplan check measures each band's standard-cell density on the
+placed design and fails if the densest is more than 1.5 times the sparsest.
 
 ===============  ===========================================================
 x from west      contents
@@ -349,7 +358,10 @@ x from west      contents
 
 The profile is split so that each macro's read-modify-write registers and
 adders sit at its own pins. u_profile0 and u_profile1 share the channel
-between them, and u_profile2 has a slice east of it. The peak list reads
+between them, and u_profile2 has a slice east of it, held there by an
+exclusive fence 8 um wide, because the placer otherwise pulls that slice into
+the shared channel. u_cpich_energy faces west, toward cpich_energy's logic
+between the middle band and the macro. The peak list reads
 u_profile2 through that slice's selected 16-bit position, so only a few nets
 cross the macros. Over the macros only M5 to M7 are free, since the macros
 block M1 to M4, and M7 loses a quarter of its tracks.

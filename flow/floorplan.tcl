@@ -50,6 +50,8 @@ set rows [expr {round($core_height / $row_height)}]
 set core_width [expr {$core_needed / $core_height}]
 set core_width [expr {$core_width + $rows * (ceil($core_width / $tap_distance) + 1) * $tap_area / $start_utilization / $core_height}]
 set core_width [expr {ceil($core_width / (8 * $site_width)) * 8 * $site_width}]
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um" $core_width $core_height]
+if {[info exists frozen_core]} { lassign $frozen_core core_width core_height }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 (%d flops as scan), padding %.1f um2, macros %.1f um2" \

@@ -34,6 +34,9 @@ set slvt_max_share 0.28
 set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
+# The outline was frozen at RTL freeze from 52% starting utilization on the placed netlist. The
+# floorplan still reports the area that the netlist asks for, so growth can be seen.
+set frozen_core {325.728 88.560}
 set start_utilization 0.52
 set aspect_target 4.0
 set site_width 0.054

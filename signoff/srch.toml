@@ -112,3 +112,9 @@ scheme = "qualified"
 from = ["u_smem_fifo.entries"]
 to = ["u_smem_fifo.output_register"]
 reason = "FIFO words are written on clk_smem and read through the read mux only once the write pointer that covers them has crossed, so a word is stable while it is read"
+
+# Cells that the layout adds on purpose
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_smem flops to clk_srch flops, added by the scan stitching"
