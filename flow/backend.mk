@@ -1,6 +1,6 @@
 # Back end: scan stitching, clock tree, routing, finish and ECO, each from the last stage's database
 
-.PHONY: scan-stitch cts hold-shift route finish eco layout
+.PHONY: scan-stitch cts hold-shift route finish eco layout pictures
 
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD_DIR)/final
@@ -85,3 +85,14 @@ $(BUILD_DIR)/reports/eco_figures.rpt: $(BUILD_DIR)/eco.sha
 eco: $(BUILD_DIR)/reports/eco_figures.rpt
 
 layout: eco
+
+# Layout pictures for the documents, from the placed and the final DEF without their supply wiring
+OPENROAD ?= openroad
+define picture
+	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(1) > $(BUILD_DIR)/picture.def
+	DEF=$(BUILD_DIR)/picture.def IMAGE=$(CURDIR)/$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+endef
+
+pictures: $(BUILD_DIR)/place.odb $(FINAL_DIR)/srch.odb
+	$(call picture,$(BUILD_DIR)/place.def,doc/images/placed.png)
+	$(call picture,$(FINAL_DIR)/srch.def,doc/images/routed.png)
