@@ -74,7 +74,9 @@ this repository that covers it.
      - ``u_profile2`` gets its own read-modify-write slice at its pins, and the
        peak list reads it through one selected 16-bit position.
      - Global-route overflow and congestion over the profile macros on the
-       first routed run.
+       first routed run (run record "First full pass to GDS": no overflow,
+       0 router violations), and the slice's placement at its pins in the
+       floorplan check (run record "Fence for u_profile2's slice").
    * - R7
      - moderate
      - The outline was sized on the final 52,000-cell area, so the true start
@@ -114,4 +116,6 @@ this repository that covers it.
        scan flip-flop at the slow corner, OCV and the tree's uncommon part
        about 755 ps remain, and typical-only macros read in 240 ps.
      - Budget table corrected.
-     - Placed timing at the slow corner in the first run record.
+     - Placed timing at the slow corner in the run record "Placement at 8
+       hypotheses", and sign-off timing with the derated SRAM views in "First
+       full pass to GDS".

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow on the full design. Slack is setup at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and the
 30 ps uncertainty, estimated from placement parasitics until the design is
-routed. Hold, overflow and DRC columns stay empty until the stages that
-measure them exist. Area is the core area. The record names the page that
+routed, and from the sign-off run's extraction after that. Hold is the worst
+of both modes and all corners. Overflow is global routing's, DRC the sign-off
+deck's count beyond the rules that stock ASAP7 blocks break too. Area is the core area. The record names the page that
 explains the run.
 
 .. list-table::
@@ -71,3 +72,27 @@ explains the run.
      -
      - 28,846
      - slice_fence.rst
+   * - first routed, sign-off
+     - 419da02
+     - 8
+     - GDS, sign-off
+     - 55,092
+     - 55.4
+     - 0.0
+     - -38.8
+     - 0
+     - 0
+     - 28,808
+     - first_routed.rst
+   * - SRAMs clocked, sign-off
+     - 71b63cf
+     - 8
+     - GDS, sign-off
+     - 55,745
+     - 15.6
+     - 0.0
+     - 11.8
+     - 0
+     - 0
+     - 28,846
+     - first_routed.rst

@@ -6,53 +6,71 @@ primary-sync matched filter (step 1), code group and frame timing from the
 secondary sync codes (step 2), and the scrambling code and path timing from the
 common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
-with a 768 MHz sample clock.
+with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-Placed layout at 8 hypotheses (run "placed at 8 hypotheses", commit 94f6974):
-the three profile macros at the west end, the filter's delay macros, the
-step-2 memories in the middle band, and the pilot correlator bank to the east.
-The green bars are the reserved M7 track groups.
+The routed block: the three profile SRAMs at the west end, the filter's delay
+register files, the step-2 memories in the middle band, and the pilot
+correlator bank to the east. The green bars are the reserved M7 track groups.
 
 ## Targets and results
 
-Figures are from commit 94f6974 unless a row names another. Timing is at global
-placement only, with placement parasitics, so it is an estimate.
+The figures come from the sign-off run on commit 71b63cf
+(runs/first_routed.rst), unless a row names another source. Timing rests on
+typical-only SRAM views derated by 10%, so it is an estimate.
 
-| target | specification | measured | source |
+| target | specification | measured | checked by |
 |---|---|---|---|
-| clk_srch setup, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 930 ps | +17.1 ps at global placement | runs/placed_h8.rst |
-| step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | bench run workload |
-| placed cells | about 52,000 | 52,051 before the clock tree | runs/placed_h8.rst |
-| starting utilization | 52% | 52.5% | runs/placed_h8.rst |
-| SLVT share | at most 28% | 7.2% at placement | runs/placed_h8.rst |
-| bench, 11 runs | all pass | all pass, 5.4 s of simulation | `signoff run --only bench` |
-| coverage, lines and branches | 90% | passed (at 16 hypotheses, commit b4584f3) | `signoff run --only coverage` |
-| hold, skew, routing, IR drop, DRC, LVS | see doc/spec.rst | not run yet | |
+| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 at 930 ps | +15.6 ps | sign-off `slack` |
+| hold, SS and FF, both modes | slack >= 0 | +11.8 ps (shift, FF) | sign-off `slack` |
+| clk_srch skew | within 80 ps | 14.8 ps | sign-off `clocks`, `make targets-check` |
+| SLVT share | at most 28% | 5.4% | `make targets-check` |
+| static IR drop per rail | within 3% | 1.85% | sign-off `ir` |
+| reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | `make rules-report` |
+| scan chains | 16, balanced within 10% | 16 of 818 to 819 flops | `make targets-check`, `make scan-sim` |
+| starting utilization | 52% | 52.6% | floorplan check |
+| step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | bench run `workload` |
+| placed cells | about 52,000 | 55,745 routed (52,173 before the tree) | sign-off `placement` |
+| router and DRC violations | none | 0 and 0 | sign-off `routing`, `drc` |
+| coverage, lines and branches | 90% | 97.9% and 95.9% | sign-off `coverage` |
+| mutants, all and control | 87% and 70% | 93% and 75% | sign-off `mutants` |
+| power on the workload | | 32.1 mW, 17.7 mW of it the SRAMs' stated figures | sign-off `power` |
 
 ## State
 
+RTL freeze is declared at commit eb8c7a1. The outline is frozen from 52%
+starting utilization on the freeze netlist, measured on the run of commit
+71b63cf: core 325.728 by 88.560 um, die 327.888 by 90.720 um (29,746 um²),
+an aspect of 3.6. Later RTL changes need a reason from a report, a review or a
+failing test.
+
 Closed: the specification and interface (doc/), the review table with a test
 or run for each finding (doc/design_review.rst), the bit-exact model and its
-cases (model/, tests/cases/), the full RTL and the testbench, the constraints
-for both modes, and the flow through global placement on the designed
-floorplan with the manufacturability rules applied.
+cases, the RTL and its testbench with coverage and mutants in CI, the
+constraints for both modes, and the flow from synthesis to GDS with the
+manufacturability rules, an ECO stage and our own checks.
 
-Open: clock tree, routing, GDS and the whole sign-off run. The design is not
-signed off. Items that are not met stand in signoff/pending.
+Open: the design is not signed off yet. The last whole sign-off run (commit
+71b63cf) failed only on the unlisted scan lockup latches, now listed, and on
+the missing figure record, which the next recorded run writes. The hand-off
+views (abstract, timing model) are not built yet. signoff/pending lists
+whatever is open.
 
 ## Using it
 
 | command | does |
 |---|---|
-| `make test` | what CI runs: model self-checks, sign-off of the bench and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the constraints |
+| `make test` | what CI runs: model self-checks, sign-off of the bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the constraints |
 | `make place` | synthesis, floorplan, power grid, scan swap and global placement into build/srch/ |
+| `make layout` | the rest: scan stitching, clock tree, shift-mode hold, routing, filler, GDS and the ECO stage |
+| `make own-checks` | rule-compliance report, targets and scan shift simulation on the final database |
+| `make xcheck`, `make sim-h24`, `make unit` | four-state reset check, a build with 24 hypotheses, the unit benches |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
-| `signoff run signoff/srch.toml` | the sign-off run (this machine's `signoff` command) |
+| `signoff run signoff/srch.toml` | the whole sign-off run (this machine's `signoff` command) |
 
 The project needs the machine's synthesis, place-and-route, simulation and
-equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD itself
-for pictures, and the `signoff` command. tools/ says which tool runs each step
-and holds everything that names them. `build/` is a link to a cache folder
-and is never committed.
+equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD and
+KLayout for pictures and the GDS merge, Verilator, and the `signoff` command.
+tools/ says which tool runs each step and holds everything that names them.
+`build/` is a link to a cache folder and is never committed.
