@@ -96,3 +96,15 @@ explains the run.
      - 0
      - 28,846
      - first_routed.rst
+   * - sign-off pass
+     - 157ad85
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,745
+     - 15.6
+     - 0.0
+     - 11.8
+     - 0
+     - 0
+     - 28,846
+     - signoff_pass.rst

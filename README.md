@@ -16,14 +16,16 @@ correlator bank to the east. The green bars are the reserved M7 track groups.
 
 ## Targets and results
 
-The figures come from the sign-off run on commit 71b63cf
-(runs/first_routed.rst), unless a row names another source. Timing rests on
-typical-only SRAM views derated by 10%, so it is an estimate.
+The block is signed off: the whole sign-off run on the layout rebuilt from
+commit 157ad85 gave SIGNOFF PASS in both modes, and our own checks passed on
+the same database (runs/signoff_pass.rst). The figures below come from that
+run. Timing rests on typical-only SRAM views derated by 10%, so it is an
+estimate.
 
 | target | specification | measured | checked by |
 |---|---|---|---|
 | setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 at 930 ps | +15.6 ps | sign-off `slack` |
-| hold, SS and FF, both modes | slack >= 0 | +11.8 ps (shift, FF) | sign-off `slack` |
+| hold, SS and FF, both modes | slack >= 0 | +11.8 ps (shift mode, FF) | sign-off `slack` |
 | clk_srch skew | within 80 ps | 14.8 ps | sign-off `clocks`, `make targets-check` |
 | SLVT share | at most 28% | 5.4% | `make targets-check` |
 | static IR drop per rail | within 3% | 1.85% | sign-off `ir` |
@@ -41,21 +43,22 @@ typical-only SRAM views derated by 10%, so it is an estimate.
 
 RTL freeze is declared at commit eb8c7a1. The outline is frozen from 52%
 starting utilization on the freeze netlist, measured on the run of commit
-71b63cf: core 325.728 by 88.560 um, die 327.888 by 90.720 um (29,746 um²),
-an aspect of 3.6. Later RTL changes need a reason from a report, a review or a
-failing test.
+71b63cf and unchanged since: core 325.728 by 88.560 um, die 327.888 by
+90.720 um (29,746 um²), an aspect of 3.6. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 Closed: the specification and interface (doc/), the review table with a test
 or run for each finding (doc/design_review.rst), the bit-exact model and its
 cases, the RTL and its testbench with coverage and mutants in CI, the
-constraints for both modes, and the flow from synthesis to GDS with the
-manufacturability rules, an ECO stage and our own checks.
+constraints for both modes, the flow from synthesis to GDS with the
+manufacturability rules and an ECO stage, our own checks, and sign-off.
 
-Open: the design is not signed off yet. The last whole sign-off run (commit
-71b63cf) failed only on the unlisted scan lockup latches, now listed, and on
-the missing figure record, which the next recorded run writes. The hand-off
-views (abstract, timing model) are not built yet. signoff/pending lists
-whatever is open.
+Open: the hand-off views beyond the GDS, netlist and SPEF (abstract LEF and
+Liberty timing model) are not built yet. Seven mutants survive the testbench
+(tb/README.rst lists them). The SRAMs have no layout and typical-only timing
+views, and ASAP7 has no antenna rules or LVS deck, so those parts of sign-off
+rest on the macros' LEF and derated views. signoff/pending is empty because
+nothing fails.
 
 ## Using it
 
@@ -67,7 +70,7 @@ whatever is open.
 | `make own-checks` | rule-compliance report, targets and scan shift simulation on the final database |
 | `make xcheck`, `make sim-h24`, `make unit` | four-state reset check, a build with 24 hypotheses, the unit benches |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
-| `signoff run signoff/srch.toml` | the whole sign-off run (this machine's `signoff` command) |
+| `make signoff` | the layout rebuilt to GDS, our own checks and simulations, then the whole sign-off run (this machine's `signoff` command) |
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD and
