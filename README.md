@@ -57,7 +57,7 @@ Open: the hand-off views beyond the GDS, netlist and SPEF (abstract LEF and
 Liberty timing model) are not built yet. Seven mutants survive the testbench
 (tb/README.rst lists them). The SRAMs have no layout and typical-only timing
 views, and ASAP7 has no antenna rules or LVS deck, so those parts of sign-off
-rest on the macros' LEF and derated views. signoff/pending is empty because
+rest on the macros' LEF and derated views. There is no signoff/pending, because
 nothing fails.
 
 ## Using it
