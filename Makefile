@@ -9,7 +9,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
-.PHONY: test-model test-signoff test-ci-flow test-equiv test-early
+.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-signoff test-ci-flow test-equiv test-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,7 +102,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model signoff ci-flow equiv early
+TEST_STEPS := model bench unit xcheck sim-h24 signoff ci-flow equiv early
 
 test-model:
 	python3 tests/model/check_model.py
@@ -110,6 +110,10 @@ test-model:
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
+test-bench: bench
+test-unit: unit
+test-xcheck: xcheck
+test-sim-h24: sim-h24
 test-ci-flow: ci-flow
 test-equiv: equiv
 test-early: early
@@ -133,7 +137,7 @@ clean-flow:
 SIM_DIR = $(CURDIR)/build/sims
 BUILT_HYPOTHESES := $(shell sed -n 's/.*parameter int HYPOTHESES = \([0-9]*\).*/\1/p' rtl/srch.sv)
 
-.PHONY: xcheck unit unit-control unit-sample-path unit-step1 unit-step2 unit-step3
+.PHONY: xcheck bench bench-run unit unit-control unit-sample-path unit-step1 unit-step2 unit-step3
 
 # $(call logged_run,NAME,LOG,COMMAND,PASS_LINE) runs COMMAND into LOG and prints one
 # result line. A run passes on exit status 0 with PASS_LINE as its last line, not
@@ -158,10 +162,28 @@ XCHECK_ROOT = .
 xcheck:
 	$(call logged_run,xcheck,$(SIM_DIR)/xcheck/run.log,cd $(XCHECK_ROOT) && $(SIM) $(SIM_OPTIONS) -f tests/xcheck/files.f --top xcheck_tb --seed 1,^XCHECK PASS$$)
 
-# Top-level testbench built with another HYPOTHESES (sim-h24, sim-h16, sim-h8)
+# Top-level testbench: every run that sign-off plays, as four-state simulations
+BENCH_DIR = $(SIM_DIR)/bench
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c "import json; design = json.load(open('design.json')); print('\n'.join(design['files'] + design['bench']['files']))" > $(BENCH_DIR)/files.f
+	@ls macros/*.v >> $(BENCH_DIR)/files.f
+	@echo tests/xcheck/icg_model.sv >> $(BENCH_DIR)/files.f
+	@test -n "$(BENCH_RUNS)" || { echo "FAIL bench: no runs in design.json"; exit 1; }
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory bench-run RUN=$$run || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "BENCH PASS"; else echo "BENCH FAIL"; exit 1; fi
+
+bench-run:
+	$(call logged_run,bench $(RUN),$(BENCH_DIR)/$(RUN).log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
+
+# Top-level testbench with another HYPOTHESES (sim-h24, sim-h16, sim-h8)
 # Each size gets its own project root in $(SIM_DIR)/hN, with a copy of the RTL
 # whose default is changed, cases generated for that size and links to tb/ and
-# macros/. The copies keep their dates, so an unchanged RTL is not rebuilt.
+# macros/. Each run is a four-state simulation of its own.
 HYPOTHESES_RUNS = workload step3_full_scale config noise step2_s5
 
 sim-h%:
@@ -177,16 +199,15 @@ sim-h%:
 	@ls macros/*.v >> $(SIM_DIR)/h$*/files.f
 	@echo icg_model.sv >> $(SIM_DIR)/h$*/files.f
 	$(call logged_run,sim-h$* cases,$(SIM_DIR)/h$*/cases.log,python3 model/make_cases.py --hypotheses $* --out $(SIM_DIR)/h$*/tests/cases $(HYPOTHESES_RUNS),)
-	$(call logged_run,sim-h$* build,$(SIM_DIR)/h$*/build.log,cd $(SIM_DIR)/h$* && $(VERILATOR) $(VERILATOR_OPTIONS) --timescale 1ns/1ps --top-module srch_tb -f files.f --Mdir obj -o srch_tb,)
 	@failed=0; for run in $(HYPOTHESES_RUNS); do \
 	  $(MAKE) --no-print-directory sim-run-h$* RUN=$$run || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "SIM-H$* PASS"; else echo "SIM-H$* FAIL"; exit 1; fi
 
 sim-run-h%:
-	$(call logged_run,sim-h$* $(RUN),$(SIM_DIR)/h$*/run_$(RUN).log,cd $(SIM_DIR)/h$* && obj/srch_tb $(VERILATOR_RUN_OPTIONS) +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
+	$(call logged_run,sim-h$* $(RUN),$(SIM_DIR)/h$*/run_$(RUN).log,cd $(SIM_DIR)/h$* && $(SIM) $(SIM_OPTIONS) -f files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
 
-# Unit testbenches, each with the simulator it was written for
+# Unit testbenches
 UNIT_BENCHES = control sample-path step1 step2 step3
 
 unit:
@@ -195,26 +216,25 @@ unit:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "UNIT PASS"; else echo "UNIT FAIL"; exit 1; fi
 
-# control_tb holds rst_n low from time zero, so its reset synchronizer sees no
-# falling edge. From a random start the result unit's assertions can then fire
-# before the first clock edge, so this bench starts from zeros as it was written.
+# Every unit bench is a four-state simulation, so registers start unknown.
 unit-control:
-	$(call logged_run,unit control build,$(SIM_DIR)/unit/control/build.log,$(VERILATOR) $(VERILATOR_OPTIONS) --timescale 1ns/1ps --top-module control_tb -f tests/unit/control/files.f --Mdir $(SIM_DIR)/unit/control/obj -o control_tb,)
-	$(call logged_run,unit control,$(SIM_DIR)/unit/control/run.log,$(SIM_DIR)/unit/control/obj/control_tb +verilator+seed+1,^BENCH PASS$$)
+	$(call logged_run,unit control,$(SIM_DIR)/unit/control/run.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/control/files.f --top control_tb --seed 1,^BENCH PASS$$)
 
 unit-sample-path:
 	$(call logged_run,unit sample_path,$(SIM_DIR)/unit/sample_path/files.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files.f --top sample_path_tb --seed 1 +seed=1,^PASS sample_path_tb)
 	$(call logged_run,unit sample_path late synchronizer,$(SIM_DIR)/unit/sample_path/files_late.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files_late.f --top sample_path_tb --seed 1 +seed=1,^PASS sample_path_tb)
 
+# The step-1 bench first checks the Golay seeds it uses, then runs with two seeds.
 unit-step1:
-	$(call logged_run,unit step1,$(SIM_DIR)/unit/step1.log,tests/unit/step1/run.sh $(SIM_DIR)/unit/step1,BENCH PASS)
+	$(call logged_run,unit step1 seeds,$(SIM_DIR)/unit/step1/seeds.log,python3 tests/unit/step1/golay_seeds.py,pass$$)
+	$(call logged_run,unit step1 seed 1,$(SIM_DIR)/unit/step1/run_1.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/step1/files.f --top step1_tb --seed 1,^BENCH PASS$$)
+	$(call logged_run,unit step1 seed 2,$(SIM_DIR)/unit/step1/run_2.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/step1/files.f --top step1_tb --seed 2,^BENCH PASS$$)
 
 unit-step2:
 	$(call logged_run,unit step2,$(SIM_DIR)/unit/step2.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/step2/step2.f --top step2_tb --seed 1,^PASS step2 unit bench)
 
 unit-step3:
-	$(call logged_run,unit step3 build,$(SIM_DIR)/unit/step3/build.log,$(VERILATOR) $(VERILATOR_OPTIONS) -GHYPOTHESES=$(BUILT_HYPOTHESES) --top-module step3_tb -f tests/unit/step3/files.f --Mdir $(SIM_DIR)/unit/step3/obj -o step3_tb,)
-	$(call logged_run,unit step3,$(SIM_DIR)/unit/step3/run.log,$(SIM_DIR)/unit/step3/obj/step3_tb $(VERILATOR_RUN_OPTIONS),^step3_tb PASS)
+	$(call logged_run,unit step3,$(SIM_DIR)/unit/step3/run.log,$(SIM) $(SIM_OPTIONS) -GHYPOTHESES=$(BUILT_HYPOTHESES) -f tests/unit/step3/files.f --top step3_tb --seed 1,^step3_tb PASS)
 
 # Back end: scan stitching, clock tree, routing, finish and ECO
 -include flow/backend.mk
@@ -222,9 +242,10 @@ unit-step3:
 # Own sign-off scripts: rule compliance, targets, scan shift
 -include checks/checks.mk
 
-# Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views and
-# simulations, then the
-# sign-off command
+# Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
+# and their check, our simulations, then the sign-off command. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
 .PHONY: signoff
-signoff: layout own-checks views views-check xcheck sim-h24
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/srch
+SIGNOFF_FLAGS ?=
+signoff: layout own-checks views views-check bench unit xcheck sim-h24
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/srch
