@@ -15,15 +15,10 @@ SIM = poppy sim
 # Equivalence: $(EQUIV) NETLIST STAGES_DIR OUT_DIR RTL_FILES... proves the netlist equal to the RTL
 EQUIV = tclsh tools/equiv.tcl
 
-# Own simulations
+# Own simulations, all four-state: the unit benches, the top-level testbench at other
+# HYPOTHESES, the four-state reset check and the scan shift simulation
 # Four-state runs: $(SIM) $(SIM_OPTIONS) -f FILES.f --top TOP --seed N
 SIM_OPTIONS = --timescale 1ns/1ps --threads 4 --build-threads 4
-
-# Two-state testbench builds: $(VERILATOR) $(VERILATOR_OPTIONS) --top-module TOP -f FILES.f --Mdir DIR -o NAME
-# Assertions are compiled in, and runs start from a random state as netlist runs do in sign-off.
-VERILATOR = verilator
-VERILATOR_OPTIONS = --binary --timing --assert -Wno-fatal -j 4 --x-initial unique --x-assign unique
-VERILATOR_RUN_OPTIONS = +verilator+rand+reset+2 +verilator+seed+1
 
 # Own sign-off scripts
 # Gate-level runs with the kit's cell models: $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) -f FILES.f NETLIST --top TOP
