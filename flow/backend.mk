@@ -86,15 +86,19 @@ eco: $(BUILD_DIR)/reports/eco_figures.rpt
 
 layout: eco
 
-# Layout pictures for the documents, from the placed and the final DEF without their supply wiring
+# Layout pictures for the documents. The routed picture is drawn from the final DEF without its
+# supply wiring.
 OPENROAD ?= openroad
 define picture
 	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(1) > $(BUILD_DIR)/picture.def
 	DEF=$(BUILD_DIR)/picture.def IMAGE=$(CURDIR)/$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 endef
 
-pictures: $(BUILD_DIR)/place.odb $(FINAL_DIR)/srch.odb
-	$(call picture,$(BUILD_DIR)/place.def,doc/images/placed.png)
+# The unit picture: the final placement with each top-level unit's cells in a color of its own
+PYTHON_EXE ?= python3
+pictures: $(FINAL_DIR)/srch.odb
+	DEF=$(FINAL_DIR)/srch.def OUT=$(BUILD_DIR)/unit_boxes QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/unit_boxes.tcl > $(BUILD_DIR)/unit_boxes.log 2>&1 || { tail -20 $(BUILD_DIR)/unit_boxes.log; exit 1; }
+	$(PYTHON_EXE) flow/unit_picture.py $(BUILD_DIR)/unit_boxes doc/images/units.png --title "srch, final placement at commit $$(git rev-parse --short HEAD)"
 	$(call picture,$(FINAL_DIR)/srch.def,doc/images/routed.png)
 
 # Hand-off views of the final database: abstract and pin order, a timing model per corner, and copies of
