@@ -9,7 +9,7 @@ CHECKS_DIR = $(CURDIR)/build/checks
 # $(call checked_run,LOG,COMMAND,PREFIX) runs COMMAND into LOG, prints its lines that start with
 # PREFIX and its errors, and keeps its exit status
 define checked_run
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_DIR) $(dir $(1))
 	@$(2) > $(1) 2>&1; status=$$?; \
 	grep -E '^($(3)|Error|ERROR|FATAL)' $(1); \
 	if [ $$status -ne 0 ]; then echo "FAIL: exit $$status, log in $(1)"; fi; \
