@@ -9,7 +9,9 @@ the cells it does not create, but names most gates only by a number, so a cell
 without a unit name takes the unit of the nearest named cell through the
 signal nets (nets of more than FANOUT_LIMIT pins, such as clocks, resets and
 scan enable, are not followed). Ties go to the unit that more of the nearest
-named cells belong to. Cells that reach no named cell are drawn in gray.
+named cells belong to. The clock tree's buffers, which sit on clock nets only
+and reach no named cell, are drawn in black, and any other cell that reaches
+no named cell in gray.
 Macros are outlined and named; tap, edge and filler cells are left out.
 The picture is drawn with KLayout's layout view and saved as PNG.
 """
@@ -33,6 +35,8 @@ UNITS = [
      ("u_cmd_if", "u_seq", "u_res_if", "u_reset_srch", "u_reset_smem", "u_gate_step"), 0xd62728),
 ]
 UNNAMED_COLOR = 0x9a9a9a
+CLOCK_COLOR = 0x101010
+CLOCK_PREFIX = "clkbuf"  # the clock tree builder's buffers, on clock nets only
 LABEL_SIZE = 2.2  # um, macro names
 KEY_SIZE = 3.0  # um, key and title
 MACRO_COLOR = 0x303030
@@ -111,6 +115,7 @@ def draw(instances, unit, image, width, title):
     top = layout.create_cell("units")
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
     unnamed_layer = layout.layer(9, 0)
+    clock_layer = layout.layer(8, 0)
     macro_layer = layout.layer(20, 0)
     outline_layer = layout.layer(21, 0)
     text_layer = layout.layer(30, 0)
@@ -143,8 +148,11 @@ def draw(instances, unit, image, width, title):
                   vertical=(x1 - x0) < (y1 - y0), centered=True)
         elif kind == "cell":
             index = unit.get(name)
+            if index is None and name.startswith(CLOCK_PREFIX):
+                index = "clock"
             counts[index] += 1
-            top.shapes(unnamed_layer if index is None else unit_layers[index]).insert(box(x0, y0, x1, y1))
+            layer = {None: unnamed_layer, "clock": clock_layer}.get(index)
+            top.shapes(unit_layers[index] if layer is None else layer).insert(box(x0, y0, x1, y1))
 
     # Die outline, from the instances' extent rounded out to the core margin
     die = box(0, 0, x_max + 1.08, y_max + 1.08)
@@ -154,6 +162,7 @@ def draw(instances, unit, image, width, title):
     key_y = -6.0
     column = 0.0
     entries = [(label, layer) for (label, _, _), layer in zip(UNITS, unit_layers)]
+    entries.append(("clock tree buffers", clock_layer))
     entries.append(("no named cell reached", unnamed_layer))
     entries.append(("SRAM macro, named", macro_layer))
     per_row = 3
@@ -183,6 +192,7 @@ def draw(instances, unit, image, width, title):
         view.insert_layer(view.end_layers(), properties)
 
     add(unnamed_layer, UNNAMED_COLOR, UNNAMED_COLOR, 0)
+    add(clock_layer, CLOCK_COLOR, CLOCK_COLOR, 0)
     for layer, (_, _, color) in zip(unit_layers, UNITS):
         add(layer, color, color, 0)
     add(macro_layer, 0xe8e8e8, MACRO_COLOR, 0, 2)
@@ -214,6 +224,7 @@ def main():
     print(f"unit picture: {cells} cells, {named} named, {macros} macros")
     for index, (label, _, _) in enumerate(UNITS):
         print(f"  {counts[index]:6d}  {label}")
+    print(f"  {counts['clock']:6d}  clock tree buffers")
     print(f"  {counts[None]:6d}  no named cell reached")
 
 
