@@ -16,7 +16,7 @@ order are written again only when the content of what they are made from
 changes (the final database and parasitics, the constraints, the flow
 settings or the scripts), and the copies whenever their source is newer. The
 figures on this page come from the views of the sign-off run of commit
-bab2ff4 (runs/second_review.rst). Timing figures are estimates,
+8ab09d1, rebuilt from a clean checkout (runs/closure.rst). Timing figures are estimates,
 because the SRAM views are typical only.
 
 Hand-off files

@@ -120,3 +120,15 @@ explains the run.
      - 0
      - 28,846
      - second_review.rst
+   * - closure, clean checkout
+     - 8ab09d1
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,348
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - closure.rst

@@ -8,19 +8,25 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
-![Routed layout](doc/images/routed.png)
+![Final placement by unit](doc/images/units.png)
 
-The routed block: the three profile SRAMs at the west end, the filter's delay
-register files, the step-2 memories in the middle band, and the pilot
-correlator bank to the east. The green bars are the reserved M7 track groups.
+The final placement of the signed-off block, each top-level unit's cells in a
+color of its own: step 1's three profile SRAMs and the matched filter's delay
+register files at the west end, the sample FIFO and distributor on the north
+edge where the samples enter, step 2, the control units and step 1's peak
+list in the middle over the south edge's command and result pins, and the
+pilot correlator bank of step 3 to the east. Cells take their unit from their instance name, or
+from the nearest named cell through the nets (flow/unit_picture.py). The
+routed layout is in doc/images/routed.png.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run on the layout rebuilt from
-commit bab2ff4 gave SIGNOFF PASS in both modes, and our own checks and the
-hand-off views' check passed on the same database (runs/second_review.rst).
-The figures below come from that run. Timing rests on typical-only SRAM views
-derated by 10%, so it is an estimate.
+The block is signed off: one `make signoff` from a fresh clone of commit
+8ab09d1, with an empty build folder, rebuilt the layout to GDS with the ECO
+stage and gave SIGNOFF PASS in both modes under the frozen-outline goal, and
+our own checks, the hand-off views' check and our simulations passed on the
+same database (runs/closure.rst). The figures below come from that run.
+Timing rests on typical-only SRAM views derated by 10%, so it is an estimate.
 
 | target | specification | measured | checked by |
 |---|---|---|---|
@@ -32,11 +38,12 @@ derated by 10%, so it is an estimate.
 | reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | `make rules-report` |
 | scan chains | 16, balanced within 10% | 16 of 818 to 819 flops | `make targets-check`, `make scan-sim` |
 | starting utilization | 52% | 52.5% | floorplan check |
+| die area, outline frozen at RTL freeze | at most 29,746 um² (327.888 by 90.720 um) | 29,746 um² | sign-off `goals` |
 | step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | bench run `workload` |
 | placed cells | about 52,000 | 55,348 routed (51,729 before the tree) | sign-off `placement` |
 | router and DRC violations | none | 0 and 0 | sign-off `routing`, `drc` |
 | coverage, lines and branches | 90% | 98.6% and 96.6% | sign-off `coverage` |
-| mutants, all and control | 87% and 70% | 97% (29 of 30) and 100% (20 of 20) | sign-off `mutants` |
+| mutants, all and control | 87% and 70% | 100% (30 of 30) and 100% (20 of 20) | sign-off `mutants` |
 | power on the workload | | 32.0 mW, 17.7 mW of it the SRAMs' stated figures | sign-off `power` |
 
 ## State
@@ -57,11 +64,11 @@ mutants in CI, the constraints for both modes, the flow from synthesis to GDS
 with the manufacturability rules and an ECO stage, the hand-off views (GDS,
 abstract LEF, timing models at the slow and fast corners, netlist, SPEF,
 constraints, pin order and rule-compliance report) with the integration notes
-(doc/integration.rst), our own checks, and sign-off.
+(doc/integration.rst), our own checks, and sign-off under the frozen-outline
+goal, rebuilt from a clean checkout by one command (runs/closure.rst).
 
-Open: one mutant survives the testbench (tb/README.rst says why). The SRAMs
-have no layout and typical-only timing views, and ASAP7 has no antenna rules
-or LVS deck, so those parts of sign-off rest on the macros' LEF and derated
+Open: the SRAMs have no layout and typical-only timing views, and ASAP7 has
+no antenna rules or LVS deck, so those parts of sign-off rest on the macros' LEF and derated
 views. The 13-bit saturation at the step-3 copy cannot be reached from 4-bit
 samples (model/README.rst). The timing of a reset's assertion within its own
 domain is checked by no tool and rests on the reasoning in the specification.
@@ -71,17 +78,19 @@ There is no signoff/pending, because nothing fails.
 
 | command | does |
 |---|---|
-| `make test` | what CI runs: model self-checks, sign-off of the bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the constraints |
+| `make test` | what CI runs: model self-checks, the bench runs, unit benches, four-state reset check and 24-hypothesis runs on the team's simulator, sign-off of the bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the constraints |
 | `make place` | synthesis, floorplan, power grid, scan swap and global placement into build/srch/ |
 | `make layout` | the rest: scan stitching, clock tree, shift-mode hold, routing, filler, GDS and the ECO stage |
 | `make own-checks` | rule-compliance report, targets and scan shift simulation on the final database |
 | `make views` | the hand-off views of the final database into build/srch/views/: GDS, abstract LEF, timing models at the slow and fast corners, netlist, SPEF, constraints, pin order and rule-compliance report; `make views-check` holds them against the netlist and outline (doc/integration.rst) |
-| `make xcheck`, `make sim-h24`, `make unit` | four-state reset check, a build with 24 hypotheses, the unit benches |
+| `make bench`, `make unit`, `make xcheck`, `make sim-h24` | four-state simulations: the twelve testbench runs, the unit benches, the reset check, five runs with 24 hypotheses |
+| `make pictures` | the unit picture and the routed picture of the final database into doc/images/ |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
-| `make signoff` | the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command) |
+| `make signoff` | the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD and
-KLayout for pictures and the GDS merge, Verilator, and the `signoff` command.
+KLayout for pictures and the GDS merge, Verilator (which the `signoff`
+command uses for its own bench builds), and the `signoff` command.
 tools/ says which tool runs each step and holds everything that names them.
 `build/` is a link to a cache folder and is never committed.
