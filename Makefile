@@ -244,8 +244,14 @@ unit-step3:
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
 # and their check, our simulations, then the sign-off command. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
-.PHONY: signoff
+# run's figures to runs/signoff.csv. RELEASE=1 (or make release) applies the release bars, under
+# which nothing may be open, and reports into a folder of its own.
+.PHONY: signoff release
 SIGNOFF_FLAGS ?=
+RELEASE ?=
+SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
 signoff: layout own-checks views views-check bench unit xcheck sim-h24
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/srch
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1

@@ -16,33 +16,39 @@ order are written again only when the content of what they are made from
 changes (the final database and parasitics, the constraints, the flow
 settings or the scripts), and the copies whenever their source is newer. The
 figures on this page come from the views of the sign-off run of commit
-8ab09d1, rebuilt from a clean checkout (runs/closure.rst). Timing figures are estimates,
-because the SRAM views are typical only.
+8ab09d1, rebuilt from a clean checkout (runs/closure.rst). Timing figures
+that rest on an SRAM are estimates (see What the views leave out).
 
 Hand-off files
 --------------
 
-==================  =============================================================  ====================
-file                contents                                                       written by
-==================  =============================================================  ====================
-``srch.gds``        the routed block with the standard cells merged in              ``make layout``
-``srch.lef``        abstract: outline, pins and obstructions, with the reserved     ``make views``
-                    M7 tracks left open
-``srch_slow.lib``   timing model at SS, 0.63 V, 100 C, functional mode             ``make views``
-``srch_fast.lib``   timing model at FF, 0.77 V, 0 C, functional mode               ``make views``
-``srch.v``          routed netlist without fill cells                              ``make layout``
-``srch.spef``       parasitics extracted from the final database                   ``make layout``
-``srch_func.sdc``   constraints of the functional mode                             project constraints
-``srch_shift.sdc``  constraints of the scan shift mode                             project constraints
-``srch_pins.csv``   pin order: pin, edge, index along the edge, layer, centre x    ``make views``
-                    and y in um
-``srch_rules.rpt``  rule-compliance report of the final database                   ``make rules-report``
-==================  =============================================================  ====================
+Every file lies in ``build/srch/views/`` after ``make views``, which first
+builds what it copies. The last column names the command that makes each
+file, from which ``make views`` takes it.
 
-``make views`` copies the files that other targets write. The kit has no
-layout for the SRAMs, so they stay empty cells in the GDS (``fakeram_256x128``,
-``fakeregfile_64x64``, ``fakeregfile_32x46``, ``fakeram7_256x32`` and
-``fakeram7_128x64``), and the top's GDS merge must accept them as such. Both
+==================  ============================================================  =====================
+file                contents                                                      built by
+==================  ============================================================  =====================
+``srch.gds``        the routed block with the standard cells merged in, after     ``make layout``
+                    the ECO stage
+``srch.lef``        abstract: outline, pins and obstructions, with the reserved   ``make views``
+                    M7 tracks left open (flow/views.tcl)
+``srch_slow.lib``   timing model at SS, 0.63 V, 100 C, functional mode            ``make views``
+                    (flow/views.tcl)
+``srch_fast.lib``   timing model at FF, 0.77 V, 0 C, functional mode              ``make views``
+                    (flow/views.tcl)
+``srch.v``          routed netlist without fill cells                             ``make layout``
+``srch.spef``       parasitics extracted from the final database                  ``make layout``
+``srch_func.sdc``   constraints of the functional mode, a copy of                 ``make views``
+                    constraints/func.sdc
+``srch_shift.sdc``  constraints of the scan shift mode, a copy of                 ``make views``
+                    constraints/shift.sdc
+``srch_pins.csv``   pin order: pin, edge, index along the edge, layer, centre x   ``make views``
+                    and y in um (flow/views.tcl)
+``srch_rules.rpt``  rule-compliance report of the final database                  ``make rules-report``
+==================  ============================================================  =====================
+
+``make views`` copies the files that other targets write. Both
 SDC files take their port budgets against the mean clock arrival at the block's
 registers through ``at_mean_arrival``, a procedure from the SDC file of the
 sign-off command, which they source. So they read only where that command is
@@ -143,27 +149,46 @@ the slow corner. About 235 ps of that is the block's latency, so it leaves
 about 250 ps after the registers' clock, well inside the 435 ps that a 930 ps
 cycle leaves after the 465 ps budget and the 30 ps uncertainty.
 
-What the timing model leaves out
---------------------------------
+What the views leave out
+------------------------
 
-* Only the functional mode is modelled. ``scan_en`` is held low there, so it
-  has no arcs, and its pin carries 18.9 fF of the scan enable tree. Scan shift
-  is timed from ``srch_shift.sdc`` on the netlist.
+These are the limits of the hand-off package as a whole, stated here once.
+
+* **Functional mode only in the timing models.** ``scan_en`` is held low
+  there, so it has no arcs, and its pin carries 18.9 fF of the scan enable
+  tree. Scan shift is timed from ``srch_shift.sdc`` on the netlist and
+  parasitics.
+* **Typical-only SRAM views.** The kit's SRAMs have a typical Liberty view
+  only, which serves both corners derated by 10%, and no layout. So every
+  timing and power figure that rests on an SRAM is an estimate, and the SRAMs
+  stay empty cells in the GDS (``fakeram_256x128``, ``fakeregfile_64x64``,
+  ``fakeregfile_32x46``, ``fakeram7_256x32`` and ``fakeram7_128x64``), which the
+  top's GDS merge must accept as such. No port path reaches an SRAM, because
+  every stream port is registered at the boundary, but the model's minimum
+  period of ``clk_srch`` counts the register paths through them too.
+* **No antenna rules or LVS deck in the kit.** The GDS passed the kit's DRC
+  deck, and sign-off traced its metal and vias to the cells' pins, but no
+  antenna ratio was computed and no device was extracted. The LEF carries no
+  antenna figures for the block's pins.
+* **The timing of a reset's assertion within its own domain.** Each reset
+  synchronizer asserts its output without a clock, and no tool times that
+  edge against the registers of its domain. It rests on the reasoning of the
+  Clifden-SRCH specification, section Clocks, resets and test: every
+  flip-flop that samples the asserting reset is held in reset for at least
+  two edges. The constraints exempt the resets' hold, so the models give
+  ``rst_srch_n`` and ``rst_smem_n`` a setup arc only.
+
+How the models were written adds these:
+
 * Port delays and loads are set aside when the model is written. The setup
   and hold arcs carry the block's 5% OCV derates, and the minimum period
   carries them and the 30 ps setup uncertainty as well, but the
   clock-to-output arcs and the clock latencies are written without derates.
   So the top applies its own derates and uncertainty as usual.
-* The SRAM views are typical only and serve both corners, so every figure that
-  rests on an SRAM is an estimate. No port path reaches an SRAM, because every
-  stream port is registered at the boundary, but the model's minimum period
-  of ``clk_srch`` (911 ps at the slow corner) counts the register paths
-  through them too.
 * Exceptions with ``-to`` are left out. So ``scan_in[5]`` to ``scan_in[9]``,
   whose chains begin on ``clk_smem`` flip-flops, get setup and hold arcs against
   ``clk_smem``, where the constraints bound them by a maximum delay and exempt
-  them from hold. The two resets have a setup arc only, because their hold is
-  exempt too.
+  them from hold.
 * Register paths inside the block appear only through the minimum period, and
   the models carry no power figures. The block drew 32.0 mW on the sign-off
   workload.

@@ -87,6 +87,7 @@ There is no signoff/pending, because nothing fails.
 | `make pictures` | the unit picture and the routed picture of the final database into doc/images/ |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
 | `make signoff` | the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make release` | the same as `make signoff` under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); its report is in build/signoff/srch-release/ |
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD and
