@@ -232,22 +232,46 @@ def window_error(hypotheses):
 
 
 def tables(hypotheses):
-    cell = Cell(group=10, code=4, frame_start=13 * SLOT_SAMPLES + 1500,
+    # Slot timing 5,100 puts each slot's window in step 2 at the end of the slot, so the last
+    # energies are written after the pass's last quad has been taken.
+    cell = Cell(group=10, code=4, frame_start=13 * SLOT_SAMPLES + 5100,
                 paths=[Path(0, phase_gain(1.0, 130))], data=0.3)
     bursts = [make_burst([cell], 3, 1.0, 601)]
-    commands = (table_load(0, TABLE) + job(8, 3, 3)
-                + table_load(1, TABLE_BANK1) + job(9, 2, 3, bank=1))
-    passes = [(0, pass_beats(3))] * 3
     reversed_group = 63 - cell.group
+    # Error 1 for a table write of four words, whose entry must not be written, and for a
+    # job word with steps 0 and peak 7 that stands right ahead of a step-2 job on peak 0.
+    overlong = table_write(1, reversed_group, TABLE_BANK1[0])
+    overlong = overlong[:2] + [(0, overlong[2][1]), (1, 0)]
+    commands = (table_load(0, TABLE) + job(8, 3, 3)
+                + table_load(1, TABLE_BANK1) + overlong + job(12, 0, 3, peak=7)
+                + job(9, 2, 3, bank=1))
+    passes = [(0, pass_beats(3))] * 3
 
     def verify(jobs):
         check_step1("tables", jobs[0], cell)
+        check(jobs[0]["peaks"][0][0] == slot_timing(cell), "tables", "the cell is not entry 0")
         check_step2("tables", jobs[0], cell)
-        check_step2("tables", jobs[1], cell, group=reversed_group)
+        check(jobs[1].get("error") == 1, "tables", "the job word with steps 0 is not refused")
+        check_step2("tables", jobs[2], cell, group=reversed_group)
+        written = Searcher(hypotheses)
+        written.run(table_load(0, TABLE) + job(8, 3, 3) + table_load(1, TABLE_BANK1)
+                    + table_write(1, reversed_group, TABLE_BANK1[0]) + job(9, 2, 3, bank=1),
+                    bursts, passes)
+        check(written.jobs[1]["metrics"].max() != jobs[2]["metrics"].max(), "tables",
+              "writing the overlong entry changes no result")
+        elsewhere = Searcher(hypotheses)
+        elsewhere.run(table_load(0, TABLE) + job(8, 3, 3) + table_load(1, TABLE_BANK1)
+                      + job(9, 2, 3, bank=1, peak=7), bursts, passes)
+        check(elsewhere.jobs[1]["position"] != jobs[2]["position"]
+              and elsewhere.jobs[1]["metrics"].max() != jobs[2]["metrics"].max(), "tables",
+              "peak list entry 7 gives the same step-2 result")
 
     about = ("Bank 0 is loaded, a job with steps 1 and 2 runs on it (S = 3), bank 1 is loaded with "
              "the groups in reverse order while that job runs, then a step-2 job runs on bank 1. "
-             "The cell is group 10, which bank 1 holds as group 53.")
+             "The cell is group 10, which bank 1 holds as group 53. Its slot timing of 5,100 puts "
+             "the last step-2 window 5 quads before the end of each pass. Between the jobs stand "
+             "a group table write of four words to bank 1 group 53 and a job word with steps 0 "
+             "and peak 7, each giving error 1.")
     return bursts, commands, passes, verify, about
 
 
