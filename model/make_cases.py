@@ -205,14 +205,18 @@ def step3_full_scale(hypotheses):
 
 
 def window_error(hypotheses):
-    cell = Cell(group=9, code=0, frame_start=2 * SLOT_SAMPLES + 3000,
-                paths=[Path(0, phase_gain(1.2, 300))])
+    # Frame chip 0 at p = 3,576 (for 8 hypotheses) gives frame slot 0, so the last step-3 job
+    # runs on the reset group and frame slot, and its window of 1,024 chips at b = 0 ends on
+    # the last sample of the pass.
+    position = SLOT_SAMPLES + TAIL_SAMPLES + 4 - 2 * 1024 - 3 * hypotheses // 2
+    cell = Cell(group=0, code=6, frame_start=position, paths=[Path(0, phase_gain(1.2, 300))])
     # the dropped step-3 passes hold another cell and have other lengths
     other = Cell(group=50, code=2, frame_start=6 * SLOT_SAMPLES + 1700,
                  paths=[Path(0, phase_gain(1.2, 110))])
     bursts = [make_burst([cell], 1, 0.8, 501), make_burst([other], 2, 0.8, 502)]
-    commands = job(6, 4, 1, dual=True, long=True, periods=15) + job(7, 1, 1)
-    passes = [(1, pass_beats(2)), (1, 300), (0, pass_beats(1))]
+    commands = (job(6, 4, 1, dual=True, long=True, periods=15) + job(7, 1, 1)
+                + job(8, 4, 1, periods=2))
+    passes = [(1, pass_beats(2)), (1, 300), (0, pass_beats(1)), (0, pass_beats(1))]
 
     def verify(jobs):
         check(jobs[0].get("error") == 3, "window_error", "the long window did not give error 3")
@@ -223,11 +227,19 @@ def window_error(hypotheses):
         wrong.run(job(7, 1, 1), bursts, passes[:1])
         check(wrong.jobs[0]["peaks"][0] != jobs[1]["peaks"][0], "window_error",
               "the first dropped pass gives the same peak")
+        check(jobs[1]["peaks"][0][0] == slot_timing(cell), "window_error", "the cell is not entry 0")
+        check(jobs[2]["window_slot"] == 0, "window_error", "the last window is not at burst slot 0")
+        last = jobs[2]["position"] + 2 * 1024 + 3 * hypotheses // 2 - 5
+        check(last == SLOT_SAMPLES + TAIL_SAMPLES - 1, "window_error",
+              f"the last window ends at sample {last}, not at the end of the pass")
+        check_step3("window_error", jobs[2], cell, hypotheses)
 
     about = ("A two-antenna step-3 job with S = 1, N_coh 1024 and M 15, whose window fits nowhere "
              "(error 3). Its two step-3 passes are taken and dropped before the error packet: "
              "burst 1, another cell, once with 1,344 beats and once with 300. Then a step-1 job "
-             "with S = 1 on burst 0.")
+             "with S = 1 on burst 0, and a step-3 job with S = 1, N_coh 512 and M 2 on the peak "
+             f"it found ({position:,}), the reset group 0 and frame slot 0. Its window needs the "
+             "last sample of the pass, so the correlators must finish after the pass's last chip.")
     return bursts, commands, passes, verify, about
 
 
