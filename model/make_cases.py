@@ -20,7 +20,8 @@ ROOT = FilePath(__file__).resolve().parent.parent
 GENERATOR = "model/make_cases.py"
 END_MARKER_WORD = 0xFFFFFFFFF
 END_MARKER_PASS = 0xFFFFFFFF
-LIMITS = {"beats": 15 * 640 + 64, "commands": 1024, "expected": 256, "passes": 16}
+LIMITS = {"beats": 15 * 640 + 64, "commands": 1024, "expected": 256, "passes": 48}
+START_BEATS = 64
 
 TABLE = comma_free_table()
 TABLE_BANK1 = permuted_table(TABLE)
@@ -351,7 +352,8 @@ def write_case(folder, bursts, commands, passes, expected, about, hypotheses):
         beats = bursts[number] if number < len(bursts) else np.zeros(1, dtype=np.uint64)
         write_lines(folder / f"burst{number}.hex", [f"{int(beat):016x}" for beat in beats])
     write_lines(folder / "passes.hex",
-                [f"{(burst << 28) | count:08x}" for burst, count in passes] + [f"{END_MARKER_PASS:08x}"])
+                [f"{(burst << 28) | (start // START_BEATS << 20) | count:08x}" for burst, count, start in passes]
+                + [f"{END_MARKER_PASS:08x}"])
     write_lines(folder / "commands.hex",
                 [f"{(last << 32) | word:09x}" for last, word in commands] + [f"{END_MARKER_WORD:09x}"])
     write_lines(folder / "expected.hex",
@@ -360,18 +362,26 @@ def write_case(folder, bursts, commands, passes, expected, about, hypotheses):
     (folder / "about.txt").write_text(header + "\n" + about + "\n")
 
 
+# A pass may start at a multiple of START_BEATS into its burst, given as a third field.
+# The model reads every pass from the start of a burst, so it gets one burst per pass.
+def model_inputs(bursts, passes):
+    own = [bursts[burst][start:] for burst, _, start in passes]
+    return own, [(number, count) for number, (_, count, _) in enumerate(passes)]
+
+
 def build(name, hypotheses):
     bursts, commands, passes, verify, about = CASES[name](hypotheses)
+    passes = [entry if len(entry) == 3 else (*entry, 0) for entry in passes]
     model = Searcher(hypotheses)
-    expected = model.run(commands, bursts, passes)
+    expected = model.run(commands, *model_inputs(bursts, passes))
     check(model.next_pass == len(passes), name, f"the jobs took {model.next_pass} of {len(passes)} passes")
     verify(model.jobs)
 
     for burst_beats in bursts:
         check(burst_beats.size <= LIMITS["beats"], name, "burst too long")
-    for burst, count in passes:
-        check(burst < len(bursts) and count <= bursts[burst].size, name,
-              f"a pass of {count} beats runs past burst {burst}")
+    for burst, count, start in passes:
+        check(burst < len(bursts) and start % START_BEATS == 0 and start + count <= bursts[burst].size, name,
+              f"a pass of {count} beats from beat {start} runs past burst {burst}")
     check(len(commands) <= LIMITS["commands"], name, "too many command words")
     check(len(expected) <= LIMITS["expected"], name, "too many result words")
     check(len(passes) <= LIMITS["passes"], name, "too many passes")
