@@ -13,7 +13,7 @@ sys.path.insert(0, str(FilePath(__file__).resolve().parent))
 from codes import comma_free_table, permuted_table  # noqa: E402
 from downlink import Cell, Path, burst, phase_gain  # noqa: E402
 from srch_model import (  # noqa: E402
-    SLOT_SAMPLES, TAIL_SAMPLES, Searcher, pack_samples, pass_beats,
+    SLOT_SAMPLES, TAIL_SAMPLES, Searcher, pack_samples, pass_beats, unpack_beats,
 )
 
 ROOT = FilePath(__file__).resolve().parent.parent
@@ -185,9 +185,99 @@ def step3_full_scale(hypotheses):
     # code, so the on-time sums reach about 15 per chip (16-bit sums near 15,300).
     cell = Cell(group=0, code=3, frame_start=0, primary_sync=0.0, secondary_sync=0.0,
                 pilot=1.0, paths=[Path(0, 12 * (1 - 1j) / 2)])
-    bursts = [make_burst([cell], 2, 0.0, 401)]
+    first = make_burst([cell], 2, 0.0, 401)
     commands = job(5, 4, 2, long=True, periods=1)
-    passes = [(0, pass_beats(2))]
+    passes = [(0, pass_beats(2), 0)]
+
+    # Sweep of the correlator cells
+    # Each job sees two pilots of group 0, a strong one at cell (k, d) and a weaker one at
+    # another code, where d = h - H/2 is the sample offset. Job j puts the strong pilot on
+    # code j mod 8 at offset j div 8 - 4 and the weaker one on code j + 3 mod 8 at offset
+    # j div 8, so the 32 jobs make every cell of eight hypotheses the best or the second.
+    # The first two run on p = 0 with S = 2, so the window sits at slot 1 and the
+    # generators jump a slot of code phase. A step-1 job then puts p = 20 in peak entry 0,
+    # where the window fits at slot 0 of a one-slot pass and every period ends on the first
+    # chip of a beat, so a gap in the samples can fall just before it. Entry 1 gets
+    # p = 1,000 for a job that is cut at the end of its first period.
+    sweep = [(j % 8, j // 8 - 4, (j + 3) % 8, j // 8) for j in range(32)]
+    phase_jobs = [0, 8]
+    sweep = [sweep[j] for j in phase_jobs] + [sweep[j] for j in range(32) if j not in phase_jobs]
+    periods = [2] * 32
+    periods[sweep.index((1, -1, 4, 3))] = 3
+    periods[sweep.index((6, -1, 1, 3))] = 5
+    timing = 20
+    late_timing = 1000
+    half = hypotheses // 2
+    cut_before = sweep.index((4, -3, 7, 1))
+    flush_before = sweep.index((2, -4, 5, 0))
+
+    # Passes start on 64-beat boundaries of the two bursts, each job's window samples
+    # behind the last one's. The margins are those of 24 hypotheses.
+    samples = [np.zeros((2, LIMITS["beats"] * 8), dtype=np.int32) for _ in range(2)]
+    in_phase, quadrature = unpack_beats(first)
+    samples[0][0, :in_phase.size] = in_phase
+    samples[0][1, :in_phase.size] = quadrature
+    place = [pass_beats(2), 0]
+
+    def region(beats, used):
+        for burst_number in range(2):
+            start = place[burst_number]
+            if start + beats <= LIMITS["beats"]:
+                place[burst_number] = start + -(-used // (8 * START_BEATS)) * START_BEATS
+                return burst_number, start
+        raise AssertionError("step3_full_scale: the sweep does not fit in two bursts")
+
+    def lay(burst_number, start, cells, low, high, seed):
+        in_phase, quadrature = burst(cells, TABLE, high, 0.0, seed)
+        offset = 8 * start
+        samples[burst_number][0, offset + low:offset + high] = in_phase[low:high]
+        samples[burst_number][1, offset + low:offset + high] = quadrature[low:high]
+
+    def pilots(strong_code, strong_offset, weak_code, weak_offset, position, number):
+        return [Cell(group=0, code=strong_code, frame_start=position, primary_sync=0.0, secondary_sync=0.0,
+                     pilot=1.0, paths=[Path(strong_offset, phase_gain(1.8, 37 * number))]),
+                Cell(group=0, code=weak_code, frame_start=position, primary_sync=0.0, secondary_sync=0.0,
+                     pilot=1.0, paths=[Path(weak_offset, phase_gain(1.3, 200 + 53 * number))])]
+
+    tags = []
+    for number, cells in enumerate(sweep):
+        tag = 6 + number % 10
+        slots = 2 if number < len(phase_jobs) else 1
+        position = 0 if slots == 2 else timing
+        chips = 512 * periods[number]
+        used = position + SLOT_SAMPLES * (slots - 1) + 2 * chips + 36
+        burst_number, start = region(pass_beats(slots), used)
+        lay(burst_number, start, pilots(*cells, position, number), position + SLOT_SAMPLES * (slots - 1) - 12,
+            used, 410 + number)
+
+        if number == len(phase_jobs):
+            synchronization = [Cell(group=0, code=0, frame_start=timing, primary_sync=1.5, secondary_sync=0.0,
+                                    pilot=0.0, paths=[Path(0, phase_gain(1.0, 30))]),
+                               Cell(group=0, code=0, frame_start=late_timing, primary_sync=1.1,
+                                    secondary_sync=0.0, pilot=0.0, paths=[Path(0, phase_gain(1.0, 100))])]
+            step1_burst, step1_start = region(pass_beats(1), pass_beats(1) * 8)
+            lay(step1_burst, step1_start, synchronization, 0, pass_beats(1) * 8, 409)
+            commands += job(4, 1, 1)
+            passes.append((step1_burst, pass_beats(1), step1_start))
+        if number == flush_before:
+            # tlast on the beat whose third chip ends the period at p = 1,000, so the searcher
+            # aborts in the cycles between that chip and the copy, and the next job starts
+            # while a drain of the copy would still run
+            window_ready = (late_timing + half + 2) // 2 - 1 + half
+            commands += job(2, 4, 1, peak=1, periods=1)
+            passes.append((burst_number, (window_ready + 512) // 4 + 1, start))
+        if number == cut_before:
+            # early tlast in the middle of the first period, on the next job's own samples
+            commands += job(3, 4, 1, periods=periods[number])
+            passes.append((burst_number, 100, start))
+        commands += job(tag, 4, slots, periods=periods[number])
+        passes.append((burst_number, pass_beats(slots), start))
+        tags.append(tag)
+
+    ends = [max(start + count for burst_number, count, start in passes if burst_number == number)
+            for number in range(2)]
+    bursts = [pack_samples(samples[number][0, :8 * ends[number]], samples[number][1, :8 * ends[number]])
+              for number in range(2)]
 
     def verify(jobs):
         trace = jobs[0]
@@ -197,11 +287,44 @@ def step3_full_scale(hypotheses):
         check(trace["largest_sum"] >= 15000, "step3_full_scale",
               f"largest correlator sum {trace['largest_sum']} is not near full scale")
 
+        peaks = [position for position, _ in jobs[len(phase_jobs) + 1]["peaks"]]
+        check(peaks[:2] == [timing, late_timing], "step3_full_scale",
+              f"the step-1 job puts {peaks[:2]} in entries 0 and 1")
+        sweep_jobs = [trace for trace in jobs[1:] if "code" in trace and trace is not jobs[0]]
+        check(len(sweep_jobs) == len(sweep), "step3_full_scale", "a sweep job gave no code packet")
+        cut = [trace for trace in jobs if trace.get("error") is not None]
+        check([trace["error"] for trace in cut] == [2, 2], "step3_full_scale", "the short passes did not give error 2")
+        seen = set()
+        for number, (trace, (strong_code, strong_offset, weak_code, weak_offset)) in enumerate(zip(sweep_jobs, sweep)):
+            energy = trace["step3_energy"].astype(np.int64)
+            strong = (strong_code, strong_offset + half)
+            weak = (weak_code, weak_offset + half)
+            order = np.sort(energy.ravel())[::-1]
+            check((trace["code"], trace["hypothesis"]) == strong, "step3_full_scale",
+                  f"sweep job {number} found {trace['code'], trace['hypothesis']}, not {strong}")
+            check(energy[weak] == order[1] and 4 * order[0] > 5 * order[1] and 4 * order[1] > 5 * order[2],
+                  "step3_full_scale", f"sweep job {number}: {weak} is not a clear second")
+            check(trace["window_slot"] == (1 if number < len(phase_jobs) else 0), "step3_full_scale",
+                  f"sweep job {number} has its window in slot {trace['window_slot']}")
+            seen |= {strong, weak}
+        if hypotheses == 8:
+            check(len(seen) == 64, "step3_full_scale", f"the sweep reaches {len(seen)} of 64 cells")
+
     about = ("Step 3 only, right after reset (p = 0, group 0, frame slot 0), S = 2, N_coh 1024, M 1. "
              "A clean pilot of group 0, code 3, frame at burst sample 0, with every on-time sample "
              "at full scale, so the on-time 16-bit sums reach 15,335. The 13-bit copy does "
              "not saturate, because with 4-bit samples a sum of 1,024 chips rounds to at most "
-             "4,096 and reaches it only if every chip gives 16.")
+             "4,096 and reaches it only if every chip gives 16.\n"
+             "Then a sweep of 32 step-3 jobs at N_coh 512, each on two clean pilots of group 0, a "
+             "strong one that must be the best cell and a weaker one that must be the second. "
+             "Over the sweep every code and every sample offset from -4 to 3 is the best or the "
+             "second once. The first two jobs run on p = 0 with S = 2 (window at slot 1), then a "
+             "step-1 job with S = 1 puts p = 20 and 1,000 in peak entries 0 and 1, and the others "
+             "run on entry 0 with S = 1 (window at slot 0). Most jobs have M 2, one M 3 and one "
+             "M 5. Two step-3 passes end early (error 2): one after 100 beats, ahead of the job "
+             "whose samples it holds, and one on entry 1 that ends with the beat holding the last "
+             "chip of its first period. Each pass starts at a multiple of 64 beats in burst 0 or 1 "
+             "(bits 27:20 of its passes.hex entry).")
     return bursts, commands, passes, verify, about
 
 
