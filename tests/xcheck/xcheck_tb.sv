@@ -84,8 +84,10 @@ module xcheck_tb;
     $readmemh("tests/cases/step1/burst0.hex", burst);
     $readmemh("tests/cases/step1/commands.hex", case_commands);
     $readmemh("tests/cases/step1/expected.hex", case_expected);
+    // Only the first job's peaks packet, which ends in the first word with last set
     expected_total = 0;
-    while (expected_total < EXPECTED_WORDS && case_expected[expected_total] !== 36'hf_ffff_ffff)
+    while (expected_total < EXPECTED_WORDS && case_expected[expected_total] !== 36'hf_ffff_ffff
+           && (expected_total == 0 || !case_expected[expected_total - 1][32]))
       expected_total++;
   end
 
