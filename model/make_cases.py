@@ -130,18 +130,35 @@ def step1(hypotheses):
                    paths=[Path(0, phase_gain(0.8, 15))]),
               Cell(group=40, code=6, frame_start=7 * SLOT_SAMPLES + 2603, primary_sync=0.45,
                    paths=[Path(0, phase_gain(0.8, 190))])]
-    bursts = [make_burst([cell] + others, 2, 1.0, seed)]
-    commands = job(2, 1, 2)
-    passes = [(0, pass_beats(2))]
+    early = Cell(group=22, code=2, frame_start=4 * SLOT_SAMPLES + 6, primary_sync=0.5,
+                 paths=[Path(0, phase_gain(1.0, 300))])
+    bursts = [make_burst([cell] + others, 2, 1.0, seed), make_burst([early], 2, 1.0, seed + 1)]
+
+    # The 3 extra beats put the next passes off the FIFO's 4-beat grid.
+    commands = (job(2, 1, 2) + job(3, 1, 1) + job(4, 1, 1)
+                + register_write(0x00, 15) + job(5, 1, 1))
+    passes = [(0, pass_beats(2)), (0, pass_beats(1) + 3), (1, pass_beats(1)), (1, pass_beats(1))]
 
     def verify(jobs):
         check_step1("step1", jobs[0], cell)
         check(jobs[0]["peaks"][0][0] == slot_timing(cell), "step1", "the cell is not entry 0")
         for other in others:
             check_step1("step1", jobs[0], other)
+        check(jobs[2]["peaks"][0][0] == slot_timing(early), "step1", "the early cell is not entry 0")
+        beats = bursts[1].copy()
+        beats[1] = beats[17]
+        wrong = Searcher(hypotheses)
+        wrong.run(job(4, 1, 1), [bursts[0], beats], passes[2:3])
+        check(wrong.jobs[0]["peaks"] != jobs[2]["peaks"], "step1",
+              "beat 17 in place of beat 1 gives the same peaks")
+        check(jobs[3]["peaks"] == [(position, 0) for position in range(8)], "step1",
+              f"the last job's peak list {jobs[3]['peaks']} is not positions 0 to 7 at energy 0")
 
-    about = ("2 slots, one antenna, step 1 only. Three cells with slot timings 4321, 901 and 2603, "
-             "one in the range of each profile macro.")
+    about = ("Four step-1 jobs with one antenna. First S = 2 on three cells with slot timings 4321, "
+             "901 and 2603, one in the range of each profile macro. Then S = 1 on the same burst, "
+             "with a pass of 707 beats, whose last 3 must be dropped. Then S = 1 on a cell with "
+             "slot timing 6, whose peak needs samples 8 to 15, and with STEP1_SHIFT = 15 once more, "
+             "which leaves every energy at 0, so that positions 0 to 7 fill the peak list.")
     return bursts, commands, passes, verify, about
 
 
