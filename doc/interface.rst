@@ -64,13 +64,13 @@ Command packets
 Bits 31:28 of a packet's first word give its type. Every packet ends with
 ``cmd_last`` on its last word.
 
-====  ================  =====  ===============================================
-type  packet            words  contents
-====  ================  =====  ===============================================
-1     job               1      the job word below
-2     register write    2      word 0 bits 7:0 the register address, word 1 the value
-3     group table write 3      word 0 bits 6:0 the table address, words 1 and 2 the entry
-====  ================  =====  ===============================================
+====  =================  =====  ===============================================
+type  packet             words  contents
+====  =================  =====  ===============================================
+1     job                1      the job word below
+2     register write     2      word 0 bits 7:0 the register address, word 1 the value
+3     group table write  3      word 0 bits 6:0 the table address, words 1 and 2 the entry
+====  =================  =====  ===============================================
 
 Job word
 ~~~~~~~~

@@ -58,21 +58,21 @@ smem_in_reset                                 out  clk_srch level: the write sid
 sample_dist
 -----------
 
-=====================================================  ===  ======================================================
-port                                                   dir  meaning
-=====================================================  ===  ======================================================
+=====================================================  ======  ======================================================
+port                                                   dir     meaning
+=====================================================  ======  ======================================================
 fifo_valid, fifo_data[63:0], fifo_last, fifo_ready     in/out  FIFO read side
-pass_start                                             in   pulse: start a pass
-pass_chip_rate                                         in   with pass_start: 0 four samples a cycle, 1 one chip a cycle
-pass_drop                                              in   with pass_start: take the pass up to its tlast and send nothing
-pass_slots[3:0]                                        in   with pass_start: S
-pass_abort                                             in   pulse: stop the pass, or a tail drop, now
-pass_done                                              out  pulse: the pass's last expected group has been sent
-pass_early                                             out  pulse: tlast came early, the pass has ended
-pass_dropped                                           out  pulse: the tlast of a dropped pass has been taken
-quad_valid, quad_data[31:0], quad_first, quad_last     out  samples 4q to 4q + 3, sample k in byte k
-chip_valid, chip_data[15:0], chip_first, chip_last     out  samples 2c (bits 7:0) and 2c + 1 (bits 15:8)
-=====================================================  ===  ======================================================
+pass_start                                             in      pulse: start a pass
+pass_chip_rate                                         in      with pass_start: 0 four samples a cycle, 1 one chip a cycle
+pass_drop                                              in      with pass_start: take the pass up to its tlast and send nothing
+pass_slots[3:0]                                        in      with pass_start: S
+pass_abort                                             in      pulse: stop the pass, or a tail drop, now
+pass_done                                              out     pulse: the pass's last expected group has been sent
+pass_early                                             out     pulse: tlast came early, the pass has ended
+pass_dropped                                           out     pulse: the tlast of a dropped pass has been taken
+quad_valid, quad_data[31:0], quad_first, quad_last     out     samples 4q to 4q + 3, sample k in byte k
+chip_valid, chip_data[15:0], chip_first, chip_last     out     samples 2c (bits 7:0) and 2c + 1 (bits 15:8)
+=====================================================  ======  ======================================================
 
 ``quad_first`` and ``quad_last`` mark the pass's first and last group (and
 ``chip_first``, ``chip_last`` alike). The distributor registers the sample
