@@ -15,9 +15,11 @@ against the netlist and the outline. The abstract, the models and the pin
 order are written again only when the content of what they are made from
 changes (the final database and parasitics, the constraints, the flow
 settings or the scripts), and the copies whenever their source is newer. The
-figures on this page come from the views of the sign-off run of commit
-8ab09d1, rebuilt from a clean checkout (runs/closure.rst). Timing figures
-that rest on an SRAM are estimates (see What the views leave out).
+figures on this page come from the views of the release run of release 1.0,
+commit 0a4bcac (tag ``v1.0``), rebuilt from a clean checkout under the
+sign-off command's release bars (runs/release.rst); they equal the closure
+run's. Timing figures that rest on an SRAM are estimates (see What the views
+leave out).
 
 Hand-off files
 --------------
@@ -256,7 +258,7 @@ inputs and clock-to-output arcs on the stream outputs against the stream's
 clock, and that the fast model's clock-to-output on ``res_valid`` and minimum
 periods lie below the slow model's. It prints one PASS or FAIL line, and a
 missing file or a line that it cannot parse fails. On the views of the
-sign-off layout it printed::
+release run it printed::
 
    views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,
    res_valid clock-to-output 454 ps slow and 261 ps fast

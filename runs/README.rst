@@ -132,3 +132,15 @@ explains the run.
      - 0
      - 28,846
      - closure.rst
+   * - release 1.0, clean checkout, release bars
+     - 0a4bcac
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,348
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - release.rst

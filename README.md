@@ -8,25 +8,32 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
+**Release 1.0**: the release run of commit 0a4bcac (tag `v1.0`) gave SIGNOFF
+PASS under the sign-off command's release bars. The release notes are in
+doc/release.rst, the hand-off views in doc/integration.rst.
+
 ![Final placement by unit](doc/images/units.png)
 
-The final placement of the signed-off block, each top-level unit's cells in a
-color of its own: step 1's three profile SRAMs and the matched filter's delay
-register files at the west end, the sample FIFO and distributor on the north
-edge where the samples enter, step 2, the control units and step 1's peak
-list in the middle over the south edge's command and result pins, and the
-pilot correlator bank of step 3 to the east. Cells take their unit from their instance name, or
-from the nearest named cell through the nets (flow/unit_picture.py). The
-routed layout is in doc/images/routed.png.
+The final placement of the release database, each top-level unit's cells in
+a color of its own: step 1's three profile SRAMs and the matched filter's
+delay register files at the west end, the sample FIFO and distributor on the
+north edge where the samples enter, step 2, the control units and step 1's
+peak list in the middle over the south edge's command and result pins, and
+the pilot correlator bank of step 3 to the east. Cells take their unit from
+their instance name, or from the nearest named cell through the nets
+(flow/unit_picture.py). The routed layout is in doc/images/routed.png.
 
 ## Targets and results
 
-The block is signed off: one `make signoff` from a fresh clone of commit
-8ab09d1, with an empty build folder, rebuilt the layout to GDS with the ECO
-stage and gave SIGNOFF PASS in both modes under the frozen-outline goal, and
-our own checks, the hand-off views' check and our simulations passed on the
-same database (runs/closure.rst). The figures below come from that run.
-Timing rests on typical-only SRAM views derated by 10%, so it is an estimate.
+The block is signed off at release 1.0: one `make release` from a fresh
+clone of commit 0a4bcac, with an empty build folder, rebuilt the layout to GDS
+with the ECO stage and gave SIGNOFF PASS in both modes under the release bars
+and the frozen-outline goal, and our own checks, the hand-off views' check and
+our simulations passed on the same database (runs/release.rst). Every figure
+below comes from that run, apart from the other draws of mutants. The layout
+figures equal those of the closure run of commit 8ab09d1, and coverage rose
+with the extended testbench. Timing rests on typical-only SRAM views derated
+by 10%, so it is an estimate.
 
 | target | specification | measured | checked by |
 |---|---|---|---|
@@ -42,8 +49,8 @@ Timing rests on typical-only SRAM views derated by 10%, so it is an estimate.
 | step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | bench run `workload` |
 | placed cells | about 52,000 | 55,348 routed (51,729 before the tree) | sign-off `placement` |
 | router and DRC violations | none | 0 and 0 | sign-off `routing`, `drc` |
-| coverage, lines and branches | 90% | 98.6% and 96.6% | sign-off `coverage` |
-| mutants, all and control | 87% and 70% | 100% (30 of 30) and 100% (20 of 20) | sign-off `mutants` |
+| coverage, lines and branches | 90% | 98.7% and 97.0% | sign-off `coverage` |
+| mutants, all and control | 87% and 70% | 100% (30 of 30) and 100% (20 of 20); 87 to 97% and 95 to 100% in three other draws (`--seed 1` to `3`, run on their own at the same commit) | sign-off `mutants` |
 | power on the workload | | 32.0 mW, 17.7 mW of it the SRAMs' stated figures | sign-off `power` |
 
 ## State
@@ -57,22 +64,39 @@ changed the sequencer and the sample distributor so that a job that ends with
 error 2 or 3 drops the passes that it still expects (finding R14 of the second
 review). The outline and the flow settings stayed as they were.
 
-Closed: the specification and interface (doc/), the review table with a test
-or run for each finding of both reviews (doc/design_review.rst), the
-bit-exact model and its cases, the RTL and its testbench with coverage and
-mutants in CI, the constraints for both modes, the flow from synthesis to GDS
-with the manufacturability rules and an ECO stage, the hand-off views (GDS,
-abstract LEF, timing models at the slow and fast corners, netlist, SPEF,
-constraints, pin order and rule-compliance report) with the integration notes
-(doc/integration.rst), our own checks, and sign-off under the frozen-outline
-goal, rebuilt from a clean checkout by one command (runs/closure.rst).
+Closed at release 1.0:
 
-Open: the SRAMs have no layout and typical-only timing views, and ASAP7 has
-no antenna rules or LVS deck, so those parts of sign-off rest on the macros' LEF and derated
-views. The 13-bit saturation at the step-3 copy cannot be reached from 4-bit
-samples (model/README.rst). The timing of a reset's assertion within its own
-domain is checked by no tool and rests on the reasoning in the specification.
-There is no signoff/pending, because nothing fails.
+- the specification and interface (doc/), and the review table with a test
+  or run for each finding of both reviews (doc/design_review.rst);
+- the bit-exact model and its cases, the RTL and its testbench, with coverage
+  and mutants in CI;
+- the constraints of both modes, the flow from synthesis to GDS with the
+  manufacturability rules and an ECO stage, and our own checks;
+- the hand-off views (GDS, abstract LEF, timing models at the slow and fast
+  corners, netlist, SPEF, constraints, pin order and rule-compliance report)
+  and their check, with the integration notes (doc/integration.rst);
+- sign-off under the release bars and the frozen-outline goal, rebuilt from a
+  clean checkout by one command (runs/release.rst), and the release notes
+  (doc/release.rst).
+
+Open at release 1.0, each for the reason given:
+
+- The SRAMs have no layout and typical-only timing views, because the kit
+  ships no more. Sign-off takes them as their LEF pins, and the timing and
+  power figures that rest on them are estimates.
+- No antenna rule check and no extracted LVS, because ASAP7 has no antenna
+  rules or LVS deck. Sign-off traced the GDS's metal to the cells' pins.
+- The 13-bit saturation at the step-3 copy cannot be reached from 4-bit
+  samples, so no simulation takes it (model/README.rst).
+- The timing of a reset's assertion within its own domain is checked by no
+  tool; it rests on the reasoning in the specification.
+- The timing models carry the functional mode only; scan shift is timed on
+  the netlist from its own constraints.
+- Seven mutants of other draws of sign-off's mutants (`--seed 1` to `3`) change
+  no port in a zero-delay simulation, so no test can catch them; the reasons
+  are in tb/README.rst.
+
+None of these fails a check, so there is no signoff/pending.
 
 ## Using it
 
