@@ -23,3 +23,6 @@ SIM_OPTIONS = --timescale 1ns/1ps --threads 4 --build-threads 4
 # Own sign-off scripts
 # Gate-level runs with the kit's cell models: $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) -f FILES.f NETLIST --top TOP
 GATE_SIM_OPTIONS = -nospecify
+
+# Registers whose next state differs between two netlists: $(REGISTER_DIFF) OLD.v NEW.v OUT_DIR
+REGISTER_DIFF = tclsh tools/register_diff.tcl
