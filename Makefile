@@ -102,7 +102,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 signoff ci-flow equiv early
+TEST_STEPS := model bench unit xcheck sim-h24 signoff ci-flow equiv early eco1-sims eco1-ci
 
 test-model:
 	python3 tests/model/check_model.py
@@ -117,6 +117,8 @@ test-sim-h24: sim-h24
 test-ci-flow: ci-flow
 test-equiv: equiv
 test-early: early
+test-eco1-sims: eco1-sims
+test-eco1-ci: eco1-ci
 
 test:
 	@passed=0; failed=0; \
@@ -242,16 +244,26 @@ unit-step3:
 # Own sign-off scripts: rule compliance, targets, scan shift
 -include checks/checks.mk
 
+# ECO 1 on the routed release database
+include eco/eco1.mk
+
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
-# and their check, our simulations, then the sign-off command. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv. RELEASE=1 (or make release) applies the release bars, under
-# which nothing may be open, and reports into a folder of its own.
-.PHONY: signoff release
+# and their check, our simulations, then the sign-off command; then the same for ECO 1 (release 1.1)
+# on the routed release database. Both configurations run even when the first fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. RELEASE=1 (or make release)
+# applies the release bars, under which nothing may be open, and reports into folders of their own.
+.PHONY: signoff signoff-release1 release
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
-signoff: layout own-checks views views-check bench unit xcheck sim-h24
+signoff-release1: layout own-checks views views-check bench unit xcheck sim-h24
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-release1 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "SIGN-OFF: $$failed of 2 configurations failed"; exit 1; fi
 
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1

@@ -1,0 +1,92 @@
+ECO 1: peak list floor
+======================
+
+ECO 1 adds the STEP1_FLOOR register and error 5, as the interface description
+gives them for release 1.1. It is made on the routed release 1.0 database, so
+release 1.0's RTL, constraints and layout scripts stay as they are and
+``make layout`` still rebuilds that database.
+
+Files
+-----
+
+=====================  ==========================================================
+file                   contents
+=====================  ==========================================================
+``eco1.patch``         the change to RTL, model, testbench and cases, for
+                       ``patch -p1`` on a copy of the repository
+``eco1.mk``            make targets of the ECO, included by the Makefile
+``root_paths.py``      points the patched copy's ``design.json`` at its files
+                       from the project's root, where sign-off runs
+``cones.py``           fan-in cones of the changed registers, taken from the
+                       patched copy's synthesized netlist
+``lef_list.tcl``       LEF files of the flow settings, for ``cones.py``
+``eco1_common.tcl``    start-cell locks and the ECO's hold margin
+``eco1_edit.tcl``      the edit, placement of the new cells and functional repair
+``eco1_hold_shift.tcl``  hold repair in scan shift mode
+``eco1_route.tcl``     incremental routing, fill, final files and parasitics
+``frozen_except.py``   writes the ``except`` list of the ECO's sign-off
+                       configuration from the ECO's cell report
+=====================  ==========================================================
+
+How the ECO is made
+-------------------
+
+``make eco1-src`` copies the repository to ``build/eco1/src`` and applies the
+patch. The copy is synthesized with its own copy of the synthesis script and
+settings, which the patch leaves alone. Comparing the release's synthesized
+netlist with the new one, register by register, names the registers whose next
+state changed, and ``cones.py`` takes their fan-in cones from the new netlist
+together with the registers that only the new netlist has and every register
+whose cone reads one of those. Register names match between the two netlists;
+gate and net names do not, so the cones come in as new cells and nets.
+
+The layout stages then work on the release's final database:
+
+#. ``eco1_edit.tcl`` removes the fillers, adds the cone cells, connects the
+   changed registers' D pins to their new cones and sweeps the gates of the old
+   cones that nothing reads any more. New flops are scan flops. Each hangs on
+   the nearest leaf of its clock's tree outside the clock gates, on the nearest
+   scan enable buffer, and joins the scan chain in front of the nearest flop of
+   its clock whose predecessor is a flop of that clock, at most two new flops a
+   chain. The edited chains are traced and written to
+   ``build/eco1/reports/scan_chains.rpt``.
+#. Every start cell is locked from then on. Each new cell starts on the
+   registers whose cones hold it (a new register on the registers that read
+   it), and detailed placement with the padding rule finds free sites nearby.
+   Repair in functional mode then sees every start cell as dont_touch, so it
+   adds buffers and sizes new cells only.
+#. ``eco1_hold_shift.tcl`` repairs hold in scan shift mode, where the new
+   flops' scan paths are timed.
+#. ``eco1_route.tcl`` destroys the wires of every net whose pins changed,
+   routes those nets again globally and in detail under the flow's own router
+   settings (reserved M7 groups, trunk layers and spacing), checks the clock
+   trunks' layers, places the fillers again and writes the final database,
+   DEF, netlist, parasitics and the GDS merge's arguments.
+
+The layout has no spare cells, so this is not a metal-only change: new cells
+take free sites near their cones.
+
+Running it
+----------
+
+``make eco1-layout`` builds the ECO database from the release database,
+building that first where needed. ``make eco1-checks`` runs the copy's own
+checks (rules, targets, scan shift simulation) and builds and checks the
+hand-off views, all on the ECO database in ``build/eco1``. ``make eco1-sims``
+runs the ECO testbench from the project's root, the unit benches and the
+four-state check in the copy, and release 1.0's testbench and cases on the
+copy's RTL. ``make eco1-signoff`` runs all of these and then the sign-off
+command with ``signoff/srch_eco1.toml``; ``make signoff`` and ``make release``
+run it after release 1.0's own sign-off.
+
+The targets check reads the placed DEF for the starting utilization. The ECO
+keeps the release's floorplan and placement, so the release's placed DEF is
+copied into the ECO's folder for it.
+
+Changing the patch
+------------------
+
+Apply the patch to a clean copy, edit the copy, and write the patch again with
+``diff -ruN`` (or ``git diff`` on a branch) from the repository's root, so that
+``patch -p1`` takes it. The patch may touch RTL, model, testbench, cases and
+``design.json`` only.
