@@ -5,8 +5,9 @@ Release 1.0 is the searcher block as it goes to chip integration: the routed
 block signed off in its frozen outline with the manufacturability rules
 applied, its abstract and timing models, the pin order and the
 rule-compliance report, and the files that rebuild them. The release commit
-is 0a4bcac, tagged ``v1.0``. One ``make release`` from a fresh clone of it,
-with an empty build folder, gave SIGNOFF PASS under the sign-off command's
+is 0a4bcac (0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4). It carries no tag,
+so it is checked out by its hash. One ``make release`` from a fresh clone of
+it, with an empty build folder, gave SIGNOFF PASS under the sign-off command's
 release bars (runs/release.rst). Every figure on this page comes from that
 run. This page and the run's record were written in the commits after it,
 which change only doc/, runs/ and the README.
@@ -78,7 +79,8 @@ How to rebuild and re-run sign-off
 
 The tools that the README names must be installed. Then::
 
-   git clone <repository> srch && cd srch && git checkout v1.0
+   git clone <repository> srch && cd srch
+   git checkout 0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4
    mkdir -p /var/cache/srch-build && ln -s /var/cache/srch-build build
    make release
 

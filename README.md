@@ -8,9 +8,10 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
-**Release 1.0**: the release run of commit 0a4bcac (tag `v1.0`) gave SIGNOFF
-PASS under the sign-off command's release bars. The release notes are in
-doc/release.rst, the hand-off views in doc/integration.rst.
+**Release 1.0**: the release run of commit 0a4bcac
+(0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4, not tagged) gave SIGNOFF PASS under
+the sign-off command's release bars. The release notes are in doc/release.rst,
+the hand-off views in doc/integration.rst.
 
 ![Final placement by unit](doc/images/units.png)
 
