@@ -16,10 +16,10 @@ order are written again only when the content of what they are made from
 changes (the final database and parasitics, the constraints, the flow
 settings or the scripts), and the copies whenever their source is newer. The
 figures on this page come from the views of the release run of release 1.0,
-commit 0a4bcac (tag ``v1.0``), rebuilt from a clean checkout under the
-sign-off command's release bars (runs/release.rst); they equal the closure
-run's. Timing figures that rest on an SRAM are estimates (see What the views
-leave out).
+commit 0a4bcac (0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4), rebuilt from a
+clean checkout under the sign-off command's release bars (runs/release.rst);
+they equal the closure run's. Timing figures that rest on an SRAM are
+estimates (see What the views leave out).
 
 Hand-off files
 --------------
