@@ -44,7 +44,7 @@ die area                                 at most 29,746 um²     29,746 um²
 cells at synthesis / placed / routed     about 52,000 placed    49,406 / 51,729 / 55,348
 static IR drop, VDD / VSS                within 3% a rail       1.55% / 1.85%
 router and DRC violations                none                   0 and 0
-power on the sign-off workload                                  32.0 mW (17.7 SRAMs)
+power on the sign-off workload                                  32.05 mW (see Power)
 coverage, lines / branches               90%                    98.7% / 97.0%
 mutants caught, all / control            87% / 70%              30 of 30 / 20 of 20
 step-1 cycles, 15 slots, two antennas    at most 38,400         38,400
@@ -52,6 +52,55 @@ step-1 cycles, 15 slots, two antennas    at most 38,400         38,400
 
 The README's targets table has the rest (skew, SLVT share, scan chains,
 rules), all from the same run.
+
+Power
+-----
+
+Sign-off's power check ran the workload run of the testbench (168.1 us simulated) on
+the routed netlist with its extracted parasitics, in the functional mode at
+the typical corner, and gave 32.05 mW. It counts every SRAM by two figures
+added together: the internal, switching and leakage power of its Liberty
+view, as for any cell, and the figure that the specification states for it
+(0.9 mW per 256x128 and 0.4 mW per other SRAM), which the sign-off
+configuration adds to each instance (``power.macro_mw``). The nine stated
+figures come to 5.10 mW. So the 32.05 mW holds the standard cells, the SRAMs'
+Liberty power and the stated figures, and the 17.65 mW of SRAM power is
+12.55 mW by Liberty plus the 5.10 mW stated, not the stated figures alone.
+
+=============================  ========  =========  =======  ========
+part, mW                       internal  switching  leakage  total
+=============================  ========  =========  =======  ========
+standard cells                 10.28     4.07       0.05     14.40
+SRAMs by Liberty               11.38     0.01       1.16     12.55
+SRAMs, stated figures                                        5.10
+all                            21.66     4.08       1.21     32.05
+=============================  ========  =========  =======  ========
+
+The check's own split is 3.23 mW clock, 8.40 mW sequential, 2.77 mW
+combinational and 17.65 mW macro, the last with the stated figures in. By
+Liberty each of the six smaller SRAMs draws 2.5 to 7.6 times its stated
+0.4 mW, and each profile SRAM a little less than its stated 0.9 mW:
+
+=================================  =====  ==============  ==============
+SRAM                               count  Liberty, mW     stated, mW
+=================================  =====  ==============  ==============
+fakeram_256x128 (slot profile)     3      2.497           2.7
+fakeregfile_32x46 (Golay delay)    2      3.070           0.8
+fakeregfile_64x64 (Golay delay)    1      1.535           0.4
+fakeram7_128x64 (group table)      1      3.021           0.4
+fakeram7_256x32 (energies)         2      2.430           0.8
+all                                9      12.553          5.1
+=================================  =====  ==============  ==============
+
+With the stated figures alone for the SRAMs the block would draw
+14.40 + 5.10 = 19.50 mW. The IR drop check runs at the power check's power,
+so the drop figures above carry the SRAMs at 17.65 mW as well. Every figure
+here is an estimate, because the SRAMs' Liberty views are typical only and
+the activity comes from a simulation without cell delays, which leaves glitch
+power out. The totals are the power check's figures in
+``build/signoff/srch-release/report.json`` of the release run, and the split
+between standard cells and SRAMs is the sum of ``power/instances.tsv`` beside
+it, which lists each instance's Liberty power.
 
 Known limitations
 -----------------

@@ -52,7 +52,7 @@ by 10%, so it is an estimate.
 | router and DRC violations | none | 0 and 0 | sign-off `routing`, `drc` |
 | coverage, lines and branches | 90% | 98.7% and 97.0% | sign-off `coverage` |
 | mutants, all and control | 87% and 70% | 100% (30 of 30) and 100% (20 of 20); 87 to 97% and 95 to 100% in three other draws (`--seed 1` to `3`, run on their own at the same commit) | sign-off `mutants` |
-| power on the workload | | 32.0 mW, 17.7 mW of it the SRAMs' stated figures | sign-off `power` |
+| power on the workload | | 32.05 mW: 14.40 mW standard cells and 17.65 mW SRAMs, the SRAMs' Liberty power (12.55 mW) plus the 5.10 mW that the specification states for them, which sign-off adds on top (release notes, section Power) | sign-off `power` |
 
 ## State
 
