@@ -5,7 +5,8 @@ The searcher is controlled over a command stream and reports over a result
 stream, both 32-bit valid/ready streams on ``clk_srch``. Samples arrive from
 the sample memory over a 64-bit AXI4-Stream on ``clk_smem``. This page gives
 everything that can be seen at the ports, so that a testbench can be written
-from it alone.
+from it alone. It describes release 1.1 and marks each place where release 1.0
+differs (see Releases).
 
 Ports
 -----
@@ -93,16 +94,18 @@ bits   field     meaning
 Registers
 ~~~~~~~~~
 
-=======  ===========  =====  =======  =================================================
-address  name         bits   reset    meaning
-=======  ===========  =====  =======  =================================================
-0x00     STEP1_SHIFT  3:0    4        right shift of the step-1 energy before saturation
-0x01     STEP3_SHIFT  4:0    0        right shift of the step-3 energy before accumulation
-=======  ===========  =====  =======  =================================================
+=======  ===========  =====  =====  =======  =================================================
+address  name         bits   reset  release  meaning
+=======  ===========  =====  =====  =======  =================================================
+0x00     STEP1_SHIFT  3:0    4      1.0      right shift of the step-1 energy before saturation
+0x01     STEP3_SHIFT  4:0    0      1.0      right shift of the step-3 energy before accumulation
+0x02     STEP1_FLOOR  15:0   0      1.1      least profile energy of a peak list candidate
+=======  ===========  =====  =====  =======  =================================================
 
-Unused bits of the value are ignored. A write to another address is a bad
-command. Registers hold their value until the next write or ``clk_srch``
-reset.
+The release column gives the first release that has the register. Unused
+bits of the value are ignored. A write to any other address (0x03 and above)
+is a bad command, and so is a write to 0x02 in release 1.0. Registers hold
+their value until the next write or ``clk_srch`` reset.
 
 Group table
 ~~~~~~~~~~~
@@ -164,12 +167,23 @@ n = 0 to S x 5,120 - 1, e(n) is added to P(n mod 5,120) with saturation at
 without adding. Every later pass, antenna 1 included, adds.
 
 After the last pass the peak list is built by scanning t = 0 to 5,119 in
-order. Position t is a candidate when P(t) >= P((t - 1) mod 5,120) and
-P(t) >= P((t + 1) mod 5,120). The list holds up to eight entries sorted by
-falling energy and is empty when the scan starts. A candidate is inserted
-before the first entry whose energy is strictly smaller, or after the last
-valid entry, and the ninth entry drops off. So among equal energies the
-earlier position comes first.
+order. Position t is a candidate when
+
+* P(t) >= P((t - 1) mod 5,120),
+* P(t) >= P((t + 1) mod 5,120), and
+* P(t) >= STEP1_FLOOR.
+
+Release 1.0 has no floor and uses the first two conditions alone. Register
+writes wait while a job runs, so the floor is constant through a scan. The
+list holds up to eight entries sorted by falling energy and is empty when the
+scan starts. A candidate is inserted before the first entry whose energy is
+strictly smaller, or after the last valid entry, and the ninth entry drops
+off. So among equal energies the earlier position comes first.
+
+The largest value of the profile is always at least as large as its
+neighbours, so without a floor entry 0 is always valid after step 1. A floor
+can leave fewer entries, or none. For example, with STEP1_FLOOR = 1,000 and
+local maxima of 2,400, 1,000 and 999, the list holds the first two.
 
 The profile takes the energies of four consecutive sample indices in a
 cycle. The searcher counts the ``clk_srch`` cycles of each step-1 pass from
@@ -181,8 +195,9 @@ The sum stops at 65,535.
 Step 2: code group and frame timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Step 2 uses position p of peak list entry ``peak`` (0 if that entry is not
-valid). For slot j = 0 to S - 1 of a pass, the on-time samples are
+Step 2 uses position p of peak list entry ``peak``, or 0 if that entry is not
+valid (a job whose own step 1 leaves the list empty ends before step 2, see
+Error codes). For slot j = 0 to S - 1 of a pass, the on-time samples are
 r(i) = I(p + 5,120 j + 2i) and Q(...) for chips i = 0 to 255. With the
 common sequence z of section 2.2.2.1 (z = b, b, b, -b, b, b, -b, -b, b, -b, b,
 -b, -b, -b, -b, -b with b = a(0..7), -a(8..15)),
@@ -261,7 +276,7 @@ type  packet    words  contents of words 1 onward
 word        bits   field
 ==========  =====  ===========================================================
 header      3:0    peaks: number of valid entries; error: error code
-header      7:4    error: the step in progress (0 when no step had started)
+header      7:4    error: the step in progress (0 when no step had started), for error 5 the next step
 peaks 1     15:0   the step-1 cycle count
 peaks 2..9  31     entry valid
 peaks 2..9  28:16  position
@@ -277,27 +292,41 @@ Bits not listed are 0. An invalid peak entry reads 0.
 
 Error codes:
 
-====  =================================================================
-code  cause
-====  =================================================================
-1     bad command; the tag is the job word's when the packet was a job, else 0
-2     a pass ended early: ``smem_tlast`` came before beat S x 640 + 63
-3     the step-3 window fits nowhere in the burst
-4     ``rst_smem_n`` was asserted while the job still expected a pass
-====  =================================================================
+====  =======  ==========================================================================
+code  release  cause
+====  =======  ==========================================================================
+1     1.0      bad command; the tag is the job word's when the packet was a job, else 0
+2     1.0      a pass ended early: ``smem_tlast`` came before beat S x 640 + 63
+3     1.0      the step-3 window fits nowhere in the burst
+4     1.0      ``rst_smem_n`` was asserted while the job still expected a pass
+5     1.1      no peak at or above the floor: the job's own step 1 left the peak list
+               empty, and the job asks for step 2 or 3
+====  =======  ==========================================================================
 
-An error ends the job, and the steps after it do not run. After error 2 or 3
-the searcher first takes and drops every pass that the job still expects,
-each up to and including its tlast and of any length, and only then sends the
-error packet. So the next job starts on its own passes. After error 2 these
-are the passes behind the one that ended early, and after error 3 the step-3
-passes, none of which has been started. A ``rst_smem_n`` during this drop
-ends it, because a sample memory that has been reset sends no more of the
-job's passes, and the packet keeps the first error's code and step. After
-error 4 nothing is dropped, and the sample memory is expected to start with
-the passes of the next job. For example, a one-antenna job with steps 1 to 3
-whose step-3 window fits nowhere takes its step-1 and step-2 passes as usual,
-then takes and drops its step-3 pass, and then sends error 3.
+An error ends the job, and the steps after it do not run. After error 2, 3
+or 5 the searcher first takes and drops every pass that the job still
+expects, each up to and including its tlast and of any length, and only then
+sends the error packet. So the next job starts on its own passes. After error
+2 these are the passes behind the one that ended early, after error 3 the
+step-3 passes, and after error 5 the passes of whichever of steps 2 and 3 the
+job asks for, none of which has been started. A ``rst_smem_n`` during this drop ends it, because a sample
+memory that has been reset sends no more of the job's passes, and the packet
+keeps the first error's code and step. After error 4 nothing is dropped, and
+the sample memory is expected to start with the passes of the next job. For
+example, a one-antenna job with steps 1 to 3 whose step-3 window fits nowhere
+takes its step-1 and step-2 passes as usual, then takes and drops its step-3
+pass, and then sends error 3.
+
+Error 5 comes after the job's peaks packet, which reports 0 entries, and its
+step field gives the step that would have run next: 2 when the job asks for
+step 2, else 3. A ``rst_smem_n`` while the peaks packet goes out ends the job
+with error 4 instead. A job of step 1 alone sends its empty peaks packet and
+ends without an error. A step-2 or step-3 job without step 1 never gets
+error 5, and an invalid entry gives position 0 as in release 1.0, even when
+the last step 1 found no peak. For example, a two-antenna job with steps 1 to
+3 whose floor lies above every profile value takes its two step-1 passes,
+sends a peaks packet with 0 entries, takes and drops its four step-2 and
+step-3 passes, and sends error 5 with step 2.
 
 Ordering and contention
 -----------------------
@@ -363,3 +392,11 @@ block.
 A beat taken at the port in the few ``clk_smem`` cycles after ``rst_srch_n``
 falls, before the reset reaches the write side, is dropped with the rest of the
 FIFO.
+
+Releases
+--------
+
+Release 1.1 adds the STEP1_FLOOR register, the floor condition of the peak
+list's candidates and error 5, and changes nothing else that can be seen at
+the ports. With STEP1_FLOOR = 0, every input except a register write to 0x02
+gives exactly the packets of release 1.0, and error 5 cannot occur.
