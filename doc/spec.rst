@@ -16,7 +16,8 @@ The block is one flat level in ASAP7 with nine SRAMs, closed at 1.0752 GHz
 (930 ps, 35 times the 30.72 MHz LTE rate). What is seen at the ports, the
 packet formats and the arithmetic of every step are given in the interface
 specification (doc/interface.rst). This page covers the structure, the clocks,
-the memories, the floorplan and the budgets behind them. The code definitions
+the memories, the floorplan and the budgets behind them. It describes release
+1.1, and Releases lists what changed from release 1.0. The code definitions
 follow W-CDMA Mobile Communications System, chapter 2 (Radio Transmission
 Systems), section 2.2.2, and the 3GPP specification for spreading and
 modulation (FDD), sections 5.2.2 and 5.2.3.
@@ -61,7 +62,7 @@ and east to the step-3 bank.
      - 3 x 256x128
      - 1,800
    * - peak_list
-     - eight best local maxima, one candidate a cycle
+     - eight best local maxima at or above a floor, one candidate a cycle
      -
      - 1,200
    * - ssc_corr
@@ -128,9 +129,10 @@ position is accumulated once per slot.
 
 After the last pass ``peak_list`` scans the profile at one position a cycle
 (5,120 cycles). A position is a candidate when it is at least as large as both
-circular neighbours. Each candidate is compared against all eight entries in
-one cycle and inserted by a shift, so that compare and shift is the unit's
-critical path.
+circular neighbours and at least STEP1_FLOOR. The floor compare is made in
+the same stage as the two neighbour compares, ahead of the insertion. Each
+candidate is compared against all eight entries in one cycle and inserted by
+a shift, so that compare and shift is the unit's critical path.
 
 Step 2
 ~~~~~~
@@ -417,6 +419,36 @@ the routed database by our own rule-compliance report.
 * Every combinational cell with five or more signal pins (from the Liberty)
   gets one site of padding on each side, which stays on through hold fixing
   and ECOs.
+
+Releases
+--------
+
+Release 1.0 enters every local maximum of the slot profile into the peak
+list, however weak. On a burst with no strong cell, noise maxima fill all
+eight entries, and the search DSP then spends step-2 and step-3 jobs on them.
+Release 1.1 adds a floor. Only a position whose profile energy reaches
+STEP1_FLOOR is a candidate, and a job whose own step 1 finds none ends with
+error 5 rather than decoding noise at position 0. The register, the
+candidate rule and error 5 are given in the interface specification, sections
+Registers, Step 1 and Error codes.
+
+The change lands in three units:
+
+=========  ==========================================================================
+unit       change in release 1.1
+=========  ==========================================================================
+cmd_if     the register decode gains address 0x02 and the 16-bit STEP1_FLOOR,
+           next to STEP1_SHIFT
+peak_list  one more 16-bit compare in the candidate qualification
+seq        error 5, on the path that error 3 already takes (the expected passes are
+           dropped, then the error packet is sent)
+=========  ==========================================================================
+
+``step1`` and the top only carry the register to the peak list. The block's
+ports, memories, clocks and floorplan do not change. Release 1.1 is made as an
+ECO on the routed release 1.0 database, with new cells placed in free sites
+near their logic (the layout has no spare cells, so this is not a metal-only
+change).
 
 Verification
 ------------
