@@ -8,9 +8,10 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
-**Release 1.0**: the release run of commit 0a4bcac (tag `v1.0`) gave SIGNOFF
-PASS under the sign-off command's release bars. The release notes are in
-doc/release.rst, the hand-off views in doc/integration.rst.
+**Release 1.0**: the release run of commit 0a4bcac
+(0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4, not tagged) gave SIGNOFF PASS under
+the sign-off command's release bars. The release notes are in doc/release.rst,
+the hand-off views in doc/integration.rst.
 
 ![Final placement by unit](doc/images/units.png)
 
@@ -51,7 +52,7 @@ by 10%, so it is an estimate.
 | router and DRC violations | none | 0 and 0 | sign-off `routing`, `drc` |
 | coverage, lines and branches | 90% | 98.7% and 97.0% | sign-off `coverage` |
 | mutants, all and control | 87% and 70% | 100% (30 of 30) and 100% (20 of 20); 87 to 97% and 95 to 100% in three other draws (`--seed 1` to `3`, run on their own at the same commit) | sign-off `mutants` |
-| power on the workload | | 32.0 mW, 17.7 mW of it the SRAMs' stated figures | sign-off `power` |
+| power on the workload | | 32.05 mW: 14.40 mW standard cells and 17.65 mW SRAMs, the SRAMs' Liberty power (12.55 mW) plus the 5.10 mW that the specification states for them, which sign-off adds on top (release notes, section Power) | sign-off `power` |
 
 ## State
 
