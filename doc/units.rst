@@ -80,7 +80,8 @@ buses on their way along the strip, so the steps see them a few cycles after
 ``pass_start``. Beats after the expected count are dropped up to the tlast
 before the next pass begins. A pass started with ``pass_drop`` is taken at a
 beat a cycle up to its tlast, whatever its length, and no step sees it. The
-sequencer uses it for the passes that a job still expects after error 2 or 3.
+sequencer uses it for the passes that a job still expects after error 2, 3 or
+5 (error 5 from release 1.1 on).
 
 step1
 -----
@@ -93,6 +94,7 @@ port                                                  dir  meaning
 ====================================================  ===  ===================================================
 clk, reset                                            in   gated clock
 cfg_shift[3:0]                                        in   STEP1_SHIFT
+cfg_floor[15:0]                                       in   STEP1_FLOOR (release 1.1)
 pass_start, first_pass, slots[3:0]                    in   pulse and its fields
 abort                                                 in   pulse: drop the pass, back to idle
 quad_valid, quad_data[31:0], quad_first, quad_last    in
