@@ -209,3 +209,70 @@ what the design does about it and which test or run shows it.
      - Bench run ``starved`` (the workload and ``step2_s5`` with the sample
        memory idle in 70% of its cycles). Assertion ``read_write_apart`` on
        the profile macros.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the peak list floor and error 5, release 1.1) was read
+against the requirements, the plan and release 1.0 by a reviewer who had no
+part in it. Each finding changed the plan as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - moderate
+     - Floor 20,000 on a noise burst whose largest P(t) is about 9,000, a job
+       of steps 1 to 3 with two antennas and S = 15. Step 1 finds nothing and
+       the peaks packet has 0 entries, but steps 2 and 3 still run at
+       position 0 and return a group and code from noise. With S = 1, step 3
+       ends with error 3, the wrong cause.
+     - A job whose own step 1 leaves no valid entry and that asks for step 2
+       or 3 ends with error 5 after its peaks packet, dropping its expected
+       passes first as error 3 does. A job without step 1 keeps position 0.
+     - Bench run ``noise``, jobs 3 to 6 of the patched copy (E1's job with
+       floor 20,000 on noise whose largest P(t) is 9,217, then a step-2 job
+       without step 1 on the empty list, the same floor in a step-1-only job,
+       and error 5 in step 3). The control unit bench checks the drop counts
+       and ``rst_smem_n`` during the drop and while the empty peaks packet
+       waits.
+   * - E2
+     - moderate
+     - The released ECO stage runs timing repair and an unlocked detailed
+       placement, so a start cell that drives the new compare is upsized and
+       moves, and the frozen placement check fails on a cell that is not
+       listed.
+     - The ECO's own stages lock every start cell from the edit on, set them
+       dont_touch for repair, and add buffers and size new cells only. A
+       start cell that still moves or changes size would be listed under
+       ``except`` with its reason.
+     - Sign-off ``frozen`` on the ECO database, with cells added, removed,
+       moved and resized in the run record "ECO 1" (none moved or resized).
+   * - E3
+     - minor
+     - The plan said that floor 0 gives release 1.0's results for every
+       input, but a register write to 0x02 was error 1 in release 1.0 and is
+       now taken.
+     - The claim leaves out that write, and the interface states the change.
+     - Bench run ``step1``, ``floor`` case: a write to 0x02 taken and a write
+       to 0x03 still error 1. Release 1.0's testbench and cases on the
+       patched RTL (``make eco1-release-cases``), and the ECO bench, which
+       keeps every release 1.0 case part, on the ECO netlists (sign-off
+       ``gatesim``).
+   * - E4
+     - minor
+     - The scan shift check on the ECO database holds the traced chains
+       against the release's chain report, so a chain that gains the floor's
+       flops reads as broken. Pointed elsewhere, the length check is skipped
+       and the targets check finds no placed DEF.
+     - The chain edit writes its own chain report in the ECO's build folder,
+       and every own check runs on the ECO database with its inputs there.
+     - ``make eco1-own-checks`` in ``make signoff``: rules, targets (with the
+       release's placed DEF for the starting utilization) and the scan shift
+       simulation, all on the ECO database and its chain report.

@@ -381,10 +381,13 @@ block.
   is emptied on both sides and the write side's mid-pass flag is cleared. A
   running job that still expects a pass ends with error 4, because the burst
   behind a reset sample memory is not trusted. A job expects a pass from the
-  moment it is taken until the tlast of its last pass reaches the read side,
-  so this holds in the middle of a pass, with a tlast beat that was taken at
-  the port but is still in the FIFO, and in the gaps between passes and
-  between steps (during the peak list scan, for example). The error packet
+  moment it is taken until the last beat that its last pass is expected to
+  hold (S x 640 + 64 beats) reaches the read side, so this holds in the
+  middle of a pass, with a tlast beat that was taken at the port but is still
+  in the FIFO, and in the gaps between passes and between steps (during the
+  peak list scan, for example). The tail of an over-long last pass, which is
+  dropped up to its tlast, is no longer expected, so a reset during that tail
+  gives no error 4. The error packet
   gives the step in progress, or the step whose result packet was going out.
   A job whose passes have all been delivered finishes normally. Commands,
   registers and results are not affected.

@@ -9,7 +9,7 @@ ECO1_FINAL = $(ECO1_DIR)/final
 ECO1_SIGNOFF_CONFIG = signoff/srch_eco1.toml
 ECO1_SIGNOFF_OUT = build/signoff/srch_eco1$(if $(RELEASE),-release)
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-own-checks eco1-views eco1-checks eco1-bench eco1-unit \
+.PHONY: probe-abort-smem-reset probe-abort-run eco1-src eco1-synth eco1-layout eco1-own-checks eco1-views eco1-checks eco1-bench eco1-unit \
   eco1-xcheck eco1-release-cases eco1-sims eco1-signoff eco1-ci
 
 # Patched copy
@@ -145,3 +145,24 @@ eco1-signoff: eco1-checks eco1-sims
 # CI: the ECO configuration's function checks on the patched copy
 eco1-ci: eco1-src
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/eco1-ci
+
+# Probe of a known defect of releases 1.0 and 1.1: a sample-memory reset whose synchronized rise
+# lands in the cycle that aborts a job (error 2, 3 or 5) or in the ABORT cycle after it leaves the
+# job waiting for a dropped pass that never starts. It sweeps rst_smem_n across an error-2 abort on
+# both RTLs and fails while the defect stands; it is not part of make test.
+PROBE_DIR = $(SIM_DIR)/probe_abort_smem_reset
+PROBE_SWEEP = +count=280 +start=2.0 +step=0.05
+
+probe-abort-smem-reset: eco1-src
+	@mkdir -p $(PROBE_DIR)
+	@{ python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"; ls macros/*.v; \
+	  echo tests/xcheck/icg_model.sv; echo tests/probes/abort_smem_reset/top_probe_tb.sv; } > $(PROBE_DIR)/release.f
+	@{ python3 -c "import json; print('\n'.join(json.load(open('$(ECO1_SRC)/design.json'))['files']))"; ls macros/*.v; \
+	  echo tests/xcheck/icg_model.sv; echo tests/probes/abort_smem_reset/top_probe_tb.sv; } > $(PROBE_DIR)/eco1.f
+	@failed=0; \
+	$(MAKE) --no-print-directory probe-abort-run PROBE_RTL=release || failed=1; \
+	$(MAKE) --no-print-directory probe-abort-run PROBE_RTL=eco1 || failed=1; \
+	exit $$failed
+
+probe-abort-run:
+	$(call logged_run,probe abort smem reset $(PROBE_RTL),$(PROBE_DIR)/$(PROBE_RTL).log,$(SIM) $(SIM_OPTIONS) -f $(PROBE_DIR)/$(PROBE_RTL).f --top top_probe_tb --seed 1 $(PROBE_SWEEP),^PROBE PASS$$)

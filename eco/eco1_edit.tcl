@@ -97,6 +97,8 @@ foreach record $eco_records {
   if {[lindex $record 0] ne "register"} continue
   lassign $record kind name master connections
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavor]} { error "eco1: no scan flop for $master" }
+  # The database keeps bus brackets in instance names escaped, as the netlist reader left them
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [make_inst SDFHx${drive}_ASAP7_75t_$flavor $name]
   foreach connection $connections {
     lassign $connection pin kind

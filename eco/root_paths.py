@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Points a patched copy's design.json at its files from the project's root, so that sign-off can run
-the copy from there, and gives each bench run the copy's case folder."""
+the copy from there, and gives each bench run the copy's case folder. The flow entries keep naming the
+project's own settings and constraints, which the ECO's layout stages use and the patch leaves alone."""
 
 import json
 import sys
@@ -23,8 +24,6 @@ def main():
     bench["plusargs"] = ["%s +cases=%s/tests/cases" % (run, prefix) for run in bench["plusargs"]]
     design["spec"] = rooted(design["spec"])
     design["model"] = rooted(design["model"])
-    design["flow"]["config"] = rooted(design["flow"]["config"])
-    design["flow"]["sdc"] = [rooted(name) for name in design["flow"]["sdc"]]
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
