@@ -21,6 +21,19 @@ clean checkout under the sign-off command's release bars (runs/release.rst);
 they equal the closure run's. Timing figures that rest on an SRAM are
 estimates (see What the views leave out).
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 (the STEP1_FLOOR register and error 5) made on the
+routed release 1.0 database. Ports, pins and their order, the outline, every
+release 1.0 cell's place and the clock tree are kept, so a top built around
+release 1.0 takes release 1.1 without change to its floorplan or pin
+planning. The new cells sit in free sites near their logic, so the layout's
+base layers change and the views must all be taken anew. ``make eco1-views``
+writes the same set of files, from the ECO database, into
+``build/eco1/views/`` and checks them as ``make views-check`` does; the
+files' names and contents are as below. Their figures are in runs/eco1.rst.
+
 Hand-off files
 --------------
 

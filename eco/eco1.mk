@@ -9,7 +9,7 @@ ECO1_FINAL = $(ECO1_DIR)/final
 ECO1_SIGNOFF_CONFIG = signoff/srch_eco1.toml
 ECO1_SIGNOFF_OUT = build/signoff/srch_eco1$(if $(RELEASE),-release)
 
-.PHONY: probe-abort-smem-reset probe-abort-run eco1-src eco1-synth eco1-layout eco1-own-checks eco1-views eco1-checks eco1-bench eco1-unit \
+.PHONY: eco1-picture probe-abort-smem-reset probe-abort-run eco1-src eco1-synth eco1-layout eco1-own-checks eco1-views eco1-checks eco1-bench eco1-unit \
   eco1-xcheck eco1-release-cases eco1-sims eco1-signoff eco1-ci
 
 # Patched copy
@@ -166,3 +166,9 @@ probe-abort-smem-reset: eco1-src
 
 probe-abort-run:
 	$(call logged_run,probe abort smem reset $(PROBE_RTL),$(PROBE_DIR)/$(PROBE_RTL).log,$(SIM) $(SIM_OPTIONS) -f $(PROBE_DIR)/$(PROBE_RTL).f --top top_probe_tb --seed 1 $(PROBE_SWEEP),^PROBE PASS$$)
+
+# Picture of the ECO for the documents: new cells in red on the final placement
+eco1-picture: eco1-layout
+	DEF=$(ECO1_FINAL)/srch.def OUT=$(ECO1_DIR)/unit_boxes QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/unit_boxes.tcl > $(ECO1_DIR)/unit_boxes.log 2>&1 || { tail -20 $(ECO1_DIR)/unit_boxes.log; exit 1; }
+	$(PYTHON_EXE) eco/eco1_picture.py $(ECO1_DIR)/unit_boxes $(ECO1_DIR)/reports/eco1_cells.rpt \
+	  $(ECO1_DIR)/reports/eco1_start_cells.txt doc/images/eco1.png --title "ECO 1 on the release 1.0 database, commit $$(git rev-parse --short HEAD)"
