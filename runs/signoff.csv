@@ -13,3 +13,17 @@ srch,setup_slack_ns,0.023394
 srch,synth_cells,49406
 srch,timed_endpoints,54016
 srch,wire_length_um,301400
+srch_eco1,bench_step1_cycles,38400
+srch_eco1,cell_area_um2,9208.09
+srch_eco1,core_area_um2,28846.5
+srch_eco1,die_area_um2,29746
+srch_eco1,excepted_endpoints,192
+srch_eco1,exceptions,12
+srch_eco1,hold_slack_ns,0.013046
+srch_eco1,max_delays_ns,0.93
+srch_eco1,period_ns,0.93
+srch_eco1,power_mw,32.0902
+srch_eco1,setup_slack_ns,0.023393
+srch_eco1,synth_cells,49855
+srch_eco1,timed_endpoints,54080
+srch_eco1,wire_length_um,309267
