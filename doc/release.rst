@@ -122,6 +122,13 @@ Known limitations
   Three other draws of windows passed as well (runs/release.rst).
 * Seven mutants of other draws of sign-off's mutants change no port in a
   zero-delay simulation, so no run catches them (tb/README.rst).
+* A defect found after the release, by reading the sequencer, and shown by
+  the probe ``make probe-abort-smem-reset``: a ``rst_smem_n`` whose
+  synchronized rise lands in the cycle that aborts a job with error 2 or 3,
+  or in the cycle after it, leaves the job waiting for a dropped pass that
+  never starts. The next ``rst_smem_n`` or ``rst_srch_n`` ends the wait. In
+  a sweep of ``rst_smem_n`` across an error-2 abort, 41 of 280 delays left
+  the job waiting. Release 1.1 has the same defect, also after error 5.
 
 How to rebuild and re-run sign-off
 ----------------------------------
@@ -140,3 +147,54 @@ the release bars. It took 28 min 10 s on this machine with 8 threads. The verdic
 and figures are in ``build/signoff/srch-release/report.json``, the views in
 ``build/srch/views/``. ``make signoff`` runs the same without the release
 bars, and ``make test`` is the shorter set that CI runs.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the STEP1_FLOOR register (address 0x02) and error 5, as the
+interface specification's section on release 1.1 describes. With the floor
+at 0, every input except a register write to 0x02 gives release 1.0's
+packets. It was made as ECO 1 on the routed release 1.0 database, so it keeps
+the outline, the pins and their order, every release 1.0 cell's place and the
+clock tree. Its 380 new cells take free sites near their logic and 97 cells
+of the old logic are gone; no release 1.0 cell moved or changed size. The
+layout has no spare cells, so this is not a metal-only change, and every
+hand-off view is new (``make eco1-views``, into ``build/eco1/views/``).
+
+The change lies in eco/: the patch of the RTL, model, testbench and cases,
+and the scripts that apply it to a copy and bring its logic into the
+release database (eco/README.rst). Release 1.0's files are unchanged.
+
+From ``make signoff`` at commit 544152d, which ran both configurations
+(runs/eco1.rst):
+
+=======================================  =====================  ====================
+figure                                   target                 release 1.1
+=======================================  =====================  ====================
+setup slack, SS, functional mode         at least 0             +23.4 ps
+hold slack, all corners and modes        at least 0             +13.0 ps
+output port slack, SS                    at least 0             +119.4 ps (1.0: +156.2)
+cells added / removed / moved / resized  430 / 344 / 0 / 0      380 / 97 / 0 / 0
+nets routed again                        at most 1,376          1,145
+scan chains                              16, within 10%         818 to 827 flops
+static IR drop, VDD / VSS                within 3% a rail       1.55% / 1.85%
+router and DRC violations                none                   0 and 0
+power on the sign-off workload                                  32.09 mW
+coverage, lines / branches               90%                    98.7% / 97.0%
+mutants caught, all / control            87% / 70%              30 of 30 / 20 of 20
+=======================================  =====================  ====================
+
+Everything listed under Known limitations holds for release 1.1 as well. In
+addition:
+
+* The outputs' port slack at the slow corner fell by 37 ps. The ECO's
+  copy of the reset inverter hangs on the reset synchronizer's output, which
+  also drives ``cmd_ready`` and ``res_valid``, so the timing models of
+  release 1.1 give those outputs a later arrival than release 1.0's.
+* Release 1.1 has had ``make signoff``, not yet a ``make release`` from a
+  fresh clone.
+
+To rebuild release 1.1, check out its commit and run ``make signoff`` (or
+``make release``), which builds the release 1.0 database first and then the
+ECO on it.
+

@@ -8,6 +8,15 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
+**Release 1.1** adds the STEP1_FLOOR register and error 5 (ECO 1, the
+interface specification's section on release 1.1), made as an ECO on the
+routed release 1.0 database: the patch in eco/ is applied to a copy, and a
+scripted ECO brings its changed logic into that database with every release
+1.0 cell kept in place. Sign-off of both configurations is in the targets
+table below. The layout has no spare cells, so this is not a metal-only
+change: the ECO's 380 new cells take free sites near their logic
+(doc/images/eco1.png, runs/eco1.rst).
+
 **Release 1.0**: the release run of commit 0a4bcac
 (0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4, not tagged) gave SIGNOFF PASS under
 the sign-off command's release bars. The release notes are in doc/release.rst,
@@ -26,33 +35,47 @@ their instance name, or from the nearest named cell through the nets
 
 ## Targets and results
 
-The block is signed off at release 1.0: one `make release` from a fresh
+Both releases are signed off. Release 1.0: one `make release` from a fresh
 clone of commit 0a4bcac, with an empty build folder, rebuilt the layout to GDS
-with the ECO stage and gave SIGNOFF PASS in both modes under the release bars
-and the frozen-outline goal, and our own checks, the hand-off views' check and
-our simulations passed on the same database (runs/release.rst). Every figure
-below comes from that run, apart from the other draws of mutants. The layout
-figures equal those of the closure run of commit 8ab09d1, and coverage rose
-with the extended testbench. Timing rests on typical-only SRAM views derated
-by 10%, so it is an estimate.
+and gave SIGNOFF PASS under the release bars and the frozen-outline goal, and
+our own checks, the hand-off views' check and our simulations passed on the
+same database (runs/release.rst). Release 1.1: one `make signoff` at commit
+544152d rebuilt nothing of release 1.0 (its database was current) and ran
+both configurations. Release 1.0's gave SIGNOFF PASS again with the same
+figures, and ECO 1's (signoff/srch_eco1.toml, on the ECO database) gave SIGNOFF
+PASS with its frozen table and goals, after its own checks, views check and
+simulations passed (runs/eco1.rst, figures in runs/signoff.csv). Timing rests
+on typical-only SRAM views derated by 10%, so it is an estimate.
 
-| target | specification | measured | checked by |
-|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 at 930 ps | +23.4 ps | sign-off `slack` |
-| hold, SS and FF, both modes | slack >= 0 | +13.0 ps (FF, both modes) | sign-off `slack` |
-| clk_srch skew | within 80 ps | 16.4 ps | `make targets-check` (sign-off `clocks` for the port registers) |
-| SLVT share | at most 28% | 5.7% | `make targets-check` |
-| static IR drop per rail | within 3% | 1.55% VDD, 1.85% VSS | sign-off `ir` |
-| reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | `make rules-report` |
-| scan chains | 16, balanced within 10% | 16 of 818 to 819 flops | `make targets-check`, `make scan-sim` |
-| starting utilization | 52% | 52.5% | floorplan check |
-| die area, outline frozen at RTL freeze | at most 29,746 um² (327.888 by 90.720 um) | 29,746 um² | sign-off `goals` |
-| step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | bench run `workload` |
-| placed cells | about 52,000 | 55,348 routed (51,729 before the tree) | sign-off `placement` |
-| router and DRC violations | none | 0 and 0 | sign-off `routing`, `drc` |
-| coverage, lines and branches | 90% | 98.7% and 97.0% | sign-off `coverage` |
-| mutants, all and control | 87% and 70% | 100% (30 of 30) and 100% (20 of 20); 87 to 97% and 95 to 100% in three other draws (`--seed 1` to `3`, run on their own at the same commit) | sign-off `mutants` |
-| power on the workload | | 32.05 mW: 14.40 mW standard cells and 17.65 mW SRAMs, the SRAMs' Liberty power (12.55 mW) plus the 5.10 mW that the specification states for them, which sign-off adds on top (release notes, section Power) | sign-off `power` |
+| target | specification | release 1.0 | release 1.1 (ECO 1) | checked by |
+|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 at 930 ps | +23.4 ps | +23.4 ps | sign-off `slack` |
+| hold, SS and FF, both modes | slack >= 0 | +13.0 ps (FF) | +13.0 ps (FF) | sign-off `slack` |
+| port budgets, outputs at SS | slack >= 0 | +156.2 ps (reset to `res_valid`) | +119.4 ps (reset to `cmd_ready`) | sign-off `slack` |
+| clk_srch skew | within 80 ps | 16.4 ps | 16.8 ps | `make targets-check` |
+| SLVT share | at most 28% | 5.7% | 5.7% | `make targets-check` |
+| static IR drop per rail | within 3% | 1.55% VDD, 1.85% VSS | 1.55% VDD, 1.85% VSS | sign-off `ir` |
+| reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | 0, 0, 0 | `make rules-report` |
+| scan chains | 16, balanced within 10% | 16 of 818 to 819 flops | 16 of 818 to 827 flops | `make targets-check`, `make scan-sim` |
+| starting utilization | 52% | 52.5% | 52.5% (the release's placement) | floorplan check |
+| die area, outline frozen at RTL freeze | at most 29,746 um² (327.888 by 90.720 um) | 29,746 um² | 29,746 um² | sign-off `goals` |
+| step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | 38,400 | bench run `workload` |
+| placed cells | about 52,000 | 55,348 routed (51,729 before the tree) | 55,631 | sign-off `placement` |
+| router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
+| coverage, lines and branches | 90% | 98.7% and 97.0% | 98.7% and 97.0% | sign-off `coverage` |
+| mutants, all and control | 87% and 70% | 30 of 30 and 20 of 20; 87 to 97% and 95 to 100% in three other draws | 30 of 30 and 20 of 20; 87 to 97% and 95 to 100% in three other draws | sign-off `mutants` |
+| ECO: outline, pins, pin order, placement, clock tree, M8 and M9 kept | no change beyond the listed ECO cells | | 0 changes; 97 removed cells and 16 new sinks listed | sign-off `frozen` |
+| ECO: cells added, removed, resized, moved | at most 430, 344, 0, 0 (from the patch's 344 synthesized cells) | | 380, 97, 0, 0 | sign-off `goals` |
+| ECO: nets routed again | at most 1,376 | | 1,145 | sign-off `goals` |
+| power on the workload | | 32.05 mW: 14.40 mW standard cells and 17.65 mW SRAMs, the SRAMs' Liberty power (12.55 mW) plus the 5.10 mW that the specification states for them, which sign-off adds on top (release notes, section Power) | 32.09 mW, the SRAMs counted the same way | sign-off `power` |
+
+The mutants of other draws for release 1.1 are sign-off's `--only mutants
+--seed 1` to `3` on the patched copy at the same RTL: 26 of 30 and 20 of 20,
+29 of 30 and 19 of 20, 29 of 30 and 20 of 20, run on the patched tree at the
+patch's content. The outputs' port slack at the
+slow corner is 37 ps lower in release 1.1, because the ECO's copy of the reset
+inverter loads the reset synchronizer's output, which also drives `cmd_ready`
+and `res_valid` (runs/eco1.rst).
 
 ## State
 
@@ -64,6 +87,24 @@ a report, a review or a failing test. One has been made since: commit 90fd7d5
 changed the sequencer and the sample distributor so that a job that ends with
 error 2 or 3 drops the passes that it still expects (finding R14 of the second
 review). The outline and the flow settings stayed as they were.
+
+Release 1.1 was made as ECO 1 on the routed release 1.0 database: the RTL,
+model, testbench and cases change only in the patch in eco/. Release 1.0's
+files are as released, and its configuration gave SIGNOFF PASS with the same
+figures in the `make signoff` of commit 544152d.
+
+Closed at release 1.1:
+
+- the floor register and error 5 in the patch, with the model, the cases and
+  the testbench, and the interface and specification text of release 1.1;
+- the scripted ECO on the routed release database (register comparison, cone
+  import, dead-gate sweep, new flops on the clock tree's leaves and the scan
+  chains, placement among locked start cells, repair by new buffers and new
+  cells only, incremental routing, fill, extraction, GDS), with its own
+  checks, hand-off views and views check on the ECO database;
+- sign-off of the ECO configuration with its frozen table and goals, and the
+  four review findings E1 to E4 with a test or run each
+  (doc/design_review.rst).
 
 Closed at release 1.0:
 
@@ -97,13 +138,30 @@ Open at release 1.0, each for the reason given:
   no port in a zero-delay simulation, so no test can catch them; the reasons
   are in tb/README.rst.
 
+Open at release 1.1, besides the items above, which hold for it too:
+
+- A defect of both releases, found by reading the sequencer after release
+  1.0 and shown by a probe (`make probe-abort-smem-reset`): a sample-memory
+  reset whose synchronized rise lands in the cycle that aborts a job with
+  error 2, 3 or 5, or in the cycle after it, leaves the job waiting for a
+  dropped pass that never starts, until the next `rst_smem_n` or
+  `rst_srch_n`. The sweep of `rst_smem_n` across an error-2 abort left 41 of
+  280 delays waiting, on either RTL. It is outside ECO 1's change and is not
+  fixed in it; the fix (one flop and the ABORT state's branch in `u_seq`) is
+  work for a later ECO. The probe stays out of `make test` and fails while
+  the defect stands.
+- The ECO bench is not run at 24 hypotheses; the patch does not touch step 3.
+- Release 1.1 has had `make signoff`, not yet a `make release` from a fresh
+  clone.
+- The repository holds no tag: the release commits are named by their hash.
+
 None of these fails a check, so there is no signoff/pending.
 
 ## Using it
 
 | command | does |
 |---|---|
-| `make test` | what CI runs: model self-checks, the bench runs, unit benches, four-state reset check and 24-hypothesis runs on the team's simulator, sign-off of the bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the constraints |
+| `make test` | what CI runs: model self-checks, the bench runs, unit benches, four-state reset check and 24-hypothesis runs on the team's simulator, sign-off of the bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off of the constraints; then ECO 1's simulations and sign-off of its lock, design, bench, coverage and mutants on the patched copy |
 | `make place` | synthesis, floorplan, power grid, scan swap and global placement into build/srch/ |
 | `make layout` | the rest: scan stitching, clock tree, shift-mode hold, routing, filler, GDS and the ECO stage |
 | `make own-checks` | rule-compliance report, targets and scan shift simulation on the final database |
@@ -111,8 +169,12 @@ None of these fails a check, so there is no signoff/pending.
 | `make bench`, `make unit`, `make xcheck`, `make sim-h24` | four-state simulations: the twelve testbench runs, the unit benches, the reset check, five runs with 24 hypotheses |
 | `make pictures` | the unit picture and the routed picture of the final database into doc/images/ |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
-| `make signoff` | the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make release` | the same as `make signoff` under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); its report is in build/signoff/srch-release/ |
+| `make eco1-layout` | ECO 1: the patched copy in build/eco1/src, its synthesis, the register comparison and cones, and the three ECO stages on the release database into build/eco1/ |
+| `make eco1-checks`, `make eco1-sims` | ECO 1: our own checks, the hand-off views into build/eco1/views/ and their check on the ECO database; the ECO bench, unit benches, reset check and release 1.0's cases on the patched RTL |
+| `make eco1-picture` | doc/images/eco1.png, the ECO's new cells on the final placement |
+| `make signoff` | for release 1.0: the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command); then the same for ECO 1 (`make eco1-signoff`); `SIGNOFF_FLAGS=--record` writes both runs' figures to runs/signoff.csv |
+| `make release` | the same as `make signoff` under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); the reports are in build/signoff/srch-release/ and build/signoff/srch_eco1-release/ |
+| `make probe-abort-smem-reset` | the probe of the reset defect listed above, on both RTLs |
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD and
