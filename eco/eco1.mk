@@ -10,7 +10,7 @@ ECO1_SIGNOFF_CONFIG = signoff/srch_eco1.toml
 ECO1_SIGNOFF_OUT = build/signoff/srch_eco1$(if $(RELEASE),-release)
 
 .PHONY: eco1-picture probe-abort-smem-reset probe-abort-run eco1-src eco1-synth eco1-layout eco1-own-checks eco1-views eco1-checks eco1-bench eco1-unit \
-  eco1-xcheck eco1-release-cases eco1-sims eco1-signoff eco1-ci
+  eco1-xcheck eco1-release-cases eco1-sim-h24 eco1-sims eco1-signoff eco1-ci
 
 # Patched copy
 # The copy is rebuilt beside the old one and swapped in, so a failed patch leaves nothing half done.
@@ -19,6 +19,7 @@ eco1-src:
 	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
 	@tar -cf - --exclude=./build --exclude=./.git . | tar -C $(ECO1_SRC).new -xf -
 	patch -p1 -s -d $(ECO1_SRC).new < eco/eco1.patch
+	cp $(ECO1_SRC).new/design.json $(ECO1_DIR)/design.patched.json
 	python3 eco/root_paths.py $(ECO1_SRC).new/design.json $(ECO1_SRC_ROOTED)
 	@rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC)
 
@@ -136,7 +137,17 @@ eco1-release-cases: eco1-src
 eco1-release-case:
 	$(call logged_run,eco1 release case $(RUN),$(ECO1_RELEASE_DIR)/$(RUN).log,$(SIM) $(SIM_OPTIONS) -f $(ECO1_RELEASE_DIR)/files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
 
-eco1-sims: eco1-bench eco1-unit eco1-xcheck eco1-release-cases
+# The copy's 24-hypothesis runs. They read design.json from their own root, so they run in a second
+# copy that keeps the patch's design.json as it is.
+ECO1_H24 = $(ECO1_DIR)/src_h24
+
+eco1-sim-h24: eco1-src
+	@rm -rf $(ECO1_H24) && mkdir -p $(ECO1_H24)
+	@tar -C $(ECO1_SRC) -cf - --exclude=./build . | tar -C $(ECO1_H24) -xf -
+	@cp $(ECO1_DIR)/design.patched.json $(ECO1_H24)/design.json
+	$(MAKE) --no-print-directory -C $(ECO1_H24) sim-h24
+
+eco1-sims: eco1-bench eco1-unit eco1-xcheck eco1-release-cases eco1-sim-h24
 
 # Sign-off of the ECO, after the layout, the copy's checks and views, and its simulations
 eco1-signoff: eco1-checks eco1-sims

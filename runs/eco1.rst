@@ -123,6 +123,8 @@ Not run or not checked
 * The ECO's timing is repaired on estimates. The router's extraction and the
   sign-off run judge it afterwards. No repair round on extracted parasitics
   was needed, so none is scripted.
-* The ECO bench is not run at 24 hypotheses; the patch does not touch step 3.
+* Of the 24-hypothesis build, only the five runs of ``make sim-h24`` are run
+  on the patched RTL (``make eco1-sim-h24``), as for release 1.0; it is not
+  synthesized or laid out.
 * A reset defect of release 1.0 stays in release 1.1 (README, open items):
   the probe ``make probe-abort-smem-reset`` shows it in both.

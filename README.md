@@ -150,7 +150,6 @@ Open at release 1.1, besides the items above, which hold for it too:
   fixed in it; the fix (one flop and the ABORT state's branch in `u_seq`) is
   work for a later ECO. The probe stays out of `make test` and fails while
   the defect stands.
-- The ECO bench is not run at 24 hypotheses; the patch does not touch step 3.
 - Release 1.1 has had `make signoff`, not yet a `make release` from a fresh
   clone.
 - The repository holds no tag: the release commits are named by their hash.
@@ -170,7 +169,7 @@ None of these fails a check, so there is no signoff/pending.
 | `make pictures` | the unit picture and the routed picture of the final database into doc/images/ |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
 | `make eco1-layout` | ECO 1: the patched copy in build/eco1/src, its synthesis, the register comparison and cones, and the three ECO stages on the release database into build/eco1/ |
-| `make eco1-checks`, `make eco1-sims` | ECO 1: our own checks, the hand-off views into build/eco1/views/ and their check on the ECO database; the ECO bench, unit benches, reset check and release 1.0's cases on the patched RTL |
+| `make eco1-checks`, `make eco1-sims` | ECO 1: our own checks, the hand-off views into build/eco1/views/ and their check on the ECO database; the ECO bench, unit benches, reset check, release 1.0's cases and the five 24-hypothesis runs on the patched RTL |
 | `make eco1-picture` | doc/images/eco1.png, the ECO's new cells on the final placement |
 | `make signoff` | for release 1.0: the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command); then the same for ECO 1 (`make eco1-signoff`); `SIGNOFF_FLAGS=--record` writes both runs' figures to runs/signoff.csv |
 | `make release` | the same as `make signoff` under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); the reports are in build/signoff/srch-release/ and build/signoff/srch_eco1-release/ |
