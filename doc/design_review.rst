@@ -262,9 +262,10 @@ part in it. Each finding changed the plan as the fix column says.
      - The claim leaves out that write, and the interface states the change.
      - Bench run ``step1``, ``floor`` case: a write to 0x02 taken and a write
        to 0x03 still error 1. Release 1.0's testbench and cases on the
-       patched RTL (``make eco1-release-cases``), and the ECO bench, which
-       keeps every release 1.0 case part, on the ECO netlists (sign-off
-       ``gatesim``).
+       patched RTL (``make eco1-release-cases``) and on the ECO's routed
+       netlist at gate level (``make eco1-release-cases-gate``), and the ECO
+       bench, which keeps every release 1.0 case part, on the ECO netlists
+       (sign-off ``gatesim``).
    * - E4
      - minor
      - The scan shift check on the ECO database holds the traced chains

@@ -76,7 +76,10 @@ hand-off views, all on the ECO database in ``build/eco1``. ``make eco1-sims``
 runs the ECO testbench from the project's root, the unit benches and the
 four-state check in the copy, release 1.0's testbench and cases on the
 copy's RTL, and the five runs with HYPOTHESES = 24 in a second copy that
-keeps the patch's design.json as it is. ``make eco1-signoff`` runs all of these and then the sign-off
+keeps the patch's design.json as it is. ``make eco1-release-cases-gate`` runs
+release 1.0's testbench and cases on the ECO's routed netlist, written from
+the ECO database as the scan shift check writes it, at gate level with the
+kit's cell models. ``make eco1-signoff`` runs all of these and then the sign-off
 command with ``signoff/srch_eco1.toml``; ``make signoff`` and ``make release``
 run it after release 1.0's own sign-off.
 

@@ -10,7 +10,7 @@ ECO1_SIGNOFF_CONFIG = signoff/srch_eco1.toml
 ECO1_SIGNOFF_OUT = build/signoff/srch_eco1$(if $(RELEASE),-release)
 
 .PHONY: eco1-picture probe-abort-smem-reset probe-abort-run eco1-src eco1-synth eco1-layout eco1-own-checks eco1-views eco1-checks eco1-bench eco1-unit \
-  eco1-xcheck eco1-release-cases eco1-sim-h24 eco1-sims eco1-signoff eco1-ci
+  eco1-xcheck eco1-release-cases eco1-release-cases-gate eco1-release-case-gate eco1-sim-h24 eco1-sims eco1-signoff eco1-ci
 
 # Patched copy
 # The copy is rebuilt beside the old one and swapped in, so a failed patch leaves nothing half done.
@@ -137,6 +137,27 @@ eco1-release-cases: eco1-src
 eco1-release-case:
 	$(call logged_run,eco1 release case $(RUN),$(ECO1_RELEASE_DIR)/$(RUN).log,$(SIM) $(SIM_OPTIONS) -f $(ECO1_RELEASE_DIR)/files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
 
+# Release 1.0's testbench and cases on the ECO's routed netlist, at gate level with the kit's cell
+# models, as the scan shift check simulates it: with the floor at 0, every packet as before. The
+# netlist is written by the scan shift check's netlist step in the copy, from the ECO database.
+ECO1_GATE_DIR = $(SIM_DIR)/eco1/release_cases_gate
+
+eco1-release-cases-gate: eco1-layout eco1-src
+	@mkdir -p $(ECO1_GATE_DIR)
+	cd $(ECO1_SRC) && BUILD_DIR=$(ECO1_DIR) $(PNR) checks/scan_shift/prepare.tcl > $(ECO1_GATE_DIR)/netlist.log 2>&1 || { tail -20 $(ECO1_GATE_DIR)/netlist.log; exit 1; }
+	@netlist=$$(sed -n 's/^scan shift: netlist of .* written to \(.*netlist_rvt\.v\)$$/\1/p' $(ECO1_GATE_DIR)/netlist.log); \
+	if [ -z "$$netlist" ] || [ ! -f "$$netlist" ]; then echo "FAIL: no netlist in $(ECO1_GATE_DIR)/netlist.log"; exit 1; fi; \
+	cp "$$netlist" $(ECO1_GATE_DIR)/netlist_rvt.v
+	@{ grep -- '^-v' checks/scan_shift/files.f; ls macros/*.v; echo tests/xcheck/icg_model.sv; \
+	  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))"; } > $(ECO1_GATE_DIR)/files.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory eco1-release-case-gate RUN=$$run || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "ECO1 RELEASE CASES GATE PASS"; else echo "ECO1 RELEASE CASES GATE FAIL"; exit 1; fi
+
+eco1-release-case-gate:
+	$(call logged_run,eco1 release case gate $(RUN),$(ECO1_GATE_DIR)/$(RUN).log,$(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) -f $(ECO1_GATE_DIR)/files.f $(ECO1_GATE_DIR)/netlist_rvt.v --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
+
 # The copy's 24-hypothesis runs. They read design.json from their own root, so they run in a second
 # copy that keeps the patch's design.json as it is.
 ECO1_H24 = $(ECO1_DIR)/src_h24
@@ -149,8 +170,9 @@ eco1-sim-h24: eco1-src
 
 eco1-sims: eco1-bench eco1-unit eco1-xcheck eco1-release-cases eco1-sim-h24
 
-# Sign-off of the ECO, after the layout, the copy's checks and views, and its simulations
-eco1-signoff: eco1-checks eco1-sims
+# Sign-off of the ECO, after the layout, the copy's checks and views, its simulations and release
+# 1.0's cases on its routed netlist
+eco1-signoff: eco1-checks eco1-sims eco1-release-cases-gate
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT)
 
 # CI: the ECO configuration's function checks on the patched copy

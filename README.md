@@ -170,6 +170,7 @@ None of these fails a check, so there is no signoff/pending.
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds |
 | `make eco1-layout` | ECO 1: the patched copy in build/eco1/src, its synthesis, the register comparison and cones, and the three ECO stages on the release database into build/eco1/ |
 | `make eco1-checks`, `make eco1-sims` | ECO 1: our own checks, the hand-off views into build/eco1/views/ and their check on the ECO database; the ECO bench, unit benches, reset check, release 1.0's cases and the five 24-hypothesis runs on the patched RTL |
+| `make eco1-release-cases-gate` | ECO 1: release 1.0's testbench and cases on the ECO's routed netlist at gate level (part of `make eco1-signoff`) |
 | `make eco1-picture` | doc/images/eco1.png, the ECO's new cells on the final placement |
 | `make signoff` | for release 1.0: the layout rebuilt to GDS, our own checks, the hand-off views and their check, our simulations, then the whole sign-off run (this machine's `signoff` command); then the same for ECO 1 (`make eco1-signoff`); `SIGNOFF_FLAGS=--record` writes both runs' figures to runs/signoff.csv |
 | `make release` | the same as `make signoff` under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); the reports are in build/signoff/srch-release/ and build/signoff/srch_eco1-release/ |
