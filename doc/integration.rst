@@ -32,7 +32,8 @@ planning. The new cells sit in free sites near their logic, so the layout's
 base layers change and the views must all be taken anew. ``make eco1-views``
 writes the same set of files, from the ECO database, into
 ``build/eco1/views/`` and checks them as ``make views-check`` does; the
-files' names and contents are as below. Their figures are in runs/eco1.rst.
+files' names and contents are as below. Their figures are in runs/eco1.rst
+and runs/release_1_1.rst.
 
 Hand-off files
 --------------

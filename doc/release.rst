@@ -165,8 +165,9 @@ The change lies in eco/: the patch of the RTL, model, testbench and cases,
 and the scripts that apply it to a copy and bring its logic into the
 release database (eco/README.rst). Release 1.0's files are unchanged.
 
-From ``make signoff`` at commit 544152d, which ran both configurations
-(runs/eco1.rst):
+From the release run of commit c70afaa, one ``make release`` from a fresh
+clone that ran both configurations under the release bars and gave SIGNOFF
+PASS for each (runs/release_1_1.rst):
 
 =======================================  =====================  ====================
 figure                                   target                 release 1.1
@@ -191,10 +192,15 @@ addition:
   copy of the reset inverter hangs on the reset synchronizer's output, which
   also drives ``cmd_ready`` and ``res_valid``, so the timing models of
   release 1.1 give those outputs a later arrival than release 1.0's.
-* Release 1.1 has had ``make signoff``, not yet a ``make release`` from a
-  fresh clone.
+* Among the DRC markers of rules that sign-off does not judge, the ECO
+  database has 11 of GATE.S.1 at the edge of one ECO cell that abuts a
+  one-site filler. Release 1.0's own cells show the same pattern elsewhere.
 
-To rebuild release 1.1, check out its commit and run ``make signoff`` (or
-``make release``), which builds the release 1.0 database first and then the
-ECO on it.
+To rebuild release 1.1, clone the repository, check out commit c70afaa
+(c70afaaa71abecc5c10d24404ddffd352212d9b5), point ``build/`` at an empty
+folder and run ``make release``. It builds the release 1.0 database and signs
+it off first, then the ECO on it, and took 50 min 51 s on this machine with 8
+threads. The reports are in
+``build/signoff/srch-release/`` and ``build/signoff/srch_eco1-release/``,
+the views of release 1.1 in ``build/eco1/views/``.
 

@@ -144,3 +144,27 @@ explains the run.
      - 0
      - 28,846
      - release.rst
+   * - release 1.1, clean checkout, release bars: release 1.0's configuration
+     - c70afaa
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,348
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - release_1_1.rst
+   * - release 1.1, clean checkout, release bars: ECO 1 on the release 1.0 database
+     - c70afaa
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,631
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - release_1_1.rst

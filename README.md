@@ -12,10 +12,12 @@ with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 interface specification's section on release 1.1), made as an ECO on the
 routed release 1.0 database: the patch in eco/ is applied to a copy, and a
 scripted ECO brings its changed logic into that database with every release
-1.0 cell kept in place. Sign-off of both configurations is in the targets
-table below. The layout has no spare cells, so this is not a metal-only
-change: the ECO's 380 new cells take free sites near their logic
-(doc/images/eco1.png, runs/eco1.rst).
+1.0 cell kept in place. The release run of commit c70afaa (not tagged), one
+`make release` from a fresh clone, gave SIGNOFF PASS under the release bars
+for both configurations, release 1.0's and the ECO's (runs/release_1_1.rst).
+The layout has no spare cells, so this is not a metal-only change: the ECO's
+380 new cells take free sites near their logic (doc/images/eco1.png,
+runs/eco1.rst). The release notes of both releases are in doc/release.rst.
 
 **Release 1.0**: the release run of commit 0a4bcac
 (0a4bcac22b1eef0040daebd4d95c4338c2e8f6b4, not tagged) gave SIGNOFF PASS under
@@ -39,13 +41,15 @@ Both releases are signed off. Release 1.0: one `make release` from a fresh
 clone of commit 0a4bcac, with an empty build folder, rebuilt the layout to GDS
 and gave SIGNOFF PASS under the release bars and the frozen-outline goal, and
 our own checks, the hand-off views' check and our simulations passed on the
-same database (runs/release.rst). Release 1.1: one `make signoff` at commit
-544152d rebuilt nothing of release 1.0 (its database was current) and ran
-both configurations. Release 1.0's gave SIGNOFF PASS again with the same
-figures, and ECO 1's (signoff/srch_eco1.toml, on the ECO database) gave SIGNOFF
-PASS with its frozen table and goals, after its own checks, views check and
-simulations passed (runs/eco1.rst, figures in runs/signoff.csv). Timing rests
-on typical-only SRAM views derated by 10%, so it is an estimate.
+same database (runs/release.rst). Release 1.1: one `make release` from a
+fresh clone of commit c70afaa, with an empty build folder, rebuilt release
+1.0's database and gave SIGNOFF PASS for it again with the same figures, then
+built the ECO on it and gave SIGNOFF PASS for ECO 1's configuration
+(signoff/srch_eco1.toml) with its frozen table and goals, after our own
+checks, the views check and the simulations passed on the ECO database
+(runs/release_1_1.rst). The release 1.1 column comes from that run, apart
+from the other draws of mutants. Timing rests on typical-only SRAM views
+derated by 10%, so it is an estimate.
 
 | target | specification | release 1.0 | release 1.1 (ECO 1) | checked by |
 |---|---|---|---|---|
@@ -91,7 +95,7 @@ review). The outline and the flow settings stayed as they were.
 Release 1.1 was made as ECO 1 on the routed release 1.0 database: the RTL,
 model, testbench and cases change only in the patch in eco/. Release 1.0's
 files are as released, and its configuration gave SIGNOFF PASS with the same
-figures in the `make signoff` of commit 544152d.
+figures in the release run of commit c70afaa.
 
 Closed at release 1.1:
 
@@ -104,7 +108,12 @@ Closed at release 1.1:
   checks, hand-off views and views check on the ECO database;
 - sign-off of the ECO configuration with its frozen table and goals, and the
   four review findings E1 to E4 with a test or run each
-  (doc/design_review.rst).
+  (doc/design_review.rst);
+- release 1.0's testbench and cases on the patched RTL and on the ECO's
+  routed netlist, with every packet as in release 1.0;
+- the release run of both configurations from a clean checkout by one
+  command, in 50 min 51 s (runs/release_1_1.rst), and the release notes of 1.1
+  (doc/release.rst).
 
 Closed at release 1.0:
 
@@ -150,8 +159,9 @@ Open at release 1.1, besides the items above, which hold for it too:
   fixed in it; the fix (one flop and the ABORT state's branch in `u_seq`) is
   work for a later ECO. The probe stays out of `make test` and fails while
   the defect stands.
-- Release 1.1 has had `make signoff`, not yet a `make release` from a fresh
-  clone.
+- The ECO database's DRC markers of rules that sign-off does not judge
+  include 11 of GATE.S.1 at one ECO cell beside a one-site filler, a pattern
+  that release 1.0's own cells show elsewhere (runs/release_1_1.rst).
 - The repository holds no tag: the release commits are named by their hash.
 
 None of these fails a check, so there is no signoff/pending.
