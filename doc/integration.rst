@@ -33,7 +33,17 @@ base layers change and the views must all be taken anew. ``make eco1-views``
 writes the same set of files, from the ECO database, into
 ``build/eco1/views/`` and checks them as ``make views-check`` does; the
 files' names and contents are as below. Their figures are in runs/eco1.rst
-and runs/release_1_1.rst.
+and runs/release_1_1.rst. On the views of the release 1.1 run, ``make
+views-check`` printed::
+
+   views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,
+   res_valid clock-to-output 489 ps slow and 279 ps fast
+
+The outputs leave later than in release 1.0 (454 and 261 ps), because the
+ECO's copy of the reset inverter loads the reset synchronizer's output, which
+also drives ``cmd_ready`` and ``res_valid``. A top that met its budgets with
+release 1.0's models should time them again with release 1.1's; sign-off's
+port budgets still hold, with 119.4 ps of slack at the slow corner.
 
 Hand-off files
 --------------
