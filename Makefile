@@ -246,6 +246,7 @@ unit-step3:
 
 # ECO 1 on the routed release database
 include eco/eco1.mk
+include eco/eco2.mk
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
 # and their check, our simulations, then the sign-off command; then the same for ECO 1 (release 1.1)
