@@ -102,7 +102,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 signoff ci-flow equiv early eco1-sims eco1-ci
+TEST_STEPS := model bench unit xcheck sim-h24 signoff ci-flow equiv early eco1-sims eco1-ci eco2-sims eco2-ci
 
 test-model:
 	python3 tests/model/check_model.py
@@ -119,6 +119,8 @@ test-equiv: equiv
 test-early: early
 test-eco1-sims: eco1-sims
 test-eco1-ci: eco1-ci
+test-eco2-sims: eco2-sims
+test-eco2-ci: eco2-ci
 
 test:
 	@passed=0; failed=0; \
@@ -250,7 +252,8 @@ include eco/eco2.mk
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
 # and their check, our simulations, then the sign-off command; then the same for ECO 1 (release 1.1)
-# on the routed release database. Both configurations run even when the first fails.
+# on the routed release database, and for ECO 2 (release 1.2) on ECO 1's. Every configuration runs
+# even when one before it fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. RELEASE=1 (or make release)
 # applies the release bars, under which nothing may be open, and reports into folders of their own.
 .PHONY: signoff signoff-release1 release
@@ -264,7 +267,8 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release1 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "SIGN-OFF: $$failed of 2 configurations failed"; exit 1; fi
+	$(MAKE) --no-print-directory eco2-signoff || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "SIGN-OFF: $$failed of 3 configurations failed"; exit 1; fi
 
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1

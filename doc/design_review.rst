@@ -277,3 +277,86 @@ part in it. Each finding changed the plan as the fix column says.
      - ``make eco1-own-checks`` in ``make signoff``: rules, targets (with the
        release's placed DEF for the starting utilization) and the scan shift
        simulation, all on the ECO database and its chain report.
+
+ECO 2 review
+------------
+
+The plan of ECO 2 (a sample-memory reset during an abort, release 1.2) was
+given with the requirements and release 1.1 to a reviewer who had no part in
+it, who ran the defect's probe and two variants of it on release 1.1's RTL and
+on a copy with a deliberately wrong fix. Each finding changed the plan as the
+fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - serious
+     - The planned error-2 sweep used a two-antenna step-1 job with a short
+       second pass. When that pass ends early no pass is due, ABORT goes
+       straight to the error packet, and 300 delays put the reset 7 times in
+       the abort cycle with no hang on release 1.1.
+     - Error 2 is swept with a short first pass of a two-antenna step-1 job
+       and with a short step-1 pass in a two-antenna job of steps 1 to 3
+       (five passes dropped). The sweep must fail on release 1.1.
+     - The abort sweep, part 11 of bench run ``reset_smem`` (short form) and
+       ``make eco2-sweep-full``. Sign-off ``faults`` of ``srch_eco2`` with
+       the fix taken out: the run hangs at error 2 with one pass dropped.
+   * - F2
+     - serious
+     - Matching gates by cell and inputs fails at the first sized, threshold
+       swapped or rebuffered gate, so everything forward of it comes in as
+       new cells and equivalence still passes. A register whose new D driver
+       is a matched net is never reconnected.
+     - Only the changed registers' cones are considered. Inside them a net
+       of the new netlist is matched to a database net of the same logic
+       function, compared over every input combination where the support
+       allows, so buffers, inverter pairs, sizes and thresholds do not
+       matter. Every changed register's D is reconnected. Goals come from
+       the match before layout, and a per-unit report of added and removed
+       cells stops the stage on a cell outside the units of the fix.
+     - ``eco/match.py`` in ``make eco2-layout``, the per-unit reports after
+       the edit and on the final database, sign-off ``goals`` and ``equiv``
+       of ``srch_eco2``. The run record "ECO 2" gives the figures.
+   * - F3
+     - moderate
+     - A fix that tests the reset level also ends the drop in the window. With
+       ``rst_smem_n`` held low, a two-antenna step-3 job with S = 1 is taken
+       and fits nowhere, and that fix sends error 3 with no beat taken. The
+       next step-1 job then takes the first pass of the fresh burst as its
+       own.
+     - The rule counts only a ``rst_smem_n`` asserted after the job was
+       taken, which the sequencer's rise detection gives.
+     - The held-reset part of bench run ``reset_smem`` (also
+       ``+test=abort_reset_held``), with the error found before and after
+       the release. Sign-off ``faults`` with the level-test fix, which fails
+       it.
+   * - F4
+     - moderate
+     - The boundary between error 4 and the first error is no fixed port
+       time, and with jobs back to back the code alternates between 4 and 2
+       as the clock phase moves. For error 5 a reset in the cycle of the
+       peaks packet's last word gives 4.
+     - The interface gives a window in ``clk_srch`` cycles from the event
+       that finds the error, inside which either code may come.
+     - The abort sweep checks the window at every delay, at two clock phases
+       in the short form and five in the full one, and prints the latest
+       fall that gave 4 and the earliest that gave the first error.
+   * - F5
+     - moderate
+     - A sweep at two delays a cycle over the whole error-5 drop is some 7,900
+       runs, about 15 minutes in sign-off's bench and again under coverage
+       and mutants. A next job sent when ``cmd_ready`` rises takes a late
+       reset as its own error 4.
+     - Quarter-cycle steps only near each event, coarse steps elsewhere, in
+       one simulation with the jobs back to back, each next job sent once
+       ``smem_tready`` is high again. The short form runs in CI and in
+       sign-off's bench, the full form in ``make signoff``, and two faults
+       show that a wrong fix fails.
+     - CI time in the README; sign-off ``faults`` of ``srch_eco2``.

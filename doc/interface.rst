@@ -5,8 +5,8 @@ The searcher is controlled over a command stream and reports over a result
 stream, both 32-bit valid/ready streams on ``clk_srch``. Samples arrive from
 the sample memory over a 64-bit AXI4-Stream on ``clk_smem``. This page gives
 everything that can be seen at the ports, so that a testbench can be written
-from it alone. It describes release 1.1 and marks each place where release 1.0
-differs (see Releases).
+from it alone. It describes release 1.2 and marks each place where releases
+1.0 and 1.1 differ (see Releases).
 
 Ports
 -----
@@ -311,7 +311,10 @@ sends the error packet. So the next job starts on its own passes. After error
 step-3 passes, and after error 5 the passes of whichever of steps 2 and 3 the
 job asks for, none of which has been started. A ``rst_smem_n`` during this drop ends it, because a sample
 memory that has been reset sends no more of the job's passes, and the packet
-keeps the first error's code and step. After error 4 nothing is dropped, and
+keeps the first error's code and step. This holds from the cycle in which the
+error is found to the last word of its packet, for a drop that is running or
+about to start, and only for a ``rst_smem_n`` asserted after the job was taken
+(see Resets for one held low when the job is taken). After error 4 nothing is dropped, and
 the sample memory is expected to start with the passes of the next job. For
 example, a one-antenna job with steps 1 to 3 whose step-3 window fits nowhere
 takes its step-1 and step-2 passes as usual, then takes and drops its step-3
@@ -396,6 +399,40 @@ A beat taken at the port in the few ``clk_smem`` cycles after ``rst_srch_n``
 falls, before the reset reaches the write side, is dropped with the rest of the
 FIFO.
 
+A ``rst_smem_n`` that falls while a job is taken is not asserted during that
+job. The job waits for the fresh burst behind the reset and runs on it, and
+after error 2, 3 or 5 it drops the passes it still expects in full.
+
+Reset near an error
+~~~~~~~~~~~~~~~~~~~
+
+The reset reaches the searcher's control one ``clk_smem`` edge and two
+``clk_srch`` edges after ``rst_smem_n`` falls, that is 1 to 3.4 ``clk_srch``
+cycles later. So when ``rst_smem_n`` falls close to the event that finds error
+2, 3 or 5, either code can come. The window below is counted in ``clk_srch``
+cycles from that event, negative before it. A fall before the window gives
+error 4, a fall after it the first error, and a fall inside it either. In
+every case the job sends exactly one error packet and drops nothing after the
+reset.
+
+=====  ==========================================================  ==============
+error  event                                                       window
+=====  ==========================================================  ==============
+2      the read side takes the early tlast from the FIFO            -1.4 to +1.0
+3      step 3 finds that no window fits                            -4.4 to -2.0
+5      the peaks packet's last word is taken                       -3.4 to -1.0
+=====  ==========================================================  ==============
+
+With no beat waiting in the FIFO ahead of the early tlast, the read side
+takes it on the fourth ``clk_srch`` edge after the first ``clk_smem`` edge
+that follows the tlast's handshake, and each beat waiting ahead of it comes
+first. For a job of step 3 alone, step 3 finds that no window fits six
+``clk_srch`` cycles after the job word is taken. For example, a
+``rst_smem_n`` that falls two cycles after the peaks packet's last word of a
+job bound for error 5 always gives error 5, and the drop of the job's step-2
+pass that has begun by then ends at the reset. One that falls four cycles
+before that word gives error 4.
+
 Releases
 --------
 
@@ -403,3 +440,10 @@ Release 1.1 adds the STEP1_FLOOR register, the floor condition of the peak
 list's candidates and error 5, and changes nothing else that can be seen at
 the ports. With STEP1_FLOOR = 0, every input except a register write to 0x02
 gives exactly the packets of release 1.0, and error 5 cannot occur.
+
+Release 1.2 makes the searcher meet the rule of Error codes for a
+``rst_smem_n`` in the cycle that aborts a job for error 2, 3 or 5, or in the
+cycle after it. Releases 1.0 and 1.1 then start a drop that the reset sample
+memory never serves, and the job waits, with ``cmd_ready`` low, until the next
+reset. Every input sequence that puts no ``rst_smem_n`` between an error and
+the last word of its packet gives exactly the packets of release 1.1.

@@ -450,6 +450,45 @@ ECO on the routed release 1.0 database, with new cells placed in free sites
 near their logic (the layout has no spare cells, so this is not a metal-only
 change).
 
+Release 1.2 fixes a hang of releases 1.0 and 1.1. The sequencer learns of a
+``rst_smem_n`` from ``smem_in_reset``, and ``smem_reset_rise`` is high for the
+one cycle after that level rises. An error 2, 3 or 5 takes ``seq`` to ABORT,
+and ABORT starts the drop of the next expected pass. Before release 1.2 a rise
+in the cycle that entered ABORT was spent there, because the error already
+found has priority over error 4, and a rise in the ABORT cycle itself was not
+looked at. ABORT then started a drop, and a reset sample memory never sends
+the pass it waits for. When the rise falls in the ABORT cycle, the start pulse
+and ``seq``'s reset abort reach ``sample_dist`` in the same cycle. The
+distributor's clear has priority over ``pass_start``, so no drop runs there
+and ``seq`` waits in DROP for a ``pass_dropped`` that never comes.
+
+The fix is in ``seq`` alone. One flip-flop, ``smem_reset_at_abort``, keeps a
+rise seen in the cycle whose next state is ABORT. ABORT starts a drop only
+when neither that flip-flop nor a rise in the ABORT cycle is set, and otherwise
+sends the error packet with the first error's code and step. A rise after
+ABORT finds ``seq`` in DROP, which already ends the drop and sends the packet.
+What each unit does when the two events meet:
+
+================================  ===============================================
+the rise reaches ``seq``          what happens
+================================  ===============================================
+before the error is found         error 4, nothing is dropped (as before)
+with the error, in its cycle      ABORT sends the error packet, no drop starts
+in the ABORT cycle                the same; ``sample_dist`` gets only the abort
+one cycle after a drop start      ``sample_dist`` starts the drop, the abort ends
+                                  it a cycle later, ``seq`` sends the packet
+during a drop                     the drop ends, ``seq`` sends the packet
+with the last dropped tlast       the FIFO's read side closes in the same cycle,
+                                  so the tlast is not taken, and the reset ends
+                                  the drop as above
+================================  ===============================================
+
+``sample_dist`` is unchanged. Its clear still has priority over ``pass_start``,
+so a start and an abort in one cycle leave it idle, which is now what ``seq``
+expects. The rise, not the level, is what counts, so a job taken while
+``rst_smem_n`` is held low still drops the passes of the fresh burst in full
+after error 2, 3 or 5.
+
 Verification
 ------------
 

@@ -1,5 +1,13 @@
+ECOs
+====
+
+Two changes were made after hand-off, each as a patch applied to a copy of the
+repository and a layout ECO on the routed database of the release before it.
+Releases 1.0 and 1.1 keep their RTL and scripts, so ``make`` still rebuilds
+their databases.
+
 ECO 1: peak list floor
-======================
+----------------------
 
 ECO 1 adds the STEP1_FLOOR register and error 5, as the interface description
 gives them for release 1.1. It is made on the routed release 1.0 database, so
@@ -7,7 +15,7 @@ release 1.0's RTL, constraints and layout scripts stay as they are and
 ``make layout`` still rebuilds that database.
 
 Files
------
+~~~~~
 
 =====================  ==========================================================
 file                   contents
@@ -29,7 +37,7 @@ file                   contents
 =====================  ==========================================================
 
 How the ECO is made
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make eco1-src`` copies the repository to ``build/eco1/src`` and applies the
 patch. The copy is synthesized with its own copy of the synthesis script and
@@ -67,7 +75,7 @@ The layout has no spare cells, so this is not a metal-only change: new cells
 take free sites near their cones.
 
 Running it
-----------
+~~~~~~~~~~
 
 ``make eco1-layout`` builds the ECO database from the release database,
 building that first where needed. ``make eco1-checks`` runs the copy's own
@@ -88,9 +96,74 @@ keeps the release's floorplan and placement, so the release's placed DEF is
 copied into the ECO's folder for it.
 
 Changing the patch
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Apply the patch to a clean copy, edit the copy, and write the patch again with
 ``diff -ruN`` (or ``git diff`` on a branch) from the repository's root, so that
 ``patch -p1`` takes it. The patch may touch RTL, model, testbench, cases and
 ``design.json`` only.
+
+ECO 2: sample-memory reset during an abort
+------------------------------------------
+
+ECO 2 fixes the sequencer so that a ``rst_smem_n`` in the cycle that aborts a
+job, or in the ABORT cycle after it, ends the job with its error packet
+instead of a drop that never ends (release 1.2). It is made on release 1.1's
+routed database, which is ECO 1's final database.
+
+=========================  ======================================================
+file                       contents
+=========================  ======================================================
+``eco2.patch``             the change to RTL, model, testbench and cases, for
+                           ``patch -p1`` on a copy that has ECO 1's patch
+``eco2.mk``                make targets of the ECO, included by the Makefile
+``match.py``               the changed registers' cones matched to the
+                           database by logic function, and the records of the
+                           gates that come in
+``lib_list.tcl``           Liberty files of the flow settings, for ``match.py``
+``eco2_start.tcl``         the start database without ECO 1's dont_touch marks
+``eco2_units.tcl``         DEF of the edited database for the per-unit report
+``unit_report.py``         added and removed cells by unit, which stops the
+                           ECO on a cell outside the units of the fix
+``faults/``                the two wrong fixes that sign-off's ``faults`` check
+                           plants in the copy
+=========================  ======================================================
+
+``make eco2-src`` copies the repository to ``build/eco2/src`` and applies ECO
+1's patch and then ECO 2's. The copy is synthesized with its own copy of the
+synthesis script. The register comparison against release 1.1's synthesized
+netlist finds one new flop, ``u_seq.smem_reset_at_abort``, and leaves the
+points that read it undecided, so the registers whose cones read it are the
+candidates. ``match.py`` then works on the routed database's netlist rather
+than on a synthesized one, because the database holds repair buffers, sized
+and threshold-swapped gates and ECO 1's cells.
+
+Both netlists are simulated with the same random words on their registers,
+memories and ports, 4,096 patterns a net. A net of a candidate's new cone
+whose word equals the word of a database net is compared with it again over
+every combination of its inputs when the two supports together have at most
+20 variables, and a variable that only one of them reads must not change it.
+A matched net is taken as it is and its driver stays. The search starts at
+each candidate register's D pin, so a candidate whose function did not change
+keeps its own D net, hold buffers included, and each unmatched gate comes in
+with its inputs matched in turn. Nets in the old cones of the candidates come
+first among equal matches, and nets on an output port's path last, so that no
+port's clock-to-output path gains a load. Nets with fewer than 16 ones or
+zeros in 4,096 patterns are never matched. New gates are named after the unit
+whose registers they feed. Sign-off's equivalence check proves the result.
+
+The layout then runs ECO 1's three stage scripts on ``build/eco2``, whose
+reports keep the ``eco1_`` prefix, from a copy of the start database with ECO
+1's dont_touch marks taken off. After the edit and again on the final
+database, ``unit_report.py`` gives each added cell the unit that the unit
+picture gives it in the edited database, and each removed cell its unit in
+the start database, and stops the ECO when one lies outside the sequencer
+and the sample FIFO and distributor. The distributor is allowed because the
+sequencer's drop and abort logic reads its output registers, and the picture
+gives some of the database's gates between the two to the distributor.
+
+``make eco2-layout``, ``eco2-checks``, ``eco2-sims``, ``eco2-sweep-full``,
+``eco2-release-cases-gate`` and ``eco2-signoff`` work as ECO 1's targets do.
+``eco2-release-cases`` runs release 1.1's testbench and cases on the copy's
+RTL, and ``eco2-probe`` runs the defect's probe on it, where it passes; ``make
+probe-abort-smem-reset`` still fails on releases 1.0 and 1.1.

@@ -213,3 +213,26 @@ eco2-probe: eco2-src
 	$(MAKE) --no-print-directory probe-abort-run PROBE_RTL=eco2
 
 eco2-sims: eco2-bench eco2-unit eco2-xcheck eco2-release-cases eco2-probe
+
+# The full abort sweep: rst_smem_n across error 2, 3 and 5 at five clock phases. The inside monitor
+# checks each event that the testbench derives at the ports against the design's own signals, which
+# the testbench never reads; sign-off's bench runs the short form.
+eco2-sweep-full: eco2-src
+	@mkdir -p $(ECO2_BENCH_DIR)
+	@{ $(call eco2_files,$(ECO2_SRC)/design.json,$(ECO2_SRC)/design.json); echo $(ECO2_SRC_ROOTED)/tb/srch_tb_inside.sv; } > $(ECO2_BENCH_DIR)/files_sweep.f
+	$(call logged_run,eco2 abort_reset_sweep full,$(ECO2_BENCH_DIR)/abort_reset_sweep_full.log,$(SIM) $(SIM_OPTIONS) -f $(ECO2_BENCH_DIR)/files_sweep.f --top srch_tb --top srch_tb_inside --seed 1 +test=abort_reset_sweep +sweep=full +cases=$(ECO2_SRC_ROOTED)/tests/cases +period_ns=0.93,^BENCH PASS$$)
+
+# Sign-off of the ECO, after the layout, the copy's checks and views, its simulations with the full
+# sweep, and release 1.1's cases on its routed netlist
+eco2-signoff: eco2-checks eco2-sims eco2-sweep-full eco2-release-cases-gate
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT)
+
+# CI: the ECO configuration's function checks on the twice-patched copy
+eco2-ci: eco2-src
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/eco2-ci
+
+# Picture of the ECO for the documents: new cells in red on the final placement
+eco2-picture: eco2-layout
+	DEF=$(ECO2_FINAL)/srch.def OUT=$(ECO2_DIR)/unit_boxes QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/unit_boxes.tcl > $(ECO2_DIR)/unit_boxes.log 2>&1 || { tail -20 $(ECO2_DIR)/unit_boxes.log; exit 1; }
+	$(PYTHON_EXE) eco/eco1_picture.py $(ECO2_DIR)/unit_boxes $(ECO2_DIR)/reports/eco1_cells.rpt \
+	  $(ECO2_DIR)/reports/eco1_start_cells.txt doc/images/eco2.png --title "ECO 2 on the release 1.1 database, commit $$(git rev-parse --short HEAD)"

@@ -307,9 +307,9 @@ def main():
         by_word.setdefault(word, []).append(net)
 
     # Database cones of the registers, where a match is looked for first
-    def gate_cone(netlist, sim, net):
+    def gate_cone(netlist, sim, net, nets=None):
         cells = set()
-        stack = [net]
+        stack = [net] if nets is None else list(nets)
         while stack:
             current = stack.pop()
             if current.startswith("1'b") or current not in netlist.driver:
@@ -331,6 +331,17 @@ def main():
         master, pins = database.instances[cell]
         old_cone_nets.update(net for pin, net in pins.items()
                              if net is not None and database.direction(master, pin) == "OUTPUT")
+
+    # Gates between registers and output ports. A match on one of their nets would load a port's
+    # clock-to-output path, so such a net is taken only when nothing else matches.
+    port_path_nets = set()
+    for port, (direction, width) in database.ports.items():
+        if direction != "output":
+            continue
+        for cell in gate_cone(database, database_sim, None, Netlist.bits(port, width)):
+            master, pins = database.instances[cell]
+            port_path_nets.update(net for pin, net in pins.items()
+                                  if net is not None and database.direction(master, pin) == "OUTPUT")
 
     new_support_cache = {}
     database_support_cache = {}
@@ -373,7 +384,7 @@ def main():
         if ones < MIN_ONES or PATTERNS - ones < MIN_ONES:
             return None, "skewed"
         candidates = by_word.get(word, [])
-        candidates = sorted(candidates, key=lambda name: (name not in old_cone_nets,
+        candidates = sorted(candidates, key=lambda name: (name in port_path_nets, name not in old_cone_nets,
                                                           len(database.loads.get(name, [])), name))
         reason = "none"
         for candidate in candidates:
@@ -561,6 +572,8 @@ def main():
     print("match: %d registers read the %d added; %d of them change function; their cones hold %d gates in the "
           "new netlist and %d in the database" %
           (len(roots) - len(added), len(added), len(reconnected), len(changed_new_cells), len(changed_old_cells)))
+    print("match: %d database nets on output ports' paths were taken" %
+          len({net for net in matches.values() if net in port_path_nets}))
     print("match: %d nets matched (%d over every input combination, %d by random patterns); %d gates and %d "
           "registers come in; %d D pins reconnected" %
           (len(matches), summary["matched_exact"], summary["matched_random"], len(order), len(added), len(reconnected)))
