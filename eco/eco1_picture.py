@@ -40,6 +40,8 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--title", default="")
+    parser.add_argument("--eco", default="ECO 1", help="name of the ECO in the key")
+    parser.add_argument("--start", default="release 1.0", help="name of the start database in the key")
     args = parser.parse_args()
 
     instances, _ = read_boxes(args.boxes)
@@ -114,8 +116,8 @@ def main():
     top.shapes(outline_layer).insert(box(0, 0, x_max + 1.08, y_max + 1.08))
 
     key_y = -6.0
-    entries = [(f"ECO 1: {len(added)} new cells", added_layer), (f"{len(removed)} removed cells", removed_layer),
-               ("release 1.0 cells", start_layer), ("SRAM macro", macro_layer)]
+    entries = [(f"{args.eco}: {len(added)} new cells", added_layer), (f"{len(removed)} removed cells", removed_layer),
+               (f"{args.start} cells", start_layer), ("SRAM macro", macro_layer)]
     for number, (text, layer) in enumerate(entries):
         x = number * 80.0
         top.shapes(layer).insert(box(x, key_y - 4.0, x + 4.0, key_y))

@@ -235,4 +235,5 @@ eco2-ci: eco2-src
 eco2-picture: eco2-layout
 	DEF=$(ECO2_FINAL)/srch.def OUT=$(ECO2_DIR)/unit_boxes QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/unit_boxes.tcl > $(ECO2_DIR)/unit_boxes.log 2>&1 || { tail -20 $(ECO2_DIR)/unit_boxes.log; exit 1; }
 	$(PYTHON_EXE) eco/eco1_picture.py $(ECO2_DIR)/unit_boxes $(ECO2_DIR)/reports/eco1_cells.rpt \
-	  $(ECO2_DIR)/reports/eco1_start_cells.txt doc/images/eco2.png --title "ECO 2 on the release 1.1 database, commit $$(git rev-parse --short HEAD)"
+	  $(ECO2_DIR)/reports/eco1_start_cells.txt doc/images/eco2.png --eco "ECO 2" --start "release 1.1" \
+	  --title "ECO 2 on the release 1.1 database, commit $$(git rev-parse --short HEAD)"
