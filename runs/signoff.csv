@@ -27,3 +27,17 @@ srch_eco1,setup_slack_ns,0.023393
 srch_eco1,synth_cells,49855
 srch_eco1,timed_endpoints,54080
 srch_eco1,wire_length_um,309267
+srch_eco2,bench_step1_cycles,38400
+srch_eco2,cell_area_um2,9210.54
+srch_eco2,core_area_um2,28846.5
+srch_eco2,die_area_um2,29746
+srch_eco2,excepted_endpoints,192
+srch_eco2,exceptions,12
+srch_eco2,hold_slack_ns,0.013046
+srch_eco2,max_delays_ns,0.93
+srch_eco2,period_ns,0.93
+srch_eco2,power_mw,32.0919
+srch_eco2,setup_slack_ns,0.023393
+srch_eco2,synth_cells,49467
+srch_eco2,timed_endpoints,54084
+srch_eco2,wire_length_um,309526
