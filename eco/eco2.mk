@@ -134,7 +134,10 @@ ECO2_COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO2_SRC) BUILD_DIR=$(ECO2_DI
 eco2-own-checks: eco2-layout
 	$(ECO2_COPY_MAKE) own-checks
 
+# The copy's make takes the final files as old, so it would keep stale copies of them in the views
+# after the layout is rebuilt; they are copied anew each time.
 eco2-views: eco2-layout
+	rm -f $(foreach file,gds v spef,$(ECO2_DIR)/views/srch.$(file))
 	$(ECO2_COPY_MAKE) views views-check
 
 eco2-checks: eco2-own-checks eco2-views
