@@ -45,6 +45,26 @@ also drives ``cmd_ready`` and ``res_valid``. A top that met its budgets with
 release 1.0's models should time them again with release 1.1's; sign-off's
 port budgets still hold, with 119.4 ps of slack at the slow corner.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 2 (the fix of a sample-memory reset during an abort) made
+on the routed release 1.1 database, which it keeps in the same way: ports,
+pins and their order, the outline, every release 1.1 cell's place and the
+clock tree. Its 52 new cells sit in free sites in the sequencer's area, so
+the views must again be taken anew. ``make eco2-views`` writes them into
+``build/eco2/views/`` and checks them as ``make views-check`` does. On the
+views of the release 1.2 run, ``make views-check`` printed::
+
+   views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,
+   res_valid clock-to-output 489 ps slow and 279 ps fast
+
+No ECO 2 cell lies on the reset synchronizer's output or on an output port's
+path, so the outputs leave as in release 1.1, and a top built with release
+1.1's models keeps its port timing. Sign-off's port budgets hold with 121.7 ps
+of slack at the slow corner. What changes at the ports is given in the
+interface specification, section Releases.
+
 Hand-off files
 --------------
 

@@ -129,6 +129,7 @@ Known limitations
   never starts. The next ``rst_smem_n`` or ``rst_srch_n`` ends the wait. In
   a sweep of ``rst_smem_n`` across an error-2 abort, 41 of 280 delays left
   the job waiting. Release 1.1 has the same defect, also after error 5.
+  Release 1.2 fixes it.
 
 How to rebuild and re-run sign-off
 ----------------------------------
@@ -203,4 +204,76 @@ it off first, then the ECO on it, and took 50 min 51 s on this machine with 8
 threads. The reports are in
 ``build/signoff/srch-release/`` and ``build/signoff/srch_eco1-release/``,
 the views of release 1.1 in ``build/eco1/views/``.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the defect of releases 1.0 and 1.1 that Known limitations
+lists: a ``rst_smem_n`` that reaches the sequencer in the cycle that aborts a
+job for error 2, 3 or 5, or in the ABORT cycle after it, now ends the job
+with its one error packet, which keeps the first error's code and step, and
+drops nothing more. The interface specification gives the rule in Error codes
+and the window in which the code may be 4 or the first error's under Resets,
+"Reset near an error". Every input sequence that puts no ``rst_smem_n``
+between an error and the last word of its packet gives release 1.1's packets.
+
+It was made as ECO 2 on the routed release 1.1 database, so it keeps the
+outline, the pins and their order, every release 1.1 cell's place and the
+clock tree. Only the logic that differs came in: the changed registers' cones
+were matched to the database's gates by logic function, and 51 gates and one
+flop, all in the sequencer, take free sites near their logic, while 31 gates
+of the old cones are gone (runs/eco2.rst). The layout has no spare cells, so
+this is not a metal-only change, and every hand-off view is new (``make
+eco2-views``, into ``build/eco2/views/``).
+
+The change lies in eco/: the second patch (RTL, model, testbench and cases),
+applied to a copy on top of ECO 1's, and the scripts that match its logic to
+the database and bring it in (eco/README.rst). The RTL and the scripts that
+build releases 1.0 and 1.1 are unchanged, and both rebuild and sign off with
+their figures. Two of ECO 1's helpers, the writer of the frozen table's list
+and the picture, gained optional arguments whose defaults give their old
+output.
+
+From the release run of commit 937ae0d, one ``make release`` from a fresh
+clone that ran all three configurations under the release bars and gave
+SIGNOFF PASS for each (runs/release_1_2.rst):
+
+=======================================  =====================  ====================
+figure                                   target                 release 1.2
+=======================================  =====================  ====================
+setup slack, SS, functional mode         at least 0             +23.4 ps
+hold slack, all corners and modes        at least 0             +13.0 ps
+output port slack, SS                    at least 0             +121.7 ps (1.1: +119.4)
+cells added / removed / moved / resized  65 / 202 / 0 / 0       52 / 31 / 0 / 0
+nets routed again                        at most 208            207
+wrong fixes that the bench catches       both                   both
+scan chains                              16, within 10%         818 to 827 flops
+static IR drop, VDD / VSS                within 3% a rail       1.55% / 1.85%
+router and DRC violations                none                   0 and 0
+power on the sign-off workload                                  32.09 mW
+coverage, lines / branches               90%                    98.7% / 97.0%
+mutants caught, all / control            87% / 70%              30 of 30 / 20 of 20
+=======================================  =====================  ====================
+
+Everything listed under Known limitations holds for release 1.2 as well,
+apart from the reset defect that it fixes, and so do the two items of
+release 1.1. In addition:
+
+* The goal for nets routed again was set before layout at four a new cell,
+  as for ECO 1, and the ECO uses 207 of its 208.
+* Release 1.2's outputs leave as release 1.1's do (``res_valid`` 489 ps after
+  the clock at the slow corner, 279 ps at the fast one). No ECO 2 cell lies on
+  the reset synchronizer's output or on an output port's path.
+* In the window that the interface gives around each error, either code may
+  come, 4 or the first error's, depending on the clock phase and the FIFO's
+  fill. A search DSP that resets the sample memory near an error must accept
+  both.
+
+To rebuild release 1.2, clone the repository, check out commit 937ae0d
+(937ae0d52ec24e6d0ee1bf9e0b4aed5d6f87e8e7), point ``build/`` at an empty folder and run ``make
+release``. It builds and signs off release 1.0's database, then ECO 1's on it
+and ECO 2's on that, and took 91 min 6 s on this machine with 8 threads. The
+reports are in ``build/signoff/srch-release/``,
+``build/signoff/srch_eco1-release/`` and ``build/signoff/srch_eco2-release/``,
+the views of release 1.2 in ``build/eco2/views/``.
 

@@ -168,3 +168,63 @@ explains the run.
      - 0
      - 28,846
      - release_1_1.rst
+   * - ECO 2 on the release 1.1 database, first layout (output port slack +110.3 ps)
+     - baa8e21
+     - 8
+     - GDS, sign-off's layout checks
+     - 55,652
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - eco2.rst
+   * - ECO 2, make eco2-signoff with --record
+     - 7fa136c
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,652
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - eco2.rst
+   * - release 1.2, clean checkout, release bars: release 1.0's configuration
+     - 937ae0d
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,348
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - release_1_2.rst
+   * - release 1.2, clean checkout, release bars: ECO 1 on the release 1.0 database
+     - 937ae0d
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,631
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - release_1_2.rst
+   * - release 1.2, clean checkout, release bars: ECO 2 on the release 1.1 database
+     - 937ae0d
+     - 8
+     - GDS, SIGNOFF PASS
+     - 55,652
+     - 23.4
+     - 0.0
+     - 13.0
+     - 0
+     - 0
+     - 28,846
+     - release_1_2.rst
