@@ -17,24 +17,24 @@ release 1.0's RTL, constraints and layout scripts stay as they are and
 Files
 ~~~~~
 
-=====================  ==========================================================
-file                   contents
-=====================  ==========================================================
-``eco1.patch``         the change to RTL, model, testbench and cases, for
-                       ``patch -p1`` on a copy of the repository
-``eco1.mk``            make targets of the ECO, included by the Makefile
-``root_paths.py``      points the patched copy's ``design.json`` at its files
-                       from the project's root, where sign-off runs
-``cones.py``           fan-in cones of the changed registers, taken from the
-                       patched copy's synthesized netlist
-``lef_list.tcl``       LEF files of the flow settings, for ``cones.py``
-``eco1_common.tcl``    start-cell locks and the ECO's hold margin
-``eco1_edit.tcl``      the edit, placement of the new cells and functional repair
+=======================  ==========================================================
+file                     contents
+=======================  ==========================================================
+``eco1.patch``           the change to RTL, model, testbench and cases, for
+                         ``patch -p1`` on a copy of the repository
+``eco1.mk``              make targets of the ECO, included by the Makefile
+``root_paths.py``        points the patched copy's ``design.json`` at its files
+                         from the project's root, where sign-off runs
+``cones.py``             fan-in cones of the changed registers, taken from the
+                         patched copy's synthesized netlist
+``lef_list.tcl``         LEF files of the flow settings, for ``cones.py``
+``eco1_common.tcl``      start-cell locks and the ECO's hold margin
+``eco1_edit.tcl``        the edit, placement of the new cells and functional repair
 ``eco1_hold_shift.tcl``  hold repair in scan shift mode
-``eco1_route.tcl``     incremental routing, fill, final files and parasitics
-``frozen_except.py``   writes the ``except`` list of the ECO's sign-off
-                       configuration from the ECO's cell report
-=====================  ==========================================================
+``eco1_route.tcl``       incremental routing, fill, final files and parasitics
+``frozen_except.py``     writes the ``except`` list of the ECO's sign-off
+                         configuration from the ECO's cell report
+=======================  ==========================================================
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~

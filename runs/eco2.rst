@@ -140,6 +140,38 @@ The nets routed again lie one under their goal of 208. The count is sign-off's
 comparison of the two DEFs, which takes in every net whose wires moved, and
 the router's own count is 146.
 
+Tests of the fix
+----------------
+
+All lie in the second patch and run on the twice-patched copy:
+
+========================================================  ==============================================
+test                                                      where it runs
+========================================================  ==============================================
+``rst_smem_n`` swept across error 2 (one and five passes  bench run ``reset_smem``, part 11 (short form,
+dropped), 3 and 5, quarter-cycle steps near each event,   two clock phases, CI and sign-off's bench);
+jobs back to back, each next job checked against the      ``make eco2-sweep-full`` (five phases, with the
+model, a time bound per job, the window checked           inside monitor, in ``make signoff``)
+a job taken under a held ``rst_smem_n``, error found      bench run ``reset_smem``, part 12
+before and after the release (F3)
+a reset as the last dropped pass's tlast reaches the      the sweeps, which place falls around every
+read side and at each later drop start                    dropped tlast and drop start
+release 1.1's testbench and cases                         ``make eco2-release-cases`` (RTL) and ``make
+                                                          eco2-release-cases-gate`` (routed netlist)
+each reset alone in mid-traffic, and an access in the     bench runs ``reset_srch`` and ``reset_smem``
+first cycle after each reset ends                         (parts 1 to 10), as in release 1.1
+the defect's probe                                        ``make eco2-probe`` (passes);
+                                                          ``make probe-abort-smem-reset`` still fails
+                                                          on releases 1.0 and 1.1
+========================================================  ==============================================
+
+The sweep can reach a reset in the cycle that the read side takes a dropped
+tlast only as a fall that closes the FIFO's read side in that cycle, so the
+tlast is then not taken. The sweep therefore puts the reset in the cycle
+before and the two after. With the clocks' 7:5 ratio a reset lands in 5 of
+every 7 ``clk_srch`` cycles at one phase, which is why the short form runs
+two phases.
+
 Mutants of the fix
 ------------------
 

@@ -36,7 +36,7 @@ doc/integration.rst.
 
 ![Final placement by unit](doc/images/units.png)
 
-The final placement of the release database, each top-level unit's cells in
+The final placement of the release 1.0 database, each top-level unit's cells in
 a color of its own: step 1's three profile SRAMs and the matched filter's
 delay register files at the west end, the sample FIFO and distributor on the
 north edge where the samples enter, step 2, the control units and step 1's
@@ -108,7 +108,11 @@ Releases 1.1 and 1.2 were made as ECOs, each on the routed database of the
 release before it: the RTL, model, testbench and cases change only in the
 patches in eco/, which make applies to copies. The RTL and scripts that build
 releases 1.0 and 1.1 are as released, and both configurations gave SIGNOFF
-PASS with the same figures in the release run of commit 937ae0d.
+PASS with the same figures in the release run of commit 937ae0d. After that
+commit, one change to the build was made (2526ed3): `make eco2-views` copies
+the final GDS, netlist and parasitics anew each time, which a clean build
+such as the release run's does not see (runs/release_1_2.rst, What was not
+run). Everything else after it is documentation.
 
 Closed at release 1.2:
 
