@@ -201,4 +201,5 @@ What was not run
 * The match's 9 nets with more than 20 inputs were compared by random
   patterns only; the equivalence check of the whole netlist against the
   patched RTL proves them.
-* Sign-off's mutants ran at the default draw only.
+* Sign-off's mutants of other draws ran after the release run
+  (runs/release_1_2.rst); none of them was aimed at the fix's lines.

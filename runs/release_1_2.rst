@@ -173,11 +173,22 @@ What was not run
 * ``--record`` was not given: the recorded figures are those of ``make
   eco2-signoff SIGNOFF_FLAGS=--record`` at commit 7fa136c, and ``record``
   held every one of them.
-* Sign-off's DRC deck ran on its default draw of windows only. Its markers of
-  rules that stock blocks break too fall in the same 14 rules as release
-  1.1's, with the 11 GATE.S.1 markers at ECO 1's cell unchanged.
-* The 24-hypothesis runs and the mutants of other draws were not run on
-  release 1.2's RTL.
+* The release run's DRC deck ran on its default draw of windows. Its markers
+  of rules that stock blocks break too fall in the same 14 rules as release
+  1.1's, with the 11 GATE.S.1 markers at ECO 1's cell unchanged. After the
+  run, ``signoff run signoff/srch_eco2.toml --only drc --seed N`` for seeds
+  1 to 3, each into a folder of its own, on the ECO 2 database of our working
+  build (whose DEF is the release run's), passed all three. Their unjudged
+  markers lie in 15 or 16 rules, and the GATE.S.1 ones at ECO 1's cell
+  (seed 1) and release 1.0's input buffers (seed 2), as in release 1.1.
+* Sign-off's mutants of other draws, ``--only mutants --seed N`` on the
+  twice-patched copy, ran after the release run too: 26 of 30 and 20 of 20
+  (seed 1), 29 of 30 and 19 of 20 (seed 2), 30 of 30 and 20 of 20 (seed 3).
+  The survivors are among those that tb/README.rst explains (a clock
+  inverted at a clock gate or memory, memory data bits that no read uses, the
+  profile memory's enable, the FIFO's output load).
+* The 24-hypothesis runs were not run on release 1.2's RTL, which changes only
+  the sequencer.
 * ``make eco2-views`` in a build folder whose ECO layout was rebuilt kept the
   earlier copies of the GDS, netlist and parasitics, because the copy's make
   takes the final files as old. This cannot happen in a clean build such as

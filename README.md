@@ -75,7 +75,7 @@ Timing rests on typical-only SRAM views derated by 10%, so it is an estimate.
 | placed cells | about 52,000 | 55,348 routed (51,729 before the tree) | 55,631 | 55,652 | sign-off `placement` |
 | router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
 | coverage, lines and branches | 90% | 98.7% and 97.0% | 98.7% and 97.0% | 98.7% and 97.0% | sign-off `coverage` |
-| mutants, all and control | 87% and 70% | 30 of 30 and 20 of 20; 87 to 97% and 95 to 100% in three other draws | 30 of 30 and 20 of 20; 87 to 97% and 95 to 100% in three other draws | 30 of 30 and 20 of 20; four mutants of the fix's own lines, made by hand, all caught | sign-off `mutants`; runs/eco2.rst |
+| mutants, all and control | 87% and 70% | 30 of 30 and 20 of 20; 87 to 97% and 95 to 100% in three other draws | 30 of 30 and 20 of 20; 87 to 97% and 95 to 100% in three other draws | 30 of 30 and 20 of 20; 87 to 100% and 95 to 100% in three other draws; four mutants of the fix's own lines, made by hand, all caught | sign-off `mutants`; runs/eco2.rst |
 | ECO: outline, pins, pin order, placement, clock tree, M8 and M9 kept | no change beyond the listed ECO cells | | 0 changes; 97 removed cells and 16 new sinks listed | 0 changes; 31 removed cells and 1 new sink listed | sign-off `frozen` |
 | ECO: cells added, removed, resized, moved | ECO 1 at most 430, 344, 0, 0 (from the patch's 344 synthesized cells); ECO 2 at most 65, 202, 0, 0 (from the cone match) | | 380, 97, 0, 0 | 52, 31, 0, 0 | sign-off `goals` |
 | ECO: nets routed again | ECO 1 at most 1,376; ECO 2 at most 208 | | 1,145 | 207 | sign-off `goals` |
@@ -84,9 +84,11 @@ Timing rests on typical-only SRAM views derated by 10%, so it is an estimate.
 
 The mutants of other draws for release 1.1 are sign-off's `--only mutants
 --seed 1` to `3` on the patched copy at the same RTL: 26 of 30 and 20 of 20,
-29 of 30 and 19 of 20, 29 of 30 and 20 of 20. For release 1.2 only the
-default draw was run, and none of its mutants falls on the fix's lines, so
-four were made by hand there (runs/eco2.rst). The outputs' port slack at the
+29 of 30 and 19 of 20, 29 of 30 and 20 of 20. For release 1.2 they gave 26
+of 30 and 20 of 20, 29 of 30 and 19 of 20, 30 of 30 and 20 of 20, run after
+the release run on the twice-patched copy at the same content
+(runs/release_1_2.rst). None of the default draw's mutants falls on the
+fix's lines, so four were made by hand there (runs/eco2.rst). The outputs' port slack at the
 slow corner was 37 ps lower in release 1.1 than in 1.0, because ECO 1's copy
 of the reset inverter loads the reset synchronizer's output, which also
 drives `cmd_ready` and `res_valid` (runs/eco1.rst). ECO 2 adds no cell to
@@ -215,8 +217,8 @@ reset defect):
 - Gates at the boundary between the sequencer and the distributor take the
   distributor's unit in the unit picture, so the per-unit report allows that
   unit too (eco/README.rst). One removed gate lies there.
-- The 24-hypothesis runs, and sign-off's mutants of other draws, were not run
-  on release 1.2's RTL; ECO 2 changes only the sequencer.
+- The 24-hypothesis runs were not run on release 1.2's RTL; ECO 2 changes
+  only the sequencer.
 
 None of these fails a check, so there is no signoff/pending.
 
