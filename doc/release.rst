@@ -230,7 +230,7 @@ The change lies in eco/: the second patch (RTL, model, testbench and cases),
 applied to a copy on top of ECO 1's, and the scripts that match its logic to
 the database and bring it in (eco/README.rst). The RTL and the scripts that
 build releases 1.0 and 1.1 are unchanged, and both rebuild and sign off with
-their figures. Two of ECO 1's helpers, the writer of the frozen table's list
+their figures. Two of ECO 1's scripts, the writer of the frozen table's list
 and the picture, gained optional arguments whose defaults give their old
 output.
 
