@@ -129,6 +129,11 @@ file                       contents
                            plants in the copy
 =========================  ======================================================
 
+The specification and interface text of release 1.2 lies in doc/ itself, as
+release 1.1's does, and not in the patch: the copy carries doc/ and its
+design.json names that specification, and a reader finds the text without
+building the copy.
+
 ``make eco2-src`` copies the repository to ``build/eco2/src`` and applies ECO
 1's patch and then ECO 2's. The copy is synthesized with its own copy of the
 synthesis script. The register comparison against release 1.1's synthesized
