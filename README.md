@@ -227,7 +227,9 @@ None of these fails a check, so there is no signoff/pending.
 CI runs `.ci/run`, which installs what the checks use and then runs `make
 test`. From a fresh clone of commit 937ae0d with an empty HOME it passed all
 13 steps in 17 min 57 s, ECO 2's simulations in 32 s and ECO 2's sign-off
-function checks (lock, design, bench, coverage, mutants) in 309 s.
+function checks (lock, design, bench, coverage, mutants) in 309 s. The same
+run at commit acfac9a, after the documentation and the views-copy change,
+passed all 13 in 19 min 29 s.
 
 | command | does |
 |---|---|
