@@ -9,7 +9,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
-.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-signoff test-ci-flow test-equiv test-early
+.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-signoff test-ci-flow test-equiv test-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,7 +102,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 signoff ci-flow equiv early eco1-sims eco1-ci eco2-sims eco2-ci
+TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow equiv early
 
 test-model:
 	python3 tests/model/check_model.py
@@ -117,10 +117,7 @@ test-sim-h24: sim-h24
 test-ci-flow: ci-flow
 test-equiv: equiv
 test-early: early
-test-eco1-sims: eco1-sims
-test-eco1-ci: eco1-ci
-test-eco2-sims: eco2-sims
-test-eco2-ci: eco2-ci
+test-probe: probe
 
 test:
 	@passed=0; failed=0; \
@@ -211,6 +208,28 @@ sim-h%:
 sim-run-h%:
 	$(call logged_run,sim-h$* $(RUN),$(SIM_DIR)/h$*/run_$(RUN).log,cd $(SIM_DIR)/h$* && $(SIM) $(SIM_OPTIONS) -f files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
 
+# Probe of the defect of releases 1.0 and 1.1: rst_smem_n swept across an error-2 abort. It fails
+# on those releases' RTL and passes on this one.
+PROBE_DIR = $(SIM_DIR)/probe_abort_smem_reset
+PROBE_SWEEP = +count=280 +start=2.0 +step=0.05
+
+.PHONY: probe sweep-full
+
+probe:
+	@mkdir -p $(PROBE_DIR)
+	@{ python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"; ls macros/*.v; \
+	  echo tests/xcheck/icg_model.sv; echo tests/probes/abort_smem_reset/top_probe_tb.sv; } > $(PROBE_DIR)/files.f
+	$(call logged_run,probe abort smem reset,$(PROBE_DIR)/run.log,$(SIM) $(SIM_OPTIONS) -f $(PROBE_DIR)/files.f --top top_probe_tb --seed 1 $(PROBE_SWEEP),^PROBE PASS$$)
+
+# The full abort sweep: rst_smem_n across error 2, 3 and 5 at five clock phases. The inside monitor
+# checks each event that the testbench derives at the ports against the design's own signals, which
+# the testbench never reads; the bench's reset_smem run plays the short form.
+sweep-full:
+	@mkdir -p $(BENCH_DIR)
+	@{ python3 -c "import json; design = json.load(open('design.json')); print('\n'.join(design['files'] + design['bench']['files']))"; \
+	  ls macros/*.v; echo tests/xcheck/icg_model.sv; echo tb/srch_tb_inside.sv; } > $(BENCH_DIR)/files_sweep.f
+	$(call logged_run,abort_reset_sweep full,$(BENCH_DIR)/abort_reset_sweep_full.log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files_sweep.f --top srch_tb --top srch_tb_inside --seed 1 +test=abort_reset_sweep +sweep=full +period_ns=0.93,^BENCH PASS$$)
+
 # Unit testbenches
 UNIT_BENCHES = control sample-path step1 step2 step3
 
@@ -246,29 +265,17 @@ unit-step3:
 # Own sign-off scripts: rule compliance, targets, scan shift
 -include checks/checks.mk
 
-# ECO 1 on the routed release database
-include eco/eco1.mk
-include eco/eco2.mk
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
-# and their check, our simulations, then the sign-off command; then the same for ECO 1 (release 1.1)
-# on the routed release database, and for ECO 2 (release 1.2) on ECO 1's. Every configuration runs
-# even when one before it fails.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. RELEASE=1 (or make release)
-# applies the release bars, under which nothing may be open, and reports into folders of their own.
-.PHONY: signoff signoff-release1 release
+# and their check, our simulations, then the sign-off command.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. RELEASE=1 (or make release)
+# applies the release bars, under which nothing may be open, and reports into a folder of its own.
+.PHONY: signoff release
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
-signoff-release1: layout own-checks views views-check bench unit xcheck sim-h24
+signoff: layout own-checks views views-check bench unit xcheck sim-h24 probe sweep-full
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-
-signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-release1 || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco2-signoff || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "SIGN-OFF: $$failed of 3 configurations failed"; exit 1; fi
 
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1

@@ -359,6 +359,13 @@ def window_error(hypotheses):
                 + job(8, 4, 1, periods=2))
     passes = [(1, pass_beats(2)), (1, 300), (0, pass_beats(1)), (0, pass_beats(1))]
 
+    # Error 3 while the tail of an over-long pass is still being dropped. The tail of 5,056
+    # beats lasts about 7,000 cycles, longer than the peak list scan and the peaks packet.
+    tail = 5056
+    bursts[0] = np.concatenate([bursts[0], pack_samples(*burst([], TABLE, 8 * tail, 0.8, 503))])
+    commands += job(9, 5, 1, long=True, periods=15) + job(10, 4, 1, periods=2)
+    passes += [(0, pass_beats(1) + tail), (1, 300), (0, pass_beats(1))]
+
     def verify(jobs):
         check(jobs[0].get("error") == 3, "window_error", "the long window did not give error 3")
         check(jobs[0]["dropped"] == [0, 1], "window_error", f"dropped passes {jobs[0]['dropped']}")
@@ -375,12 +382,27 @@ def window_error(hypotheses):
               f"the last window ends at sample {last}, not at the end of the pass")
         check_step3("window_error", jobs[2], cell, hypotheses)
 
+        check((jobs[3].get("error"), jobs[3]["passes"], jobs[3]["dropped"]) == (3, [4], [5]), "window_error",
+              "the job of steps 1 and 3 did not take its over-long pass and drop its step-3 pass")
+        check(jobs[3]["peaks"] == jobs[1]["peaks"] and jobs[4]["passes"] == [6]
+              and (jobs[4]["code"], jobs[4]["hypothesis"]) == (jobs[2]["code"], jobs[2]["hypothesis"]),
+              "window_error", "the last step-3 job does not repeat the earlier one")
+        wrong = Searcher(hypotheses)
+        wrong.peaks = jobs[3]["peaks"]
+        check(wrong.run(job(10, 4, 1, periods=2), bursts, passes[5:6])[0][1] >> 28 == 15, "window_error",
+              "the dropped step-3 pass gives the last job a result")
+
     about = ("A two-antenna step-3 job with S = 1, N_coh 1024 and M 15, whose window fits nowhere "
              "(error 3). Its two step-3 passes are taken and dropped before the error packet: "
              "burst 1, another cell, once with 1,344 beats and once with 300. Then a step-1 job "
              "with S = 1 on burst 0, and a step-3 job with S = 1, N_coh 512 and M 2 on the peak "
              f"it found ({position:,}), the reset group 0 and frame slot 0. Its window needs the "
-             "last sample of the pass, so the correlators must finish after the pass's last chip.")
+             "last sample of the pass, so the correlators must finish after the pass's last chip.\n"
+             "Then the same window fits nowhere in a job of steps 1 and 3 with S = 1, whose step-1 "
+             f"pass is {tail:,} beats too long (noise behind the burst). Its tail is still being "
+             "dropped when the peaks packet has gone out and step 3 finds no window, so error 3 "
+             "must not end that drop, and the step-3 pass of 300 beats is dropped after it. The "
+             "step-3 job of before then runs again on its own pass.")
     return bursts, commands, passes, verify, about
 
 
@@ -486,21 +508,188 @@ def config(hypotheses):
 
 
 def noise(hypotheses):
-    bursts = [make_burst([], 2, 2.5, 901), make_burst([], 2, 2.5, 902)]
+    head = [make_burst([], 2, 2.5, 901), make_burst([], 2, 2.5, 902)]
+    # Each burst runs on to 15 slots with weaker noise, so that the largest profile value of
+    # a two-antenna 15-slot job stays near 9,000, well under a floor of 20,000.
+    tail = [pack_samples(*burst([], TABLE, 13 * SLOT_SAMPLES, 2.2, seed)) for seed in (903, 904)]
+    bursts = [np.concatenate([head[number], tail[number]]) for number in range(2)]
     commands = (table_load(0, TABLE) + job(0, 6, 2, dual=True, periods=4)
                 + register_write(0x00, 12) + job(1, 1, 2))
     passes = [(0, pass_beats(2)), (1, pass_beats(2))] * 2 + [(0, pass_beats(2))]
 
+    # Floor above every energy
+    floor = 20000
+    full = [(0, pass_beats(15)), (1, pass_beats(15))]
+    commands += (register_write(0x00, 4) + register_write(0x02, floor)
+                 + job(2, 7, 15, dual=True, periods=4) + job(3, 2, 2) + job(4, 1, 15, dual=True)
+                 + job(5, 5, 2, periods=2))
+    passes += full * 3 + [(1, pass_beats(2), 3200)] + full + [(0, pass_beats(2)), (1, pass_beats(2))]
+
     def verify(jobs):
         check(jobs[0].get("error") is None and "code" in jobs[0], "noise", "step 3 did not finish")
         check(jobs[1].get("error") is None and "peaks" in jobs[1], "noise", "step 1 did not finish")
+
+        largest = int(jobs[2]["profile"].max())
+        check(8000 < largest < floor, "noise", f"the largest profile value {largest} is not near 9,000")
+        check(jobs[2]["peaks"] == [] and (jobs[2].get("error"), jobs[2].get("error_step")) == (5, 2),
+              "noise", "the job of steps 1 to 3 did not end with error 5 in step 2")
+        check(jobs[2]["dropped"] == list(range(7, 11)), "noise", f"dropped passes {jobs[2]['dropped']}")
+        check(jobs[3]["position"] == 0 and jobs[3]["passes"] == [11], "noise",
+              "the step-2 job does not run on position 0 with its own pass")
+        stale = jobs[1]["peaks"][0][0]
+        check(stale != 0, "noise", "the earlier list's entry 0 is at position 0")
+        for position, number in ((stale, 11), (0, 7)):
+            burst_number, count, *start = passes[number]
+            other = Searcher(hypotheses)
+            other.peaks = [(position, 0)]
+            other.run(table_load(0, TABLE) + job(3, 2, 2), [bursts[burst_number][sum(start):]], [(0, count)])
+            check(other.jobs[0]["metrics"].max() != jobs[3]["metrics"].max(), "noise",
+                  f"a step-2 job on position {position} and pass {number} gives the same metrics")
+        check(jobs[4]["peaks"] == [] and jobs[4].get("error") is None
+              and np.array_equal(jobs[4]["profile"], jobs[2]["profile"]), "noise",
+              "the step-1 job on the same passes does not end with an empty list")
+        check((jobs[5].get("error"), jobs[5].get("error_step"), jobs[5]["dropped"]) == (5, 3, [15]), "noise",
+              "the job of steps 1 and 3 did not end with error 5 in step 3")
 
     about = ("Two jobs on noise alone. First steps 2 and 3 right after reset, so on position 0 of an "
              "empty peak list, with S = 2, two antennas, N_coh 512, M 4. No correlator stands out, "
              "so a fault that biases any one of them makes it the best or second, and position 0 "
              "needs no skip before the first slot in step 2. Then step 1 with S = 2 and "
              "STEP1_SHIFT = 12, which leaves energies of a few LSB, so a fault that biases one lane "
-             "of a profile slice fills the peak list with that lane.")
+             "of a profile slice fills the peak list with that lane.\n"
+             "Then STEP1_SHIFT = 4 and STEP1_FLOOR = 20,000, and a job of steps 1 to 3 with S = 15 "
+             "and two antennas on the bursts run on to 15 slots, whose largest profile value is "
+             "about 9,000. Its peaks packet has no valid entry, its four passes of steps 2 and 3 are "
+             "dropped, and it ends with error 5 in step 2. A step-2 job on entry 0 of that empty "
+             "list follows, on position 0, with a pass that starts 3,200 beats into burst 1. "
+             "A step-1 job on the two 15-slot passes then gives an empty list without an error, and "
+             "a job of steps 1 and 3 with S = 2 ends with error 5 in step 3 after dropping its "
+             "step-3 pass.")
+    return bursts, commands, passes, verify, about
+
+
+def floor(hypotheses):
+    cells = [Cell(group=44, code=1, frame_start=3 * SLOT_SAMPLES + 1777, primary_sync=1.0, data=0.3,
+                  paths=[Path(0, phase_gain(1.0, 40)), Path(9, phase_gain(0.6, 120))]),
+             Cell(group=9, code=4, frame_start=10 * SLOT_SAMPLES + 3050, primary_sync=0.9,
+                  paths=[Path(0, phase_gain(1.0, 250))]),
+             Cell(group=61, code=0, frame_start=6 * SLOT_SAMPLES + 4600, primary_sync=0.6,
+                  paths=[Path(0, phase_gain(0.9, 330))])]
+    bursts = [make_burst(cells, 2, 1.0, 1001)]
+    shift = 2
+
+    # Floors from the list at floor 0: equal to entry 3, halfway between entries 1 and 2,
+    # and equal to entry 5, a noise peak close to its neighbours
+    probe = Searcher(hypotheses)
+    probe.run(register_write(0x00, shift) + job(1, 1, 2), bursts, [(0, pass_beats(2))])
+    energies = [energy for _, energy in probe.jobs[0]["peaks"]]
+    equal = energies[3]
+    between = (energies[1] + energies[2]) // 2
+    low = energies[5]
+
+    commands = (register_write(0x00, shift) + job(1, 1, 2)
+                + register_write(0x02, equal) + job(2, 1, 2)
+                + [(0, (2 << 28) | 0x02), (1, (0xA5A5 << 16) | between)]
+                + register_write(0x03, 0) + job(3, 1, 2)
+                + register_write(0x02, low) + job(4, 1, 2))
+
+    # One above entries 1, 2 and 3: between them these floors set every bit from 0 to 15, so a
+    # floor bit that reads 0 lets the entry below in.
+    above = [energies[entry] + 1 for entry in (1, 2, 3)]
+    for tag, value in enumerate(above, 5):
+        commands += register_write(0x02, value) + job(tag, 1, 2)
+    passes = [(0, pass_beats(2))] * (4 + len(above))
+
+    def verify(jobs):
+        counts = [len(trace["peaks"]) for trace in jobs if "peaks" in trace]
+        check(counts == [8, 4, 2, 6, 1, 2, 3], "floor", f"the lists hold {counts} entries")
+        bits = 0
+        for value in above:
+            bits |= value
+        check(bits == 0xFFFF, "floor", f"the floors one above an entry set only bits {bits:04x}")
+        first = jobs[0]["peaks"]
+        check(jobs[1]["peaks"] == first[:4] and first[3][1] == equal and first[4][1] < equal, "floor",
+              "the floor equal to entry 3 does not keep exactly entries 0 to 3")
+        check(first[1][1] > between > first[2][1] and between >= 1 << 15, "floor",
+              "the second floor does not lie between entries 1 and 2 with bit 15 set")
+        refused = Searcher(hypotheses).run(register_write(0x03, 0), [], [])
+        check(refused == [(1, 0xF0000001)] and jobs[2]["peaks"] == first[:2], "floor",
+              "the write to 0x03 is not refused, or it changed the floor")
+        check(jobs[3]["peaks"] == first[:6] and first[5][1] == low, "floor",
+              "the floor equal to entry 5 does not keep exactly entries 0 to 5")
+        positions = [position for position, _ in first[:4]]
+        for cell, path in ((cells[0], 0), (cells[1], 0), (cells[2], 0), (cells[0], 1)):
+            check(slot_timing(cell, path) in positions, "floor", f"slot timing {slot_timing(cell, path)} "
+                  f"not in entries 0 to 3 {positions}")
+
+    about = ("Step-1 jobs with S = 2 and one antenna on three cells and noise, with STEP1_SHIFT = 2. "
+             "The first runs at floor 0 and fills the list. Then STEP1_FLOOR is set to the energy "
+             f"of entry 3 ({equal:,}), and the job word right behind it gives entries 0 to 3, the "
+             "last one equal to the floor. Then STEP1_FLOOR = "
+             f"{between:,}, between entries 1 and 2, written with 0xA5A5 in the unused bits 31:16, "
+             "and a write to address 0x03, which is error 1 and leaves the floor alone, so the next "
+             f"list holds two entries. Then the floor equal to entry 5 ({low:,}), a noise peak "
+             "close to its neighbours, keeps entries 0 to 5. Last, floors one above entries 1, 2 "
+             f"and 3 ({above[0]:,}, {above[1]:,} and {above[2]:,}) keep the entries ahead of them. "
+             "Each bit from 0 to 15 is set in one of these three floors, and taking it away lets "
+             "the entry below in.")
+    return bursts, commands, passes, verify, about
+
+
+def abort_reset(hypotheses):
+    # The testbench sends these jobs one at a time, each followed by the step-1 job of tag 1,
+    # and moves rst_smem_n across the error of each. The dropped passes are short, because a
+    # drop takes a pass of any length up to its tlast.
+    cell = Cell(group=29, code=3, frame_start=8 * SLOT_SAMPLES + 2222,
+                paths=[Path(0, phase_gain(1.0, 160))], data=0.3)
+    other = Cell(group=14, code=5, frame_start=3 * SLOT_SAMPLES + 777,
+                 paths=[Path(0, phase_gain(1.0, 20))])
+    bursts = [make_burst([cell], 1, 1.0, 1101), make_burst([other], 1, 1.0, 1102)]
+    short = 20
+    dropped = 96
+
+    # Floor one above the largest energy of the two-antenna step-1 job
+    probe = Searcher(hypotheses)
+    probe.run(job(5, 1, 1, dual=True), bursts, [(0, pass_beats(1)), (0, pass_beats(1))])
+    floor = probe.jobs[0]["peaks"][0][1] + 1
+
+    normal = job(1, 1, 1)
+    commands = (normal
+                + job(2, 1, 1, dual=True)
+                + job(3, 7, 1, dual=True, periods=2)
+                + job(4, 4, 1, dual=True, long=True, periods=15)
+                + register_write(0x02, floor) + job(5, 7, 1, dual=True, periods=2) + register_write(0x02, 0)
+                + normal)
+    passes = ([(0, pass_beats(1))]
+              + [(0, short), (1, dropped)]
+              + [(0, short)] + [(1, dropped)] * 5
+              + [(1, dropped)] * 2
+              + [(0, pass_beats(1))] * 2 + [(1, dropped)] * 4
+              + [(0, pass_beats(1))])
+
+    def verify(jobs):
+        check_step1("abort_reset", jobs[0], cell)
+        check(jobs[0]["peaks"][0][0] == slot_timing(cell), "abort_reset", "the cell is not entry 0")
+        found = [(trace.get("error"), trace.get("error_step"), trace["dropped"]) for trace in jobs[1:5]]
+        check(found == [(2, 1, [2]), (2, 1, [4, 5, 6, 7, 8]), (3, 3, [9, 10]), (5, 2, [13, 14, 15, 16])],
+              "abort_reset", f"errors, steps and dropped passes {found}")
+        check(jobs[4]["peaks"] == [], "abort_reset", "the floor leaves an entry")
+        check(jobs[5]["peaks"] == jobs[0]["peaks"], "abort_reset", "the last job differs from the first")
+        wrong = Searcher(hypotheses)
+        wrong.run(normal, bursts, [(1, pass_beats(1))])
+        check(wrong.jobs[0]["peaks"][0] != jobs[0]["peaks"][0], "abort_reset",
+              "a pass of burst 1 gives the same peak")
+
+    about = ("Jobs for the rst_smem_n sweep across error 2, 3 and 5, all with S = 1. A step-1 job "
+             "with one antenna on a cell of slot timing 2,222 (burst 0), which the testbench sends "
+             "after each of the others. A two-antenna step-1 job whose first pass ends after "
+             f"{short} beats (error 2), and a two-antenna job of steps 1 to 3 whose first pass ends "
+             f"after {short} beats, dropping one and five passes. A two-antenna step-3 job with "
+             "N_coh 1024 and M 15, whose window fits nowhere (error 3), dropping two passes. Then "
+             f"STEP1_FLOOR = {floor:,}, one above the largest energy, and a two-antenna job of steps "
+             "1 to 3, whose peaks packet has no entry and which drops four passes before error 5. "
+             f"Every dropped pass has {dropped} beats from burst 1, which holds another cell. "
+             "STEP1_FLOOR goes back to 0 and the step-1 job runs once more.")
     return bursts, commands, passes, verify, about
 
 
@@ -514,6 +703,8 @@ CASES = {
     "errors": errors,
     "config": config,
     "noise": noise,
+    "floor": floor,
+    "abort_reset": abort_reset,
 }
 
 
@@ -568,13 +759,16 @@ def summary(name, model, expected):
     parts = []
     for trace in model.jobs:
         tag = (trace["word"] >> 24) & 15
-        if trace.get("error"):
-            parts.append(f"tag {tag} error {trace['error']}")
-            continue
         found = []
         if "peaks" in trace:
-            position, energy = trace["peaks"][0]
-            found.append(f"peak {position}/{energy}")
+            if trace["peaks"]:
+                position, energy = trace["peaks"][0]
+                found.append(f"peak {position}/{energy}")
+            else:
+                found.append(f"no peak at or above {trace['floor']:,}")
+        if trace.get("error"):
+            parts.append(f"tag {tag} " + ", ".join(found + [f"error {trace['error']}"]))
+            continue
         if "group" in trace:
             found.append(f"group {trace['group']} slot {trace['frame_slot']}")
         if "code" in trace:

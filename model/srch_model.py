@@ -31,9 +31,11 @@ ERROR_COMMAND = 1
 ERROR_EARLY = 2
 ERROR_WINDOW = 3
 ERROR_SMEM_RESET = 4
+ERROR_NO_PEAK = 5
 
 STEP1_SHIFT = 0x00
 STEP3_SHIFT = 0x01
+STEP1_FLOOR = 0x02
 
 PROFILE_MAX = 65535
 ENERGY_MAX = (1 << 32) - 1
@@ -84,11 +86,11 @@ def job_fields(word):
     }
 
 
-def peak_order(profile):
-    """Indices of the peak list: local maxima sorted by falling energy, then position."""
+def peak_order(profile, floor=0):
+    """Indices of the peak list: local maxima at or above the floor, by falling energy, then position."""
     left = np.roll(profile, 1)
     right = np.roll(profile, -1)
-    candidates = np.nonzero((profile >= left) & (profile >= right))[0]
+    candidates = np.nonzero((profile >= left) & (profile >= right) & (profile >= floor))[0]
     order = np.lexsort((candidates, -profile[candidates].astype(np.int64)))
     return candidates[order][:8]
 
@@ -184,6 +186,7 @@ class Searcher:
         """clk_srch reset: registers, peak list, group and frame slot. The table stays."""
         self.step1_shift = 4
         self.step3_shift = 0
+        self.step1_floor = 0
         self.peaks = []
         self.group = 0
         self.frame_slot = 0
@@ -212,12 +215,14 @@ class Searcher:
             return self.job(words[0])
         if kind == PACKET_REGISTER:
             address = words[0] & 0xFF
-            if len(words) != 2 or address not in (STEP1_SHIFT, STEP3_SHIFT):
+            if len(words) != 2 or address not in (STEP1_SHIFT, STEP3_SHIFT, STEP1_FLOOR):
                 return self.error(0, 0, ERROR_COMMAND)
             if address == STEP1_SHIFT:
                 self.step1_shift = words[1] & 15
-            else:
+            elif address == STEP3_SHIFT:
                 self.step3_shift = words[1] & 31
+            else:
+                self.step1_floor = words[1] & 0xFFFF
             return []
         if kind == PACKET_TABLE:
             if len(words) != 3:
@@ -252,13 +257,17 @@ class Searcher:
         try:
             if steps & 1:
                 results += self.step1(fields, trace)
+                # An empty list ends the job before the step that would run next
+                if steps & 6 and not self.peaks:
+                    raise JobError(ERROR_NO_PEAK, 2 if steps & 2 else 3)
             if steps & 2:
                 results += self.step2(fields, trace)
             if steps & 4:
                 results += self.step3(fields, trace)
         except JobError as failure:
             trace["error"] = failure.code
-            if failure.code in (ERROR_EARLY, ERROR_WINDOW):
+            trace["error_step"] = failure.step
+            if failure.code in (ERROR_EARLY, ERROR_WINDOW, ERROR_NO_PEAK):
                 expected = bin(steps).count("1") * self.antennas(fields)
                 self.drop_passes(first_pass + expected - self.next_pass)
             results += self.error(tag, failure.step, failure.code)
@@ -304,9 +313,9 @@ class Searcher:
             profile = total if profile is None else profile + total
             profile = np.minimum(profile, PROFILE_MAX)
 
-        self.peaks = [(int(t), int(profile[t])) for t in peak_order(profile)]
+        self.peaks = [(int(t), int(profile[t])) for t in peak_order(profile, self.step1_floor)]
         cycles = slots * CYCLES_PER_SLOT * self.antennas(fields)
-        trace.update(profile=profile, peaks=list(self.peaks), step1_cycles=cycles)
+        trace.update(profile=profile, peaks=list(self.peaks), step1_cycles=cycles, floor=self.step1_floor)
 
         words = [(RESULT_PEAKS << 28) | (fields["tag"] << 24) | len(self.peaks), cycles & 0xFFFF]
         for entry in range(8):

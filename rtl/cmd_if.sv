@@ -23,6 +23,7 @@ module cmd_if (
 
   output logic [3:0]  step1_shift,
   output logic [4:0]  step3_shift,
+  output logic [15:0] step1_floor,
 
   output logic        table_write,
   output logic [6:0]  table_address,
@@ -36,6 +37,7 @@ module cmd_if (
 
   localparam logic [7:0] ADDRESS_STEP1_SHIFT = 8'h00;
   localparam logic [7:0] ADDRESS_STEP3_SHIFT = 8'h01;
+  localparam logic [7:0] ADDRESS_STEP1_FLOOR = 8'h02;
 
   typedef enum logic [2:0] {
     HEADER,
@@ -140,6 +142,7 @@ module cmd_if (
       command_word <= 32'd0;
       step1_shift <= 4'd4;
       step3_shift <= 5'd0;
+      step1_floor <= 16'd0;
       table_write <= 1'b0;
     end else begin
       command_start <= 1'b0;
@@ -185,6 +188,9 @@ module cmd_if (
               state <= HEADER;
             end else if (address == ADDRESS_STEP3_SHIFT) begin
               step3_shift <= head_data[4:0];
+              state <= HEADER;
+            end else if (address == ADDRESS_STEP1_FLOOR) begin
+              step1_floor <= head_data[15:0];
               state <= HEADER;
             end else begin
               state <= REPORT;

@@ -1,7 +1,8 @@
 // Eight best local maxima of the slot profile.
 // The profile arrives one position per cycle as P(5119), P(0) to P(5119) and
 // P(0) again, so every position is seen between its two circular neighbours.
-// A position at least as large as both is a candidate. The candidate is
+// A position at least as large as both and at least the floor is a candidate.
+// The floor is a register that only changes between jobs. The candidate is
 // compared with all eight entries at once and inserted by a shift before the
 // first entry that is strictly smaller, so equal energies keep scan order.
 
@@ -11,6 +12,7 @@ module peak_list (
   input  logic                clear,
   input  logic                value_valid,
   input  logic [15:0]         value,
+  input  logic [15:0]         floor,
   output logic                done,
   output logic [7:0]          entry_valid,
   output logic [7:0][12:0]    entry_position,
@@ -70,7 +72,7 @@ module peak_list (
         position <= position + 13'd1;
       end
     end
-    candidate_peak <= middle >= previous && middle >= input_value;
+    candidate_peak <= middle >= previous && middle >= input_value && middle >= floor;
     candidate_last <= position == 13'(PROFILE_POSITIONS - 1);
     candidate_energy <= middle;
     candidate_position <= position;

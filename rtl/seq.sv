@@ -7,8 +7,9 @@
 // begins. An error aborts the step and any pass in flight and ends the job
 // with an error packet. After a short pass or a step-3 window that fits
 // nowhere, the passes that the job still expects are taken and dropped first,
-// so that the next job starts on its own passes. A bad command gets an error
-// packet and nothing else.
+// so that the next job starts on its own passes. A job whose own step 1 leaves
+// the peak list empty ends the same way after its peaks packet when it still
+// asks for step 2 or 3. A bad command gets an error packet and nothing else.
 
 module seq (
   input  logic             clk,
@@ -89,6 +90,7 @@ module seq (
   localparam logic [2:0] ERROR_PASS_EARLY  = 3'd2;
   localparam logic [2:0] ERROR_NO_WINDOW   = 3'd3;
   localparam logic [2:0] ERROR_SMEM_RESET  = 3'd4;
+  localparam logic [2:0] ERROR_NO_PEAK     = 3'd5;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -118,6 +120,7 @@ module seq (
   logic       pass_expected;
   logic       smem_reset_seen;
   logic       smem_reset_rise;
+  logic       smem_reset_at_abort;
   logic       error_pending;
   logic [2:0] passes_due;
 
@@ -136,6 +139,8 @@ module seq (
   logic       issue_error;
   logic       issue_bad;
   logic       issue_drop;
+  logic       issue_no_peak;
+  logic       no_peak;
   logic       job_accept;
   logic [1:0] step_count;
 
@@ -144,6 +149,8 @@ module seq (
   assign pass_complete = (dist_finished | dist_pass_done) & (unit_finished | unit_pass_done);
   assign last_pass = ((steps_left & ~step_select) == 3'd0) & (antenna == dual);
   assign step_count = 2'(command_word[0]) + 2'(command_word[1]) + 2'(command_word[2]);
+  // The list is sorted, so it is empty when its first entry is not valid
+  assign no_peak = step_select[0] & ~peak_valid[0];
 
   // Only a reset that begins during the job counts. The FIFO is emptied by it,
   // so a job that starts while the sample memory is still in reset gets a
@@ -157,6 +164,18 @@ module seq (
   end
 
   assign smem_reset_rise = smem_in_reset & ~smem_reset_seen;
+
+  // A reset that begins in the cycle that aborts a job is kept for the ABORT
+  // cycle after it. A sample memory that has been reset sends no more of the
+  // job's passes, so ABORT then drops nothing and sends the error packet, which
+  // keeps the first error's code and step.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      smem_reset_at_abort <= 1'b0;
+    end else begin
+      smem_reset_at_abort <= smem_reset_rise & (state_next == ABORT);
+    end
+  end
 
   // Errors, in order of priority
   always_comb begin
@@ -183,6 +202,7 @@ module seq (
     issue_error = 1'b0;
     issue_bad = 1'b0;
     issue_drop = 1'b0;
+    issue_no_peak = 1'b0;
     job_accept = 1'b0;
 
     case (state)
@@ -257,6 +277,9 @@ module seq (
           if (error_pending || error_found) begin
             issue_error = 1'b1;
             state_next = ERROR_WAIT;
+          end else if ((steps_left != 3'd0) && no_peak) begin
+            issue_no_peak = 1'b1;
+            state_next = ABORT;
           end else if (steps_left != 3'd0) begin
             step_select_next = steps_left & (~steps_left + 3'd1);
             state_next = GATE_OPEN;
@@ -267,8 +290,11 @@ module seq (
       end
 
       // Error 4 drops nothing: the FIFO has been emptied and the sample memory starts afresh.
+      // Nor does a job whose sample memory was reset in the cycle that aborted it or in
+      // this one: the drop would wait for a pass that the reset sample memory never sends.
       ABORT: begin
-        if ((error_code != ERROR_SMEM_RESET) && (passes_due != 3'd0)) begin
+        if ((error_code != ERROR_SMEM_RESET) && (passes_due != 3'd0)
+            && !smem_reset_rise && !smem_reset_at_abort) begin
           issue_drop = 1'b1;
           state_next = DROP;
         end else begin
@@ -409,6 +435,10 @@ module seq (
       if (issue_abort || ((state == PACKET_WAIT) && error_found && !error_pending)) begin
         error_code <= error_cause;
         error_step <= {step_select[2] | step_select[1], step_select[2] | step_select[0]};
+      end else if (issue_no_peak) begin
+        // The step that would have run next: 2 when the job asks for it, else 3
+        error_code <= ERROR_NO_PEAK;
+        error_step <= {1'b1, ~steps_left[1]};
       end
 
       if (state_next == IDLE) begin

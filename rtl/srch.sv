@@ -123,6 +123,7 @@ module srch #(
   logic [31:0] command_word;
   logic [3:0]  step1_shift;
   logic [4:0]  step3_shift;
+  logic [15:0] step1_floor;
   logic        table_write;
   logic [6:0]  table_address;
   logic [63:0] table_data;
@@ -141,6 +142,7 @@ module srch #(
     .command_word  (command_word),
     .step1_shift   (step1_shift),
     .step3_shift   (step3_shift),
+    .step1_floor   (step1_floor),
     .table_write   (table_write),
     .table_address (table_address),
     .table_data    (table_data),
@@ -314,6 +316,7 @@ module srch #(
     .clk           (clk_step1),
     .reset         (srch_reset),
     .cfg_shift     (step1_shift),
+    .cfg_floor     (step1_floor),
     .pass_start    (step1_pass_start),
     .first_pass    (pass_first),
     .slots         (job_slots),

@@ -4,6 +4,7 @@ module step1 (
   input  logic              clk,
   input  logic              reset,
   input  logic [3:0]        cfg_shift,
+  input  logic [15:0]       cfg_floor,
 
   input  logic              pass_start,
   input  logic              first_pass,
@@ -137,6 +138,7 @@ module step1 (
     .clear         (scan),
     .value_valid   (scan_valid),
     .value         (scan_energy),
+    .floor         (cfg_floor),
     .done          (scan_done),
     .entry_valid   (peak_valid),
     .entry_position(peak_position),

@@ -34,12 +34,12 @@ def loop_step1_energy(in_phase, quadrature, n, shift):
     return min((ci * ci + cq * cq) >> shift, 65535)
 
 
-def loop_peak_list(profile):
+def loop_peak_list(profile, floor=0):
     entries = []
     size = len(profile)
     for t in range(size):
         value = profile[t]
-        if value < profile[(t - 1) % size] or value < profile[(t + 1) % size]:
+        if value < profile[(t - 1) % size] or value < profile[(t + 1) % size] or value < floor:
             continue
         place = len(entries)
         for index, (_, energy) in enumerate(entries):
@@ -194,6 +194,22 @@ def test_peak_list_ties():
     assert list(model.peak_order(flat)) == list(range(8))
 
 
+def test_peak_list_floor():
+    for trial in range(40):
+        profile = RANDOM.integers(0, 12, 300)
+        floor = int(profile[RANDOM.integers(0, 300)]) + int(RANDOM.integers(0, 2))
+        wanted = loop_peak_list(list(profile), floor)
+        assert list(model.peak_order(profile, floor)) == wanted, trial
+        assert all(profile[t] >= floor for t in wanted), trial
+        assert len(model.peak_order(profile, 0)) > 0, trial
+    profile = np.array([5, 9, 5, 7, 7, 3, 8, 2])
+    assert list(model.peak_order(profile, 7)) == [1, 6, 3, 4]
+    assert list(model.peak_order(profile, 8)) == [1, 6]
+    assert list(model.peak_order(profile, 10)) == []
+    # a list that ignores the floor is told apart
+    assert loop_peak_list(list(profile), 8) != loop_peak_list(list(profile))
+
+
 def test_best_and_second():
     values = np.array([[3, 7, 1], [7, 2, 7]])
     assert model.best_and_second(values) == (1, 7, 7)
@@ -296,7 +312,7 @@ def test_bad_commands():
     commands = ([(1, 0x40000000)]
                 + [(0, 0x20000001), (0, 9), (1, 0)]
                 + [(1, 0x20000001)]
-                + register_write(0x02, 1)
+                + register_write(0x03, 1)
                 + [(0, 0x17000000 | (1 << 11) | 1), (1, 0)]
                 + job(6, 0, 1)
                 + register_write(0x01, 0x25))
@@ -305,6 +321,48 @@ def test_bad_commands():
         [hex(word) for _, word in results]
     assert all(last == 1 for last, _ in results)
     assert searcher.step1_shift == 4 and searcher.step3_shift == 5
+
+
+def test_floor_register():
+    searcher = model.Searcher()
+    assert searcher.step1_floor == 0
+    results = searcher.run([(0, 0x20000002), (1, 0xBEEF1234)] + register_write(0x03, 7), [], [])
+    assert results == [(1, 0xF0000001)], [hex(word) for _, word in results]
+    assert searcher.step1_floor == 0x1234
+    searcher.run([(0, 0x20000102), (1, 5)], [], [])
+    assert searcher.step1_floor == 5
+    searcher.reset()
+    assert searcher.step1_floor == 0
+
+
+def test_no_peak_error():
+    # Floor 65,535 on random samples: every step-1 list is empty
+    bursts = [model.pack_samples(*random_samples(5120 + 512)) for _ in range(2)]
+    table = codes.comma_free_table()
+    setup = table_load(0, table) + register_write(0x02, 0xFFFF)
+
+    # the last pass comes from the second burst
+    def run(commands, count, searcher_class=model.Searcher):
+        searcher = searcher_class()
+        results = searcher.run(setup + commands, bursts, [(0, 704)] * (count - 1) + [(1, 704)])
+        return searcher, [word for _, word in results]
+
+    failing = job(2, 7, 1, dual=True, periods=1) + register_write(0x02, 0) + job(3, 1, 1)
+    searcher, words = run(failing, 7)
+    assert words[0] == 0x12000000 and words[2:10] == [0] * 8, [hex(word) for word in words[:10]]
+    assert words[10] == 0xF2000025, hex(words[10])
+    assert searcher.jobs[0]["dropped"] == [2, 3, 4, 5] and searcher.jobs[1]["passes"] == [6]
+    assert searcher.jobs[1].get("error") is None and words[11] == 0x13000008
+
+    searcher, words = run(job(4, 5, 1, periods=1), 2)
+    assert words[10] == 0xF4000035 and searcher.jobs[0]["dropped"] == [1], hex(words[10])
+
+    # without step 1 an invalid entry still gives position 0
+    searcher, words = run(job(5, 2, 1, peak=3), 1)
+    assert searcher.jobs[0]["position"] == 0 and words[0] == 0x25000000
+
+    # a job that keeps its passes gives other packets
+    assert run(failing, 7, SearcherWithoutDrop)[1] != words
 
 
 def test_table_write_layout():
@@ -354,6 +412,23 @@ def test_error_jobs_drop_their_passes():
 
         keeping = SearcherWithoutDrop(8)
         assert keeping.run(commands, bursts, passes) != results, f"{name}: dropping changes no packet"
+
+
+def test_noise_case_drops_after_error_5():
+    bursts, commands, passes, _, _ = CASES["noise"](8)
+    inputs = [bursts[entry[0]][entry[2] if len(entry) == 3 else 0:] for entry in passes]
+    numbered = [(number, entry[1]) for number, entry in enumerate(passes)]
+    searcher = model.Searcher(8)
+    results = searcher.run(commands, inputs, numbered)
+    failing = searcher.jobs[2]
+    assert (failing["error"], failing["error_step"], failing["dropped"]) == (5, 2, [7, 8, 9, 10]), failing["dropped"]
+    assert searcher.jobs[3]["passes"] == [11] and searcher.next_pass == len(passes)
+    keeping = SearcherWithoutDrop(8)
+    try:
+        kept = keeping.run(commands, inputs, numbered)
+    except ValueError:
+        return
+    assert kept != results, "dropping changes no packet"
 
 
 def test_table_used_before_loading():

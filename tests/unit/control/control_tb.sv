@@ -34,6 +34,7 @@ module control_tb;
   logic [31:0]      command_word;
   logic [3:0]       step1_shift;
   logic [4:0]       step3_shift;
+  logic [15:0]      step1_floor;
   logic             table_write;
   logic [6:0]       table_address;
   logic [63:0]      table_data;
@@ -112,6 +113,7 @@ module control_tb;
     .command_word  (command_word),
     .step1_shift   (step1_shift),
     .step3_shift   (step3_shift),
+    .step1_floor   (step1_floor),
     .table_write   (table_write),
     .table_address (table_address),
     .table_data    (table_data),
@@ -510,7 +512,8 @@ module control_tb;
       set_peak_position[i] = 13'($urandom_range(5119));
       set_peak_energy[i] = 16'($urandom);
     end
-    set_peak_valid = 8'hff >> $urandom_range(8);
+    // At least one entry, so that a job goes on after step 1
+    set_peak_valid = 8'hff >> $urandom_range(7);
     set_cycles = 16'($urandom);
     set_group = 6'($urandom);
     set_frame_slot = 4'($urandom_range(14));
@@ -548,6 +551,9 @@ module control_tb;
     if (step1_shift !== 4'd4) begin
       fail("STEP1_SHIFT reset value");
     end
+    if (step1_floor !== 16'd0) begin
+      fail("STEP1_FLOOR reset value");
+    end
     if ((peak_valid !== 8'd0) || (group !== 6'd0) || (frame_slot !== 4'd0)) begin
       fail("step results not reset");
     end
@@ -556,17 +562,25 @@ module control_tb;
   task automatic case_registers();
     send(2, {4'd2, 20'd0, 8'h00}, 32'hffff_fff7);
     send(2, {4'd2, 20'd0, 8'h01}, 32'h0000_0015);
+    send(2, {4'd2, 20'hfffff, 8'h02}, 32'h5a5a_c3e1);
     wait_quiet("register writes");
-    if ((step1_shift !== 4'd7) || (step3_shift !== 5'h15)) begin
-      fail($sformatf("registers read %0d and %0d", step1_shift, step3_shift));
+    if ((step1_shift !== 4'd7) || (step3_shift !== 5'h15) || (step1_floor !== 16'hc3e1)) begin
+      fail($sformatf("registers read %0d, %0d and %h", step1_shift, step3_shift, step1_floor));
     end
-    send(2, {4'd2, 20'd0, 8'h02}, 32'h0000_0003);
+    send(2, {4'd2, 20'd0, 8'h03}, 32'h0000_0003);
+    expect_error(4'd0, 4'd1, 4'd0);
+    send(2, {4'd2, 20'd0, 8'h82}, 32'h0000_0003);
     expect_error(4'd0, 4'd1, 4'd0);
     send(2, {4'd2, 20'd0, 8'h80}, 32'h0000_0003);
     expect_error(4'd0, 4'd1, 4'd0);
     wait_quiet("register write to an unknown address");
-    if ((step1_shift !== 4'd7) || (step3_shift !== 5'h15)) begin
+    if ((step1_shift !== 4'd7) || (step3_shift !== 5'h15) || (step1_floor !== 16'hc3e1)) begin
       fail("a bad register write changed a register");
+    end
+    send(2, {4'd2, 20'd0, 8'h02}, 32'h0000_0000);
+    wait_quiet("floor back to 0");
+    if (step1_floor !== 16'h0) begin
+      fail("STEP1_FLOOR not written back to 0");
     end
   endtask
 
@@ -846,6 +860,96 @@ module control_tb;
     wait_quiet("smem in reset at the job start");
   endtask
 
+  // Step 1 of the job leaves no valid entry: error 5 in the next step, after its passes are dropped
+  task automatic no_peak_job(input logic [3:0] tag, input logic [2:0] steps, input logic dual,
+                             input logic [3:0] error_step);
+    int drops_before = u_dist.drops;
+    int step2_before = u_step2.passes;
+    int step3_before = u_step3.setups;
+    int aborts_before = u_step1.aborts + u_step2.aborts + u_step3.aborts + u_dist.aborts;
+    int passes = dual ? 2 : 1;
+    int dropped = passes * (int'(steps[1]) + int'(steps[2]));
+
+    randomize_results();
+    set_peak_valid = 8'd0;
+    send(1, job_word(tag, steps, dual, 4'd3, 3'($urandom), 1'b0, 1'b0, 4'd2));
+    expect_peaks(tag);
+    if (error_step != 0) begin
+      expect_error(tag, 4'd5, error_step);
+    end
+    wait_quiet($sformatf("no peak, steps %0d", steps));
+    if (u_dist.drops - drops_before != dropped) begin
+      fail($sformatf("error 5 dropped %0d passes, not %0d", u_dist.drops - drops_before, dropped));
+    end
+    if ((u_step2.passes != step2_before) || (u_step3.setups != step3_before)) begin
+      fail("a step ran after step 1 found no peak");
+    end
+    if (u_step1.aborts + u_step2.aborts + u_step3.aborts + u_dist.aborts != aborts_before) begin
+      fail("error 5 aborted a unit");
+    end
+  endtask
+
+  task automatic case_no_peak();
+    int drops_before;
+
+    no_peak_job(4'h1, 3'd7, 1'b1, 4'd2);
+    no_peak_job(4'h2, 3'd5, 1'b0, 4'd3);
+    no_peak_job(4'h3, 3'd3, 1'b1, 4'd2);
+    no_peak_job(4'h4, 3'd5, 1'b1, 4'd3);
+    no_peak_job(4'h5, 3'd1, 1'b1, 4'd0);
+
+    // Without step 1 the empty list gives position 0 and the job runs on
+    send(1, job_word(4'h6, 3'd6, 1'b0, 4'd2, 3'd0, 1'b0, 1'b0, 4'd1));
+    expect_group(4'h6);
+    expect_code(4'h6);
+    wait_quiet("steps 2 and 3 on the empty list");
+    if (u_step2.position_log[u_step2.passes - 1] != 0) begin
+      fail("the empty list did not give position 0");
+    end
+    check_step3_setup(3'd0, 4'd2, 1'b0, 4'd1);
+
+    // A sample memory reset during the drop ends it, and the packet keeps error 5
+    randomize_results();
+    set_peak_valid = 8'd0;
+    drops_before = u_dist.drops;
+    dist_cycles = 60;
+    send(1, job_word(4'h7, 3'd7, 1'b1, 4'd3, 3'd0, 1'b0, 1'b0, 4'd2));
+    expect_peaks(4'h7);
+    expect_error(4'h7, 4'd5, 4'd2);
+    wait (u_dist.drops - drops_before == 2);
+    wait_cycles(10);
+    smem_in_reset = 1'b1;
+    wait_cycles(4);
+    smem_in_reset = 1'b0;
+    wait_quiet("smem reset while error 5 drops");
+    if (u_dist.drops - drops_before != 2) begin
+      fail($sformatf("%0d passes dropped around the reset, not 2", u_dist.drops - drops_before));
+    end
+
+    // A sample memory reset while the empty peaks packet waits gives error 4 in step 1
+    randomize_results();
+    set_peak_valid = 8'd0;
+    drops_before = u_dist.drops;
+    ready_percent = 0;
+    send(1, job_word(4'h8, 3'd7, 1'b0, 4'd3, 3'd0, 1'b0, 1'b0, 4'd2));
+    expect_peaks(4'h8);
+    expect_error(4'h8, 4'd4, 4'd1);
+    wait (res_valid);
+    wait_cycles(4);
+    smem_in_reset = 1'b1;
+    wait_cycles(4);
+    smem_in_reset = 1'b0;
+    ready_percent = 50;
+    wait_quiet("smem reset while the empty peaks packet waits");
+    ready_percent = 100;
+    if (u_dist.drops != drops_before) begin
+      fail("error 4 after an empty list dropped a pass");
+    end
+
+    // The next job runs whole
+    case_full_job(1'b1);
+  endtask
+
   // Reset in the middle of a job, then a job in the first cycle after it
   task automatic case_reset_mid_job(input logic result_out);
     randomize_results();
@@ -910,6 +1014,7 @@ module control_tb;
 
     case_contention();
     case_errors();
+    case_no_peak();
     case_reset_mid_job(1'b0);
     case_reset_mid_job(1'b1);
 

@@ -41,7 +41,7 @@ module dist_standin (
   int   passes;
   int   aborts;
   int   drops;
-  logic chip_rate_log [0:63];
+  logic chip_rate_log [0:255];
 
   always_ff @(posedge clk) begin
     pass_done <= 1'b0;
@@ -113,8 +113,8 @@ module step1_standin (
 
   int   passes;
   int   aborts;
-  logic first_log [0:63];
-  int   slots_log [0:63];
+  logic first_log [0:255];
+  int   slots_log [0:255];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -206,8 +206,8 @@ module step2_standin (
 
   int   passes;
   int   aborts;
-  logic first_log [0:63];
-  int   position_log [0:63];
+  logic first_log [0:255];
+  int   position_log [0:255];
   logic bank_log;
 
   always_ff @(posedge clk) begin
@@ -322,7 +322,7 @@ module step3_standin (
   int   setups;
   int   passes;
   int   aborts;
-  logic first_log [0:63];
+  logic first_log [0:255];
   logic [31:0] setup_log;
 
   always_ff @(posedge clk) begin

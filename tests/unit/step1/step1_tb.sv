@@ -14,6 +14,7 @@ module step1_tb;
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic [3:0] cfg_shift = '0;
+  logic [15:0] cfg_floor = '0;
   logic pass_start = 1'b0;
   logic first_pass = 1'b0;
   logic [3:0] slots = '0;
@@ -36,6 +37,7 @@ module step1_tb;
     .clk          (clk),
     .reset        (reset),
     .cfg_shift    (cfg_shift),
+    .cfg_floor    (cfg_floor),
     .pass_start   (pass_start),
     .first_pass   (first_pass),
     .slots        (slots),
@@ -323,6 +325,8 @@ module step1_tb;
 `endif
 
   // Peak list of the reference profile
+  int last_count;
+
   task automatic check_peaks();
     int list_valid [8];
     int list_position [8];
@@ -339,7 +343,7 @@ module step1_tb;
       int slot;
       left = profile[(t + POSITIONS - 1) % POSITIONS];
       right = profile[(t + 1) % POSITIONS];
-      if (profile[t] >= left && profile[t] >= right) begin
+      if (profile[t] >= left && profile[t] >= right && profile[t] >= int'(cfg_floor)) begin
         slot = 8;
         for (int entry = 7; entry >= 0; entry--) begin
           if (list_valid[entry] == 0 || list_energy[entry] < profile[t]) begin
@@ -372,6 +376,7 @@ module step1_tb;
     end
     $display("peaks: %0d valid, best %0d at %0d, last %0d at %0d", count, list_energy[0],
              list_position[0], list_energy[7], list_position[7]);
+    last_count = count;
   endtask
 
   task automatic check_profile();
@@ -414,6 +419,17 @@ module step1_tb;
     check_peaks();
   endtask
 
+  // The same profile scanned again at another floor
+  task automatic scan_at_floor(input int floor, input int count);
+    $display("floor %0d", floor);
+    cfg_floor <= 16'(floor);
+    run_scan();
+    if (last_count != count) begin
+      fail($sformatf("floor %0d leaves %0d entries, expected %0d", floor, last_count, count));
+    end
+    cfg_floor <= '0;
+  endtask
+
   task automatic check_outputs_known(input string when);
     if ($isunknown({pass_done, scan_done, peak_valid, peak_position, peak_energy, update_cycles})) begin
       fail($sformatf("output unknown %s", when));
@@ -452,6 +468,20 @@ module step1_tb;
     run_scan();
     $display("update_cycles %0d", update_cycles);
 
+    // Floors equal to entry 3 and between entries 5 and 6
+    begin
+      int equal;
+      int between;
+      equal = int'(peak_energy[3]);
+      between = (int'(peak_energy[5]) + int'(peak_energy[6]) + 1) / 2;
+      if (peak_energy[4] == peak_energy[3] || peak_energy[6] + 1 >= peak_energy[5]) begin
+        fail("job 1 has no gap in the energies for the floors");
+      end
+      scan_at_floor(equal, 4);
+      scan_at_floor(between, 6);
+      scan_at_floor(0, 8);
+    end
+
     // Strong code at shift 0: saturated energies, profile and ties
     $display("job 2: S = 3, shift 0, saturation and ties");
     make_burst(3, 1, 6, 100, 5000, 1'b0);
@@ -460,6 +490,7 @@ module step1_tb;
     run_pass(3, 0, 1'b1, 5, -1);
     check_profile();
     run_scan();
+    scan_at_floor(65535, 8);
 
     // Abort in mid-pass, then an impulse burst
     $display("job 3: abort, then S = 1, shift 2, impulses");
@@ -472,6 +503,8 @@ module step1_tb;
     run_pass(1, 2, 1'b1, 10, -1);
     check_profile();
     run_scan();
+    scan_at_floor(int'(peak_energy[7]), 8);
+    scan_at_floor(int'(peak_energy[0]) + 1, 0);
 
     // Reset in mid-pass, then a full pass
     $display("job 4: reset in mid-pass, then S = 1, shift 7, peaks at the wrap");
@@ -499,6 +532,8 @@ module step1_tb;
     run_pass(1, 7, 1'b1, 0, -1);
     check_profile();
     run_scan();
+    scan_at_floor(int'(peak_energy[0]), 1);
+    scan_at_floor(int'(peak_energy[0]) + 1, 0);
 
     repeat (10) @(posedge clk);
     $display("%0d checks, %0d errors, %0d cycles", checks, errors, cycle);

@@ -8,6 +8,14 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
+**Work in progress: release 2.0**, a respin of release 1.2 for lower power in
+the same outline and pins. The main line now holds release 1.2's RTL, model,
+testbench and cases (both ECO patches applied), and the testbench is locked
+for this work. The ECO configurations, patches and make targets are no longer
+on the main line: releases 1.0, 1.1 and 1.2 rebuild from commit 937ae0d with
+one `make release` there. The figures below are those of release 1.2 until
+release 2.0 signs off.
+
 **Release 1.2** fixes a hang of releases 1.0 and 1.1: a `rst_smem_n` that
 reached the sequencer in the cycle that aborts a job for error 2, 3 or 5, or
 in the cycle after it, left the job waiting with `cmd_ready` low. Now the job
