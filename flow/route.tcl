@@ -69,6 +69,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 puts "route: repair at global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
+# Second round on the rerouted nets
+# The first round sizes and buffers against estimates from before the changed nets are routed again,
+# and some of them come back longer, so the setup repair runs once more on their new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+apply_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
 estimate_parasitics -global_routing
 set figures [stage_report global_route_repaired]
 write_db $build_dir/global_route.odb
