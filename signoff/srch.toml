@@ -118,3 +118,13 @@ reason = "FIFO words are written on clk_smem and read through the read mux only 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_smem flops to clk_srch flops, added by the scan stitching"
+
+# Power goals of release 2.0 on the whole workload run, the second for the standard cells alone
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 13.5
