@@ -7,6 +7,7 @@
 
 module cfd (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        clk_free,
   input  logic        reset,
   input  logic        start,
@@ -234,6 +235,7 @@ module cfd (
 
   sram_128x64 u_group_table (
     .clk        (clk_free),
+    .test_enable (test_enable),
     .enable     (table_read || table_write),
     .write      (!table_read),
     .address    (table_read ? {table_bank, scan_group} : table_address),

@@ -1,4 +1,4 @@
-// Integrated clock gate of the kit, one per step
+// Integrated clock gate of the kit
 
 module clock_gate (
   input  logic clk,

@@ -8,6 +8,7 @@ module cpich_bank #(
   parameter int HYPOTHESES = 16
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
 
   input  logic        step,
@@ -60,6 +61,24 @@ module cpich_bank #(
     end
   end
 
+  // Shadow chain activity
+  // After a copy, pair p holds entries of its own or of the pairs behind it for 32 (p + 1)
+  // more shifts, and only zeros after that, so its chain clock stops there. A reset counts as
+  // a copy, so the chains are flushed to zeros after it as they were with a free clock.
+  localparam int DRAIN_CYCLES = 32 * PAIRS;
+
+  logic [$clog2(DRAIN_CYCLES + 1)-1:0] drain_elapsed;
+
+  always_ff @(posedge clk) begin
+    if (reset || copy) begin
+      drain_elapsed <= 1'b1;
+    end else if (drain_elapsed == DRAIN_CYCLES) begin
+      drain_elapsed <= '0;
+    end else if (drain_elapsed != 0) begin
+      drain_elapsed <= drain_elapsed + 1'b1;
+    end
+  end
+
   // Head data, delayed as the control
   logic [15:0] code_delayed [2];
   logic [19:0] sample_delayed [2];
@@ -85,6 +104,7 @@ module cpich_bank #(
 
     cpich_column_pair u_pair (
       .clk          (clk),
+      .test_enable  (test_enable),
       .reset        (reset),
       .step_in      (group_step[GROUP]),
       .accumulate_in(group_accumulate[GROUP]),
@@ -94,6 +114,7 @@ module cpich_bank #(
       .sample_in    (pair_sample[pair + 1]),
       .code_out     (pair_code[pair]),
       .sample_out   (pair_sample[pair]),
+      .shadow_shift (reset || (drain_elapsed != 0 && drain_elapsed <= 32 * (pair + 1))),
       .chain_in     (pair_chain[pair]),
       .chain_out    (pair_chain[pair + 1])
     );

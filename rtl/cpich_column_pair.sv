@@ -6,6 +6,7 @@
 
 module cpich_column_pair (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
 
   input  logic        step_in,
@@ -18,6 +19,7 @@ module cpich_column_pair (
   output logic [15:0] code_out,
   output logic [19:0] sample_out,
 
+  input  logic        shadow_shift,
   input  logic [15:0] chain_in,
   output logic [15:0] chain_out
 );
@@ -42,12 +44,44 @@ module cpich_column_pair (
     end
   end
 
+  // Pair clocks
+  // The pipeline runs on chip steps, the sums on accumulating steps and clears, and the shadow
+  // chain from its copy until its last entry has moved on toward the head. The enables come
+  // from the local control registers and the bank's drain count.
+  logic pipeline_clk;
+  logic sum_clk;
+  logic shadow_clk;
+  logic copy;
+
+  assign copy = step && accumulate && last;
+
+  clock_gate u_gate_pipeline (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (test_enable),
+    .gated_clk   (pipeline_clk)
+  );
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (clear || (step && accumulate)),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_gate_shadow (
+    .clk         (clk),
+    .enable      (copy || shadow_shift),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
   // Code and sample pipeline
   logic [15:0] code;
   logic [19:0] sample_near;
   logic [19:0] sample_far;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (step) begin
       code        <= code_in;
       sample_near <= sample_in;
@@ -93,7 +127,7 @@ module cpich_column_pair (
       assign next_i[e][k] = sum_i[e][k] + term_i + 16'(chip_q);
       assign next_q[e][k] = sum_q[e][k] + term_q + 16'(chip_i);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge sum_clk) begin
         if (clear || (step && accumulate && last)) begin
           sum_i[e][k] <= '0;
           sum_q[e][k] <= '0;
@@ -115,10 +149,7 @@ module cpich_column_pair (
 
   // Shadow chain
   // Entry 4k + 2e holds the real sum of code k, hypothesis e, and entry 4k + 2e + 1 its imaginary sum.
-  logic        copy;
   logic [15:0] shadow [32];
-
-  assign copy = step && accumulate && last;
 
   for (genvar entry = 0; entry < 32; entry++) begin : g_shadow
     logic [15:0] copied;
@@ -132,7 +163,7 @@ module cpich_column_pair (
       assign shifted = shadow[entry + 1];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clk) begin
       shadow[entry] <= copy ? copied : shifted;
     end
   end

@@ -8,6 +8,7 @@ module cpich_energy #(
   parameter int HYPOTHESES = 16
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic        abort,
 
@@ -223,6 +224,7 @@ module cpich_energy #(
 
   sram_256x32 u_cpich_energy (
     .clk       (clk),
+    .test_enable (test_enable),
     .enable    (memory_enable),
     .write     (memory_write),
     .address   (memory_address),

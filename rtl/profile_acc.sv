@@ -9,6 +9,7 @@ module profile_acc #(
   parameter int ENERGY_LATENCY = 2
 ) (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             reset,
 
   input  logic             pass_start,
@@ -267,6 +268,7 @@ module profile_acc #(
 
   sram_256x128 u_profile0 (
     .clk       (clk),
+    .test_enable (test_enable),
     .enable    (memory_enable[0]),
     .write     (memory_write[0]),
     .address   (memory_address[0]),
@@ -294,6 +296,7 @@ module profile_acc #(
 
   sram_256x128 u_profile1 (
     .clk       (clk),
+    .test_enable (test_enable),
     .enable    (memory_enable[1]),
     .write     (memory_write[1]),
     .address   (memory_address[1]),
@@ -321,6 +324,7 @@ module profile_acc #(
 
   sram_256x128 u_profile2 (
     .clk       (clk),
+    .test_enable (test_enable),
     .enable    (memory_enable[2]),
     .write     (memory_write[2]),
     .address   (memory_address[2]),

@@ -8,6 +8,7 @@
 
 module psc_mf (
   input  logic              clk,
+  input  logic              test_enable,
   input  logic              reset,
   input  logic              quad_valid,
   input  logic              quad_keep,
@@ -109,6 +110,7 @@ module psc_mf (
 
   regfile_64x64 u_mf_delay64 (
     .clk          (clk),
+    .test_enable  (test_enable),
     .write        (stage_valid[1]),
     .write_address(delay64_write_address),
     .write_data   ({inner_q, inner_i}),
@@ -162,6 +164,7 @@ module psc_mf (
 
   regfile_32x46 u_mf_delay32_lo (
     .clk          (clk),
+    .test_enable  (test_enable),
     .write        (stage_valid[3]),
     .write_address(delay32_write_address),
     .write_data   ({10'd0, b1_i}),
@@ -172,6 +175,7 @@ module psc_mf (
 
   regfile_32x46 u_mf_delay32_hi (
     .clk          (clk),
+    .test_enable  (test_enable),
     .write        (stage_valid[3]),
     .write_address(delay32_write_address),
     .write_data   ({10'd0, b1_q}),

@@ -7,6 +7,7 @@
 
 module smem_fifo (
   input  logic        clk_smem,
+  input  logic        test_enable,
   input  logic        smem_reset,
   input  logic [63:0] smem_tdata,
   input  logic        smem_tvalid,
@@ -202,9 +203,26 @@ module smem_fifo (
     end
   end
 
-  always_ff @(posedge clk_smem) begin
-    if (beat_pending) begin
-      entries[write_pointer[3:0]] <= beat_register;
+  // entry clocks
+  // Each entry's clock runs only in the cycle that writes it. The entries have no reset, so
+  // the gates need not open for one.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = beat_pending && write_pointer[3:0] == 4'(entry);
+
+    clock_gate u_gate (
+      .clk         (clk_smem),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entries[entry] <= beat_register;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 
 module sram_256x128 (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             enable,
   input  logic             write,
   input  logic [7:0] address,
@@ -9,8 +10,18 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // The macro's clock runs only in cycles with an access, because its model charges every edge
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(address),

@@ -59,6 +59,7 @@ module srch #(
 
   smem_fifo u_smem_fifo (
     .clk_smem      (clk_smem),
+    .test_enable   (scan_en),
     .smem_reset    (smem_reset),
     .smem_tdata    (smem_tdata),
     .smem_tvalid   (smem_tvalid),
@@ -314,6 +315,7 @@ module srch #(
   // Steps
   step1 u_step1 (
     .clk           (clk_step1),
+    .test_enable   (scan_en),
     .reset         (srch_reset),
     .cfg_shift     (step1_shift),
     .cfg_floor     (step1_floor),
@@ -336,6 +338,7 @@ module srch #(
 
   step2 u_step2 (
     .clk           (clk_step2),
+    .test_enable   (scan_en),
     .reset         (srch_reset),
     .clk_free      (clk_srch),
     .pass_start    (step2_pass_start),
@@ -365,6 +368,7 @@ module srch #(
     .HYPOTHESES (HYPOTHESES)
   ) u_step3 (
     .clk           (clk_step3),
+    .test_enable   (scan_en),
     .reset         (srch_reset),
     .cfg_shift     (step3_shift),
     .setup_start   (step3_setup_start),

@@ -7,6 +7,7 @@
 
 module ssc_corr (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic        pass_start,
   input  logic        first_pass,
@@ -314,6 +315,7 @@ module ssc_corr (
 
   sram_256x32 u_ssc_energy (
     .clk        (clk),
+    .test_enable (test_enable),
     .enable     (memory_read || memory_write || decode_read),
     .write      (memory_write),
     .address    (decode_read ? decode_address : memory_address),

@@ -2,6 +2,7 @@
 
 module step1 (
   input  logic              clk,
+  input  logic              test_enable,
   input  logic              reset,
   input  logic [3:0]        cfg_shift,
   input  logic [15:0]       cfg_floor,
@@ -93,6 +94,7 @@ module step1 (
 
   psc_mf u_psc_mf (
     .clk              (clk),
+    .test_enable      (test_enable),
     .reset            (flush),
     .quad_valid       (sample_valid),
     .quad_keep        (lead_count[7]),
@@ -118,6 +120,7 @@ module step1 (
     .ENERGY_LATENCY(2)
   ) u_profile_acc (
     .clk              (clk),
+    .test_enable      (test_enable),
     .reset            (reset),
     .pass_start       (start),
     .first_pass       (start_first),

@@ -2,6 +2,7 @@
 
 module step2 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic        clk_free,
   input  logic        pass_start,
@@ -34,6 +35,7 @@ module step2 (
 
   ssc_corr u_ssc_corr (
     .clk            (clk),
+    .test_enable    (test_enable),
     .reset          (reset),
     .pass_start     (pass_start),
     .first_pass     (first_pass),
@@ -53,6 +55,7 @@ module step2 (
 
   cfd u_cfd (
     .clk            (clk),
+    .test_enable    (test_enable),
     .clk_free       (clk_free),
     .reset          (reset),
     .start          (decode_start),

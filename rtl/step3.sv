@@ -9,6 +9,7 @@ module step3 #(
   parameter int HYPOTHESES = 16
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic [4:0]  cfg_shift,
 
@@ -395,6 +396,7 @@ module step3 #(
     .HYPOTHESES(HYPOTHESES)
   ) u_bank (
     .clk      (clk),
+    .test_enable (test_enable),
     .reset    (reset),
     .step      (bank_step),
     .accumulate(bank_accumulate),
@@ -410,6 +412,7 @@ module step3 #(
     .HYPOTHESES(HYPOTHESES)
   ) u_energy (
     .clk          (clk),
+    .test_enable  (test_enable),
     .reset        (reset),
     .abort        (abort),
     .cfg_shift    (cfg_shift),
