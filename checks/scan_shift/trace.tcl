@@ -45,7 +45,7 @@ proc chain_targets {net inverted depth} {
       latch { if {$pin eq "D"} { lappend found [list latch $inst $inverted] } }
       buffer - inverter {
         set output [output_iterm $inst]
-        if {$output eq "NULL" || $depth >= 6} continue
+        if {$output eq "NULL" || $depth >= 40} continue
         set flip [expr {[scan_role [$inst getMaster]] eq "inverter"}]
         lappend found {*}[chain_targets [$output getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]
       }
