@@ -265,6 +265,9 @@ unit-step3:
 # Own sign-off scripts: rule compliance, targets, scan shift
 -include checks/checks.mk
 
+# Clock gating check and the register activity analysis
+-include checks/gating/gating.mk
+
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
 # and their check, our simulations, then the sign-off command.

@@ -22,18 +22,38 @@ proc output_net {inst} {
 }
 
 # SRAM clock pins
-# They are taken off their nets while the tree is built, because the builder would give them a macro tree
-# of their own, clocked well ahead of the registers that read and write them.
+# Each SRAM clock pin has a clock gate of its own in the wrapper, which drives that pin alone. The
+# gate's clock input is taken off its net while the tree is built, because the builder would give
+# the gates a tree of their own, clocked well ahead of the registers that read and write the SRAMs.
+# A pin without such a gate is taken off instead.
+proc clock_gate_cell {inst} { regexp {^ICG} [[$inst getMaster] getName] }
+proc input_pin {inst name} {
+  foreach iterm [$inst getITerms] { if {[[$iterm getMTerm] getName] eq $name} { return $iterm } }
+  error "cts: [$inst getName] has no pin $name"
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![macro_clock_pin $iterm] || [$iterm getNet] eq "NULL"} continue
-    lappend macro_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set net [$iterm getNet]
+    set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+    set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+    set gate ""
+    if {[llength $drivers] == 1 && [llength $loads] == 1 && [clock_gate_cell [[lindex $drivers 0] getInst]]} {
+      set gate [[lindex $drivers 0] getInst]
+    }
+    if {$gate ne ""} {
+      set held [input_pin $gate CLK]
+    } else {
+      set held $iterm
+    }
+    lappend macro_clocks [list $iterm $held [$held getNet] $gate]
+    $held disconnect
   }
 }
-puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins held off the tree"
+puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree, [llength [lmap entry $macro_clocks { expr {[lindex $entry 3] ne "" ? 1 : [continue]} }]] of them through their gates"
 
 # Tree
 estimate_parasitics -placement
@@ -42,11 +62,13 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_size $clock_sink_cluster -apply_ndr none
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] clock tree cells"
 
-# SRAM clock pins: each gets a buffer of its own beside it, driven from the net that feeds the nearest
-# register leaf below its own gate, so it sits at the same depth as those registers. A pin loads 25 fF,
-# as much as a whole register leaf, hence the larger cell.
+# SRAM clock pins back on the tree, at the depth of the registers
+# Each goes on the net that feeds the nearest register leaf below its own root, so its gate (or a
+# buffer where it has none) stands where that leaf's buffer stands. The gate is placed beside the
+# pin and sized up, because a pin loads 25 fF, as much as a whole register leaf.
 set index 0
-foreach {macro_pin root} $macro_clocks {
+foreach entry $macro_clocks {
+  lassign $entry macro_pin held root gate
   set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
@@ -69,17 +91,26 @@ foreach {macro_pin root} $macro_clocks {
   if {$best eq ""} { error "cts: no register leaf below [$root getName] for $pin_name" }
   set leaf_cell [[lindex $best 1] getInst]
   set parent [[lindex [lmap iterm [$leaf_cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
-  set master [[ord::get_db] findMaster $macro_clock_cell]
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
-  $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] connect $parent
-  [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
-  $macro_pin connect $net
-  puts "cts: $pin_name clocked by clkbuf_macro_$index beside [$leaf_cell getName] on [$parent getName]"
-  incr index
+  if {$gate ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    set master [$gate getMaster]
+    $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    $held connect $parent
+    puts "cts: $pin_name gated by [$gate getName] beside [$leaf_cell getName] on [$parent getName]"
+  } else {
+    set master [[ord::get_db] findMaster $macro_clock_cell]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] connect $parent
+    [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
+    $macro_pin connect $net
+    puts "cts: $pin_name clocked by clkbuf_macro_$index beside [$leaf_cell getName] on [$parent getName]"
+    incr index
+  }
 }
 
 # Trunk rule: every clock net above the leaf level, from the ports down through repeaters and gates

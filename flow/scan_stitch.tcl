@@ -48,13 +48,25 @@ proc port_location {name} {
 }
 
 # Scan flops by clock domain
+# A flop's domain is the clock port at the root of its clock net, found through the clock gates.
+proc clock_root_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return $net }
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin eq "NULL"} { return $net }
+    set net [$clock_pin getNet]
+  }
+}
+
 set smem_net [[$block findBTerm clk_smem] getNet]
 set flops {}
 set smem_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lappend flops $inst
-  if {[[$inst findITerm CLK] getNet] eq $smem_net} { dict set smem_flops $inst 1 }
+  if {[clock_root_net [[$inst findITerm CLK] getNet]] eq $smem_net} { dict set smem_flops $inst 1 }
 }
 set flops [serpentine $flops inst_centre]
 puts "scan: [llength $flops] scan flops, [dict size $smem_flops] of them on clk_smem"

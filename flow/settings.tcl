@@ -126,6 +126,7 @@ set scan_enable_branch_fanout 8
 set clock_root_cell BUFx12_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_cell BUFx12_ASAP7_75t_L
+set macro_gate_cell ICGx4_ASAP7_75t_L
 set clock_wire_layer M5
 # Longest trunk segment below the clock layers that still counts as the way into a buffer's pin
 set clock_pin_access_length 1.0
