@@ -75,7 +75,8 @@ module sample_path_tb;
     .fifo_data     (fifo_data),
     .fifo_last     (fifo_last),
     .fifo_ready    (fifo_ready),
-    .smem_in_reset (smem_in_reset)
+    .smem_in_reset (smem_in_reset),
+    .test_enable   (1'b0)
   );
 
   sample_dist u_sample_dist (

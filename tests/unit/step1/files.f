@@ -1,6 +1,8 @@
 macros/fakeram_256x128.v
 macros/fakeregfile_64x64.v
 macros/fakeregfile_32x46.v
+tests/xcheck/icg_model.sv
+rtl/clock_gate.sv
 rtl/sram_256x128.sv
 rtl/regfile_64x64.sv
 rtl/regfile_32x46.sv

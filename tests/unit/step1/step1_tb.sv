@@ -52,7 +52,8 @@ module step1_tb;
     .peak_valid   (peak_valid),
     .peak_position(peak_position),
     .peak_energy  (peak_energy),
-    .update_cycles(update_cycles)
+    .update_cycles(update_cycles),
+    .test_enable  (1'b0)
   );
 
   // Error count and cycle count

@@ -7,3 +7,5 @@ rtl/sram_256x32.sv
 rtl/sram_128x64.sv
 macros/fakeram7_256x32.v
 macros/fakeram7_128x64.v
+rtl/clock_gate.sv
+tests/xcheck/icg_model.sv

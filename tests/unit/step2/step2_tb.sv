@@ -43,6 +43,7 @@ module step2_tb;
   logic [6:0]  table_address = '0;
   logic [63:0] table_data = '0;
   logic        table_ready;
+  logic        test_enable = 1'b0;
 
   step2 dut (.*);
 

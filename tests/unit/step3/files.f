@@ -1,4 +1,6 @@
 macros/fakeram7_256x32.v
+tests/xcheck/icg_model.sv
+rtl/clock_gate.sv
 rtl/sram_256x32.sv
 rtl/gold_gen.sv
 rtl/cpich_column_pair.sv

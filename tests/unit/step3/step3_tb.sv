@@ -69,7 +69,8 @@ module step3_tb;
     .code_index   (code_index),
     .hypothesis   (hypothesis),
     .energy_best  (energy_best),
-    .energy_second(energy_second)
+    .energy_second(energy_second),
+    .test_enable  (1'b0)
   );
 
   // Gold sequences of the 3GPP specification for spreading and modulation (FDD), section 5.2.2
