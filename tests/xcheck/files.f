@@ -33,4 +33,5 @@ rtl/seq.sv
 rtl/res_if.sv
 rtl/srch.sv
 tests/xcheck/icg_model.sv
+tests/xcheck/gate_checks.sv
 tests/xcheck/xcheck_tb.sv

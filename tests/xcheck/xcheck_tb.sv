@@ -1,4 +1,4 @@
-// Four-state reset check of srch: power-up and a clk_srch reset in step 3
+// Four-state reset check of srch: power-up, a clk_srch reset in step 3 and the shortest one
 
 module xcheck_tb;
   timeunit 1ns;
@@ -9,11 +9,14 @@ module xcheck_tb;
   localparam real SMEM_PHASE = 0.377;
   localparam int  PASS_BEATS = 2 * 640 + 64;
   localparam int  EXPECTED_WORDS = 64;
-  localparam int  SHOWN_ERRORS = 12;
+  localparam int  SHOWN_ERRORS = 20;
   localparam int  CYCLE_COUNT_TOLERANCE = 16;
   localparam int  DRAIN_DELAY = 20;
   localparam int  RESET_CYCLES = 5;
   localparam longint CYCLE_LIMIT = 60000;
+  localparam real SHORT_RESET_DELAY = 0.08;
+  localparam real SHORT_RESET_WIDTH = 0.3;
+  localparam int  RELEASE_CYCLES_MAX = 4;
 
   // Step 3 alone on two slots, M = 2 periods of 512 chips, tag 6. With the
   // peak list empty after reset the window starts at burst slot 1, so the
@@ -23,6 +26,31 @@ module xcheck_tb;
   // Bad command of type 0, answered by error 1 with tag 0
   localparam logic [31:0] BAD_COMMAND = 32'h0000_0000;
   localparam logic [32:0] BAD_COMMAND_ERROR = {1'b1, 32'hf000_0001};
+
+  // Configuration written before the short reset, every value away from its reset value
+  localparam logic [3:0]  STEP1_SHIFT_WRITTEN = 4'd9;
+  localparam logic [4:0]  STEP3_SHIFT_WRITTEN = 5'd5;
+  localparam logic [15:0] STEP1_FLOOR_WRITTEN = 16'd20000;
+  localparam logic [3:0]  STEP1_SHIFT_RESET = 4'd4;
+  localparam logic [4:0]  STEP3_SHIFT_RESET = 5'd0;
+  localparam logic [15:0] STEP1_FLOOR_RESET = 16'd0;
+
+  // Group table entry of bank 1, group 45, which a reset must leave alone
+  localparam logic [6:0]  TABLE_ADDRESS = 7'h6d;
+  localparam logic [31:0] TABLE_LOW = 32'h7654_3210;
+  localparam logic [31:0] TABLE_HIGH = 32'h0edc_ba98;
+  localparam logic [63:0] TABLE_ENTRY = {4'd0, TABLE_HIGH[27:0], TABLE_LOW};
+
+  // Code packet of STEP3_JOB on the case's burst with every register at its reset value and
+  // an empty peak list, from the reference model at HYPOTHESES = 8. A stale peak list gives
+  // 00060006 in word 1, and a stale STEP3_SHIFT other energies.
+  localparam int          CODE_PACKET_HYPOTHESES = 8;
+  localparam logic [32:0] CODE_PACKET [4] = '{
+    {1'b0, 32'h3600_0000},
+    {1'b0, 32'h0003_0603},
+    {1'b0, 32'h0000_1937},
+    {1'b1, 32'h0000_17c1}
+  };
 
   // Clocks
   logic clk_srch = 1'b0;
@@ -51,6 +79,15 @@ module xcheck_tb;
   logic        res_last;
   logic        res_ready;
   logic [15:0] scan_out;
+
+  // Clock gate checkers, found by module rather than by name
+  bind clock_gate gate_enable_check u_enable_check (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable)
+  );
+
+  bind ICGx2_ASAP7_75t_L gate_cell_record u_cell_record ();
 
   srch dut (
     .clk_smem    (clk_smem),
@@ -101,6 +138,11 @@ module xcheck_tb;
     errors++;
     if (errors <= SHOWN_ERRORS)
       $error("%t: %s", $realtime, message);
+  endfunction
+
+  function automatic void enter_phase(string name);
+    phase = name;
+    $display("xcheck: %s phase from %t", name, $realtime);
   endfunction
 
   // Sample memory
@@ -161,9 +203,6 @@ module xcheck_tb;
         fail($sformatf("unknown res_data %h with res_valid", res_data));
       if (rst_srch_n === 1'b0 && (cmd_ready !== 1'b0 || res_valid !== 1'b0))
         fail("cmd_ready or res_valid high during the clk_srch reset");
-      if ($isunknown({dut.gate_step1, dut.gate_step2, dut.gate_step3}))
-        fail($sformatf("unknown clock gate enable: %b%b%b",
-                       dut.gate_step1, dut.gate_step2, dut.gate_step3));
     end
   end
 
@@ -187,7 +226,39 @@ module xcheck_tb;
     end
   end
 
+  // Clock gate census
+  // Every kit gate cell must sit directly in a clock_gate that carries a checker, and every
+  // checker must have read its enables at least once while armed.
+  function automatic void check_gate_census();
+    int never_clocked = 0;
+    longint edges_read = 0;
+
+    if (gate_census::falling_edges.num() == 0)
+      fail("no clock_gate instance carries a checker");
+    if (gate_census::falling_edges.num() != gate_census::cells.size())
+      fail($sformatf("%0d clock_gate instances checked, but the design holds %0d gate cells",
+                     gate_census::falling_edges.num(), gate_census::cells.size()));
+    foreach (gate_census::cells[index]) begin
+      if (!gate_census::falling_edges.exists(gate_census::parent(gate_census::cells[index])))
+        fail($sformatf("gate cell %s sits outside clock_gate, so its enables go unread",
+                       gate_census::cells[index]));
+    end
+    foreach (gate_census::falling_edges[gate]) begin
+      edges_read += gate_census::falling_edges[gate];
+      if (gate_census::falling_edges[gate] == 0) begin
+        never_clocked++;
+        fail($sformatf("clock gate %s never clocked while the check was armed", gate));
+      end
+    end
+    if (gate_census::unknown_count > 0)
+      fail($sformatf("%0d unknown clock gate enables", gate_census::unknown_count));
+    $display("xcheck: %0d clock gates, %0d gate cells, %0d enable reads, %0d unknown, %0d never clocked",
+             gate_census::falling_edges.num(), gate_census::cells.size(), edges_read,
+             gate_census::unknown_count, never_clocked);
+  endfunction
+
   function automatic void finish_run();
+    check_gate_census();
     $display("xcheck: %0d result words, %0d beats taken, %0d clk_srch cycles",
              received.size(), beats_taken, cycles);
     if (errors == 0) begin
@@ -201,13 +272,13 @@ module xcheck_tb;
   // Result comparison
   // Word 1 of the peaks packet, the step-1 cycle count, follows the pacing of
   // the FIFO and is held only near the case's ideal figure.
-  task automatic compare_step1_results();
+  task automatic compare_step1_results(int first);
     for (int index = 0; index < expected_total; index++) begin
       logic [32:0] expected;
       logic [32:0] actual;
 
       expected = case_expected[index][32:0];
-      actual = received[index];
+      actual = received[first + index];
       if (index == 1) begin
         int difference;
 
@@ -216,9 +287,64 @@ module xcheck_tb;
             difference > CYCLE_COUNT_TOLERANCE || difference < -CYCLE_COUNT_TOLERANCE)
           fail($sformatf("peaks word 1: %h, expected near %h", actual, expected));
       end else if (actual !== expected) begin
-        fail($sformatf("result word %0d: %h, expected %h", index, actual, expected));
+        fail($sformatf("result word %0d: %h, expected %h", first + index, actual, expected));
       end
     end
+  endtask
+
+  task automatic compare_code_packet(int first);
+    for (int index = 0; index < 4; index++) begin
+      if (received[first + index] !== CODE_PACKET[index])
+        fail($sformatf("code packet word %0d after the short reset: %h, expected %h",
+                       index, received[first + index], CODE_PACKET[index]));
+    end
+  endtask
+
+  task automatic send_configuration();
+    command_queue.push_back({1'b0, 32'h2000_0002});
+    command_queue.push_back({1'b1, 16'd0, STEP1_FLOOR_WRITTEN});
+    command_queue.push_back({1'b0, 32'h2000_0000});
+    command_queue.push_back({1'b1, 28'd0, STEP1_SHIFT_WRITTEN});
+    command_queue.push_back({1'b0, 32'h2000_0001});
+    command_queue.push_back({1'b1, 27'd0, STEP3_SHIFT_WRITTEN});
+    command_queue.push_back({1'b0, 4'h3, 21'd0, TABLE_ADDRESS});
+    command_queue.push_back({1'b0, TABLE_LOW});
+    command_queue.push_back({1'b1, TABLE_HIGH});
+  endtask
+
+  // Design state through hierarchical references, after the configuration writes
+  task automatic check_configuration_written();
+    if (dut.step1_shift !== STEP1_SHIFT_WRITTEN || dut.step3_shift !== STEP3_SHIFT_WRITTEN
+        || dut.step1_floor !== STEP1_FLOOR_WRITTEN)
+      fail($sformatf("configuration not written: STEP1_SHIFT %0d STEP3_SHIFT %0d STEP1_FLOOR %0d",
+                     dut.step1_shift, dut.step3_shift, dut.step1_floor));
+    if (dut.u_step2.u_cfd.u_group_table.u_macro.memory[TABLE_ADDRESS] !== TABLE_ENTRY)
+      fail($sformatf("group table entry %h not written: %h", TABLE_ADDRESS,
+                     dut.u_step2.u_cfd.u_group_table.u_macro.memory[TABLE_ADDRESS]));
+    if (dut.peak_valid !== 8'hff)
+      fail($sformatf("the peak list is not full before the short reset: valid %b", dut.peak_valid));
+  endtask
+
+  // Design state once the internal reset has been released
+  task automatic check_reset_state();
+    if (dut.step1_shift !== STEP1_SHIFT_RESET)
+      fail($sformatf("STEP1_SHIFT %0d after the short reset, expected %0d",
+                     dut.step1_shift, STEP1_SHIFT_RESET));
+    if (dut.step3_shift !== STEP3_SHIFT_RESET)
+      fail($sformatf("STEP3_SHIFT %0d after the short reset, expected %0d",
+                     dut.step3_shift, STEP3_SHIFT_RESET));
+    if (dut.step1_floor !== STEP1_FLOOR_RESET)
+      fail($sformatf("STEP1_FLOOR %0d after the short reset, expected %0d",
+                     dut.step1_floor, STEP1_FLOOR_RESET));
+    if (dut.peak_valid !== '0 || dut.peak_position !== '0 || dut.peak_energy !== '0)
+      fail($sformatf("peak list not empty after the short reset: valid %b, entry 0 at %0d with %0d",
+                     dut.peak_valid, dut.peak_position[0], dut.peak_energy[0]));
+    if (dut.group !== '0 || dut.frame_slot !== '0)
+      fail($sformatf("group %0d and frame slot %0d after the short reset, expected 0",
+                     dut.group, dut.frame_slot));
+    if (dut.u_step2.u_cfd.u_group_table.u_macro.memory[TABLE_ADDRESS] !== TABLE_ENTRY)
+      fail($sformatf("group table entry %h changed by the short reset: %h", TABLE_ADDRESS,
+                     dut.u_step2.u_cfd.u_group_table.u_macro.memory[TABLE_ADDRESS]));
   endtask
 
   task automatic wait_for_words(int count);
@@ -245,6 +371,16 @@ module xcheck_tb;
     repeat (2) @(negedge clk_srch);
     srch_checking = 1'b1;
     smem_checking = 1'b1;
+
+    // Gate enables are read from one cycle later. A register on a step clock first sees the
+    // reset one edge after its step gate opens, and the group table's gate, on the free clock,
+    // takes its enable from the decoder's read flag on the step-2 clock.
+    fork
+      begin
+        @(negedge clk_srch);
+        gate_census::armed = 1'b1;
+      end
+    join_none
     repeat (8) @(posedge clk_srch);
     #0.2;
     rst_smem_n = 1'b1;
@@ -252,7 +388,7 @@ module xcheck_tb;
     rst_srch_n = 1'b1;
 
     // Step-3 job, reset in the middle of its first drain
-    phase = "step-3 job";
+    enter_phase("step-3 job");
     source_enable = 1'b1;
     command_enable = 1'b1;
     command_queue.push_back({1'b1, STEP3_JOB});
@@ -268,10 +404,10 @@ module xcheck_tb;
     rst_srch_n = 1'b1;
 
     // Step-1 job from the first cycle after the reset, then a bad command
-    phase = "step-1 job";
+    enter_phase("step-1 job");
     command_queue.push_back(case_commands[0][32:0]);
     wait_for_words(expected_total);
-    phase = "bad command";
+    enter_phase("bad command");
     command_queue.push_back({1'b1, BAD_COMMAND});
     wait_for_words(expected_total + 1);
     repeat (20) @(posedge clk_srch);
@@ -279,10 +415,74 @@ module xcheck_tb;
     if (received.size() != expected_total + 1) begin
       fail($sformatf("%0d result words, expected %0d", received.size(), expected_total + 1));
     end else begin
-      compare_step1_results();
+      compare_step1_results(0);
       if (received[expected_total] !== BAD_COMMAND_ERROR)
         fail($sformatf("bad command answered by %h, expected %h",
                        received[expected_total], BAD_COMMAND_ERROR));
+    end
+
+    // Configuration away from reset, with the peak list still full from the step-1 job
+    enter_phase("configuration");
+    if (dut.HYPOTHESES != CODE_PACKET_HYPOTHESES)
+      fail($sformatf("the expected code packet is for HYPOTHESES = %0d, the design has %0d",
+                     CODE_PACKET_HYPOTHESES, dut.HYPOTHESES));
+    send_configuration();
+    wait (command_queue.size() == 0 && cmd_valid === 1'b0);
+    repeat (8) @(posedge clk_srch);
+    @(negedge clk_srch);
+    check_configuration_written();
+
+    // Shortest clk_srch reset: low for 0.3 ns inside the high phase, so it spans no clock edge.
+    // The synchronizer asserts at once and still holds the reset for two rising edges.
+    enter_phase("short reset");
+    @(posedge clk_srch);
+    #(SHORT_RESET_DELAY);
+    if (clk_srch !== 1'b1)
+      fail("the short rst_srch_n pulse does not start in the high phase of clk_srch");
+    $display("xcheck: rst_srch_n low from %t for %.3f ns", $realtime, SHORT_RESET_WIDTH);
+    rst_srch_n = 1'b0;
+    #(SHORT_RESET_WIDTH / 2);
+    if (dut.srch_reset !== 1'b1)
+      fail("the short rst_srch_n pulse did not assert the synchronized reset");
+    if (cmd_ready !== 1'b0 || res_valid !== 1'b0)
+      fail($sformatf("cmd_ready %b res_valid %b during the short clk_srch reset", cmd_ready, res_valid));
+    #(SHORT_RESET_WIDTH / 2);
+    rst_srch_n = 1'b1;
+    if (clk_srch !== 1'b1)
+      fail("the short rst_srch_n pulse spans a clk_srch edge");
+
+    // Step-3 job from the first cycle after the pulse
+    command_queue.push_back({1'b1, STEP3_JOB});
+    begin
+      int reset_edges;
+
+      reset_edges = 0;
+      @(negedge clk_srch);
+      while (dut.srch_reset === 1'b1 && reset_edges <= RELEASE_CYCLES_MAX) begin
+        reset_edges++;
+        @(negedge clk_srch);
+      end
+      $display("xcheck: synchronized reset held for %0d rising edges of clk_srch", reset_edges);
+      if (reset_edges > RELEASE_CYCLES_MAX)
+        fail($sformatf("synchronized reset still asserted %0d cycles after rst_srch_n rose",
+                       reset_edges));
+    end
+    check_reset_state();
+
+    // The step-3 job sees the empty list and STEP3_SHIFT 0, the step-1 job the floor and
+    // STEP1_SHIFT at their reset values.
+    enter_phase("step-3 job after the short reset");
+    wait_for_words(expected_total + 5);
+    enter_phase("step-1 job after the short reset");
+    command_queue.push_back(case_commands[0][32:0]);
+    wait_for_words(2 * expected_total + 5);
+    repeat (20) @(posedge clk_srch);
+
+    if (received.size() != 2 * expected_total + 5) begin
+      fail($sformatf("%0d result words, expected %0d", received.size(), 2 * expected_total + 5));
+    end else begin
+      compare_code_packet(expected_total + 1);
+      compare_step1_results(expected_total + 5);
     end
     finish_run();
   end
