@@ -260,6 +260,9 @@ def check(views, definition):
 
     # Pin order
     with open(views / "srch_pins.csv") as table:
+        header = table.readline()
+        if not header.startswith("# srch pin order"):
+            problems.append("pins CSV: the first line does not name the view")
         rows = list(csv.DictReader(table))
     if sorted(row["pin"] for row in rows) != sorted(port_bits):
         problems.append(f"pins CSV: {len(rows)} rows that do not name the {len(port_bits)} port bits once each")

@@ -47,7 +47,9 @@ if {$view eq "abstract"} {
     lappend pins [list $edge $along [$bterm getName] $layer $x $y]
   }
 
+  # The first line names the view's generator, so that a committed copy says where it comes from
   set channel [open $views_dir/${design}_pins.csv w]
+  puts $channel "# $design pin order, written by flow/views.tcl from the final database"
   puts $channel "pin,edge,index,layer,x_um,y_um"
   foreach edge {north south west east} {
     set index 0

@@ -128,3 +128,14 @@ max = 25.0
 figure = "standard_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 13.5
+
+# Pins of release 1.2, which release 2.0 replaces in place: the committed pin-order view of the
+# release 1.2 database against the one written from this layout
+[[rebuilt]]
+committed = "signoff/pins/srch_pins.csv"
+built = "build/srch/views/srch_pins.csv"
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py build/srch/views/srch_pins.csv"
+fails = "rebuilt"
