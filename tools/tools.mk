@@ -24,5 +24,6 @@ SIM_OPTIONS = --timescale 1ns/1ps --threads 4 --build-threads 4
 # Gate-level runs with the kit's cell models: $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) -f FILES.f NETLIST --top TOP
 GATE_SIM_OPTIONS = -nospecify
 
-# Registers whose next state differs between two netlists: $(REGISTER_DIFF) OLD.v NEW.v OUT_DIR
-REGISTER_DIFF = tclsh tools/register_diff.tcl
+# Gate-level runs that start every flop from a random state instead of unknown, for the clock
+# gating check: $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) $(GATE_SIM_RANDOM_STATE) ...
+GATE_SIM_RANDOM_STATE = -initreg random:1
