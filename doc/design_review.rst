@@ -360,3 +360,84 @@ fix column says.
        sign-off's bench, the full form in ``make signoff``, and two faults
        show that a wrong fix fails.
      - CI time in the README; sign-off ``faults`` of ``srch_eco2``.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (power recovery in release 1.2's outline and pins) was
+given with the requirements, the architecture and the released repository to
+one reviewer who had no part in it. The reviewer worked by reading and by small
+calculations and ran nothing. Each finding changed the plan as the fix column
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - serious
+     - The registers reset synchronously, so a bank behind a new gate that
+       is shut during reset keeps its old state. Configuration registers
+       behind a gate opened only by their write strobe keep STEP1_FLOOR at
+       20,000 through ``rst_srch_n``. A peak-list gate whose enable flop is
+       on the step-1 clock opens one edge after the shortest reset (two edges
+       of ``srch_reset``), and a following step-2-only job uses stale peaks.
+       The four-state check read only the three step enables.
+     - Every gate whose registers reset is held open through the reset: at
+       the top by a flip-flop on the free clock that the reset sets, below a
+       step gate by the reset in its enable. The new gates' registers have no
+       reset, and the shadow chain's gate opens for a reset anyway, to flush
+       the chain. The four-state check reads every gate's enable.
+     - Four-state check (``make xcheck``): every ``clock_gate`` enable read
+       through a bound checker, and the shortest ``rst_srch_n`` pulse (0.3 ns,
+       no clock edge) after a job that filled the peak list and after writes
+       of STEP1_FLOOR, both shifts and a group table entry. Two faulty copies
+       (configuration registers and the peak list behind gates that the reset
+       does not open) fail it. Bench run ``reset_srch``.
+   * - P2
+     - serious
+     - A ``[power]`` window or plusargs in the project's own configuration
+       (``test=workload +smem_idle=70``) stretch steps 1 and 2 while the
+       gated SRAMs pulse as often, and ``power_mw`` falls with no design
+       change.
+     - The locked limits fix the power run to the whole workload run. The
+       goals stay in signoff/srch.toml, which sets no ``[power]`` key.
+     - Sign-off's power check under the locked limits; signoff/srch.toml.
+   * - P3
+     - moderate
+     - The bench's run list in design.json was not locked, so deleting
+       ``+test=reset_srch`` left the locked files equal and the bench green,
+       and a pending row could list a bench, gate simulation, coverage or
+       mutants item.
+     - design.json is locked with the testbench and cases, and no RTL file is
+       added. No such item is listed in tb/pending.
+     - Sign-off's lock check in CI (``make test-signoff``); the release bars.
+   * - P4
+     - moderate
+     - A gating check that counts only missed cycles passes a gate whose
+       enable is tied high, and one that measures changes in the gated
+       simulation passes a gate tied low.
+     - A miss is a cycle with the gate shut in which a register behind it
+       would take a new value (its D differs from its state), an idle pulse a
+       cycle with the gate open in which none would. A bank's idle pulses
+       stay within the count that the analysis gives it, and an SRAM's gate
+       has none.
+     - Gating check (``make gating-check``) on the workload run at gate
+       level, and ``make gating-faults``, in which a step-3 pair's sum gate
+       tied high and tied low each fail it.
+   * - P5
+     - minor
+     - The plan took the step-2 energy memory as lightly used, but the
+       decoder reads it in every decoding cycle (64 x 15 x 15, 14,400 reads)
+       and the profile is read in every cycle of its scan. With every SRAM
+       clocked only on access the total falls to about 25.4 mW, so the SRAM
+       gates alone would have met the first goal of 26.5 mW.
+     - The analysis counts accesses from the workload simulation. The total
+       goal is 25.0 mW, and the standard cells have their own goal of
+       13.5 mW.
+     - The analysis table in runs/power_analysis.rst; sign-off's goals.

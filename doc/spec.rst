@@ -273,6 +273,34 @@ review). Above the leaf level both trees route on M5 and M6 with double
 spacing. Skew on ``clk_srch`` must stay within 80 ps. The macros' clock pins
 join the register tree, not a separate macro tree.
 
+From release 2.0 more gates sit inside the steps and on the FIFO, all built
+from the ``clock_gate`` wrapper (the kit's ICG cell) and all forced open by
+``scan_en``:
+
+==============================  =====  ==================================================
+gate                            count  open in the cycles with
+==============================  =====  ==================================================
+each SRAM clock pin             12     an access on that pin: ``enable`` of a single-port
+                                       SRAM, the write or read enable of a register file
+each FIFO entry (``clk_smem``)  16     the write of that entry
+step-3 pair pipeline            4      a chip step
+step-3 pair sums                4      an accumulating chip step or a clear
+step-3 pair shadow chain        4      the copy, and the shifts after it that still move
+                                       an entry of this pair or of the pairs behind it
+==============================  =====  ==================================================
+
+A gate's enable comes from flip-flops through at most a few gates, so it has
+most of the cycle although the gate is clocked ahead of its registers. The
+registers behind the new gates have no reset, so only the shadow chain's gate
+opens for one: the bank's drain count restarts at every reset, and the chains
+shift zeros in for 32 cycles per pair after it, as they did on a free clock.
+A gate whose registers reset would have to be held open through the reset,
+by a flip-flop on the free clock that the reset sets, or below a step gate by
+the reset itself in its enable. Each SRAM's gate stands where a register
+leaf's buffer would, beside the macro's clock pin, and is sized to drive it.
+The gates change no function and no cycle count, and the data registers keep
+their own enables behind them.
+
 Each reset is synchronized in its own domain, asserted at once and released
 after two edges. A reset of either domain also empties the FIFO on both
 sides, because each side receives the other's reset through a synchronizer.
