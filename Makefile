@@ -9,7 +9,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
-.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-signoff test-ci-flow test-equiv test-early
+.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow test-equiv test-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,7 +102,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow equiv early
+TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early
 
 test-model:
 	python3 tests/model/check_model.py
@@ -118,6 +118,7 @@ test-ci-flow: ci-flow
 test-equiv: equiv
 test-early: early
 test-probe: probe
+test-gating: gating-check
 
 test:
 	@passed=0; failed=0; \
@@ -270,14 +271,15 @@ unit-step3:
 
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
-# and their check, our simulations, then the sign-off command.
+# and their check, our simulations, the clock gating check with its fault runs, then the sign-off
+# command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. RELEASE=1 (or make release)
 # applies the release bars, under which nothing may be open, and reports into a folder of its own.
 .PHONY: signoff release
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
-signoff: layout own-checks views views-check bench unit xcheck sim-h24 probe sweep-full
+signoff: layout own-checks views views-check bench unit xcheck sim-h24 probe sweep-full gating-check gating-faults
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 release:
