@@ -283,11 +283,19 @@ gate                            count  open in the cycles with
 each SRAM clock pin             12     an access on that pin: ``enable`` of a single-port
                                        SRAM, the write or read enable of a register file
 each FIFO entry (``clk_smem``)  16     the write of that entry
-step-3 pair pipeline            4      a chip step
+group table entry register      1      the load of a table entry from a configuration
+                                       packet (``cmd_if``)
 step-3 pair sums                4      an accumulating chip step or a clear
 step-3 pair shadow chain        4      the copy, and the shifts after it that still move
                                        an entry of this pair or of the pairs behind it
+step-3 frame start of each      8      the save of the code's frame start in the job's
+scrambling code generator              setup
 ==============================  =====  ==================================================
+
+runs/power_analysis.rst gives the activity of every register bank on the
+workload run and why these banks were chosen. The pairs' code and sample
+pipeline, for one, moves in 94% of a step's cycles and stays on the step
+clock.
 
 A gate's enable comes from flip-flops through at most a few gates, so it has
 most of the cycle although the gate is clocked ahead of its registers. The

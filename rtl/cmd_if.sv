@@ -9,6 +9,7 @@
 
 module cmd_if (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        reset,
 
   input  logic [31:0] cmd_data,
@@ -237,9 +238,22 @@ module cmd_if (
   end
 
   // The entry loads whenever no write is held, so that its enable does not wait
-  // for the parser. table_write rises only with a complete packet.
-  always_ff @(posedge clk) begin
-    if ((state == TABLE_SECOND) && (!table_write || table_ready)) begin
+  // for the parser. table_write rises only with a complete packet. Its clock runs
+  // only in those cycles, and the entry has no reset, so the gate need not open for one.
+  logic table_load;
+  logic table_clk;
+
+  assign table_load = (state == TABLE_SECOND) && (!table_write || table_ready);
+
+  clock_gate u_gate_table (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (table_load) begin
       table_address <= address[6:0];
       table_data <= {4'd0, head_data[27:0], table_low};
     end

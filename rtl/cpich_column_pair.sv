@@ -45,22 +45,15 @@ module cpich_column_pair (
   end
 
   // Pair clocks
-  // The pipeline runs on chip steps, the sums on accumulating steps and clears, and the shadow
-  // chain from its copy until its last entry has moved on toward the head. The enables come
-  // from the local control registers and the bank's drain count.
-  logic pipeline_clk;
+  // The sums run on accumulating steps and clears, and the shadow chain from its copy until
+  // its last entry has moved on toward the head. The enables come from the local control
+  // registers and the bank's drain count. The pipeline moves on most cycles of a step, so it
+  // stays on the step clock.
   logic sum_clk;
   logic shadow_clk;
   logic copy;
 
   assign copy = step && accumulate && last;
-
-  clock_gate u_gate_pipeline (
-    .clk         (clk),
-    .enable      (step),
-    .test_enable (test_enable),
-    .gated_clk   (pipeline_clk)
-  );
 
   clock_gate u_gate_sum (
     .clk         (clk),
@@ -81,7 +74,7 @@ module cpich_column_pair (
   logic [19:0] sample_near;
   logic [19:0] sample_far;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge clk) begin
     if (step) begin
       code        <= code_in;
       sample_near <= sample_in;

@@ -2,6 +2,7 @@
 
 module gold_gen (
   input  logic clk,
+  input  logic test_enable,
   input  logic load,
   input  logic jump_x,
   input  logic jump_y,
@@ -64,7 +65,17 @@ module gold_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The frame start is saved once per job, so its clock runs only then
+  logic save_clk;
+
+  clock_gate u_gate_save (
+    .clk         (clk),
+    .enable      (save),
+    .test_enable (test_enable),
+    .gated_clk   (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
     if (save) begin
       x_frame_start <= x_state;
     end

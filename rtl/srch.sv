@@ -132,6 +132,7 @@ module srch #(
 
   cmd_if u_cmd_if (
     .clk           (clk_srch),
+    .test_enable   (scan_en),
     .reset         (srch_reset),
     .cmd_data      (cmd_data),
     .cmd_valid     (cmd_valid),

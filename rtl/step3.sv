@@ -324,6 +324,7 @@ module step3 #(
 
     gold_gen u_gold_gen (
       .clk    (clk),
+      .test_enable (test_enable),
       .load   (setup_state == SETUP_PREPARE),
       .jump_x (jump_x),
       .jump_y (setup_state == SETUP_JUMP_PHASE && jump_count != 12'd0),

@@ -102,6 +102,7 @@ module control_tb;
 
   cmd_if u_cmd_if (
     .clk           (clk),
+    .test_enable   (1'b0),
     .reset         (reset),
     .cmd_data      (cmd_data),
     .cmd_valid     (cmd_valid),
