@@ -1,6 +1,6 @@
 # Back end: scan stitching, clock tree, routing, finish and ECO, each from the last stage's database
 
-.PHONY: scan-stitch cts hold-shift route finish eco layout pictures
+.PHONY: eco-shift scan-stitch cts hold-shift route finish eco layout pictures
 
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD_DIR)/final
@@ -84,7 +84,21 @@ $(BUILD_DIR)/reports/eco_figures.rpt: $(BUILD_DIR)/eco.sha
 
 eco: $(BUILD_DIR)/reports/eco_figures.rpt
 
-layout: eco
+# A second round for hold in scan shift mode, on the functional round's database
+ECO_SHIFT_INPUTS = $(BUILD_DIR)/reports/eco_figures.rpt $(ECO_INPUTS) constraints/shift.sdc
+$(BUILD_DIR)/eco_shift.sha: $(BUILD_DIR)/reports/eco_figures.rpt FORCE
+	$(call stamp,$(ECO_SHIFT_INPUTS))
+
+$(BUILD_DIR)/reports/eco_shift_figures.rpt: $(BUILD_DIR)/eco_shift.sha
+	@start=$$(date +%s); \
+	ECO_MODE=shift $(PNR) flow/eco.tcl > $(BUILD_DIR)/eco_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/eco_shift.log; exit 1; }; \
+	echo "eco_shift: $$(($$(date +%s) - start)) s"
+	$(merge_gds)
+	@head -5 $@
+
+eco-shift: $(BUILD_DIR)/reports/eco_shift_figures.rpt
+
+layout: eco eco-shift
 
 # Layout pictures for the documents. The routed picture is drawn from the final DEF without its
 # supply wiring.

@@ -1,6 +1,12 @@
 # Timing ECO on the routed database: repair what extraction shows, reroute the touched nets, refill
 source [file join [file dirname [info script]] settings.tcl]
 
+# A round runs in the functional mode, or in scan shift (ECO_MODE=shift) for hold alone. Shift times
+# clk_smem and clk_srch together, so the FIFO's crossings get a hold check there that the functional
+# rounds never see, and routing can take a path that met it after the tree below zero.
+set sdc_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set stage [expr {$sdc_mode eq "func" ? "eco" : "eco_$sdc_mode"}]
+
 set final_dir $build_dir/final
 set stage_input $final_dir/$design.odb
 set clock_tree_built 1
@@ -9,12 +15,12 @@ source $flow_root/flow/stage_report.tcl
 read_spef $final_dir/$design.spef
 
 set block [ord::get_db_block]
-set before [stage_report eco_before]
-set setup_left [expr {[dict get $before setup_wns_slow] < 0}]
+set before [stage_report ${stage}_before]
+set setup_left [expr {$sdc_mode eq "func" && [dict get $before setup_wns_slow] < 0}]
 set hold_left [expr {min([dict get $before hold_wns_slow], [dict get $before hold_wns_fast]) < 0}]
 
 if {!$setup_left && !$hold_left} {
-  puts "eco: nothing left to repair"
+  puts "$stage: nothing left to repair"
 } else {
   # Every cell as it stands, so the nets of new, resized and moved cells can be found afterwards
   set standing {}
@@ -26,7 +32,7 @@ if {!$setup_left && !$hold_left} {
   if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
   global_route -start_incremental
   if {$setup_left} { repair_timing -setup -setup_margin $setup_margin }
-  if {$hold_left} { repair_timing -hold -hold_margin $hold_margin }
+  if {$hold_left} { repair_timing -hold -hold_margin $eco_hold_margin }
   apply_padding
   detailed_placement
 
@@ -42,15 +48,15 @@ if {!$setup_left && !$hold_left} {
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "$stage: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion
 
   set_thread_count $route_threads
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
 
   source $flow_root/flow/trunk_layers.tcl
-  if {[trunk_wire_off_layers $build_dir/reports/eco_clock_layers.rpt] > 0} {
-    error "eco: clock trunks run off $clock_layers, see reports/eco_clock_layers.rpt"
+  if {[trunk_wire_off_layers $build_dir/reports/${stage}_clock_layers.rpt] > 0} {
+    error "$stage: clock trunks run off $clock_layers, see reports/${stage}_clock_layers.rpt"
   }
 
   filler_placement $filler_cells
@@ -66,4 +72,4 @@ if {!$setup_left && !$hold_left} {
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells $filler_cells $final_dir/$design.v
-stage_report eco
+stage_report $stage

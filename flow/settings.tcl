@@ -134,6 +134,9 @@ set clock_sink_cluster 24
 set setup_margin 0
 # Hold is fixed to 15 ps beyond the SDC's 8 ps uncertainty, for the step from estimated to extracted wires
 set hold_margin 15
+# The ECO rounds repair on extracted wires, so their hold margin only covers the difference between
+# the router's extraction and sign-off's
+set eco_hold_margin 5
 
 # Global routing
 # M4 is the only horizontal layer that reaches the SRAM pins, and the profile macros' pin edges need nearly
