@@ -49,7 +49,9 @@ module smem_fifo (
   endfunction
 
   // storage: written on clk_smem, read on clk_srch
-  logic [64:0] entries [DEPTH];
+  // Packed, so that each entry's own clock gives separate registers and no memory with 16 write
+  // clocks
+  logic [DEPTH-1:0][64:0] entries;
 
   // crossing registers
   logic                     write_in_reset;
