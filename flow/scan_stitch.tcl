@@ -100,6 +100,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       lset ordered $swap $held
     }
   }
+  # Nor just ahead of the lockup latch, which its output would then feed
+  set boundary [expr {[llength $smem_part] - 1}]
+  if {$boundary > 0 && [llength $srch_part] && [synchronizer_first_stage [lindex $ordered $boundary]]} {
+    set swap [expr {$boundary - 1}]
+    while {$swap > 0 && [synchronizer_first_stage [lindex $ordered $swap]]} { incr swap -1 }
+    if {$swap == 0} { error "scan: chain $chain has no clk_smem flop to stand ahead of its lockup latch" }
+    set held [lindex $ordered $boundary]
+    lset ordered $boundary [lindex $ordered $swap]
+    lset ordered $swap $held
+  }
   lappend chains [list $ordered [llength $smem_part]]
 }
 

@@ -228,3 +228,51 @@ explains the run.
      - 0
      - 28,846
      - release_1_2.rst
+   * - release 2.0 baseline: release 1.2's RTL, first stop at global route
+     - 91af8a0
+     - 8
+     - global route
+     - 55,823
+     - -94.5
+     - -532.9
+     -
+     - 0
+     -
+     - 28,846
+     - baseline_2_0.rst
+   * - release 2.0 baseline: second setup repair round at global route
+     - 0f7e9d1
+     - 8
+     - GDS, sign-off all but record
+     - 55,827
+     - 54.9
+     - 0.0
+     - 7.0
+     - 0
+     - 0
+     - 28,846
+     - baseline_2_0.rst
+   * - first gated layout, 43 gates
+     - f78eba3
+     - 8
+     - GDS, sign-off reached without a miss
+     - 57,354
+     - 16.4
+     - 0.0
+     - 12.4
+     - 0
+     - 0
+     - 28,846
+     - gated_layout.rst
+   * - second gated layout, 48 gates, shift-mode hold missed
+     - 0ec1ab0
+     - 8
+     - GDS, sign-off slack failed
+     - 57,429
+     - 34.7
+     - 0.0
+     - -4.3
+     - 0
+     -
+     - 28,846
+     - gated_layout.rst

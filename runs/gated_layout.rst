@@ -69,6 +69,42 @@ and +12.6 ps of hold at FF, and the gating check passed on its netlist with
 45 gates judged, none with a miss. Its sign-off run is the record of
 runs/release_2_0.rst.
 
+Hold in scan shift mode after routing
+-------------------------------------
+
+The first sign-off run of the second gated layout (with ``--record``) failed
+one item::
+
+   FAIL  slack        41 of 42 items passed
+         fail hold/shift/FF: -0.004344 ns (at least 0), u_smem_fifo.entries[15][34]$_DFFE_PP_/QN
+         to u_smem_fifo.output_register[34]$_DFFE_PP_/D; 2 of 27047 endpoints miss
+
+Scan shift times ``clk_smem`` and ``clk_srch`` as one tester clock, so the
+FIFO's entry-to-output paths, a crossing in the functional mode, get a hold
+check there. The tree stage's shift-mode repair had met them on estimated
+wires with its 15 ps margin, the gated entries' clocks now arrive at 16
+different times, and after routing two paths fell below zero. The ECO stage
+repaired only in the functional mode. Fix (ef9a5d7): a second ECO round under
+the shift constraints, for hold alone, on the functional round's database.
+With the 15 ps margin it put in 1,266 buffers and routed 2,856 nets again, so
+both ECO rounds now repair hold with 5 ps, which only has to cover the
+difference between the router's extraction and sign-off's. The round then
+found 2 endpoints, put in 135 buffers and routed 361 nets again, and
+sign-off's slack check passed all 42 items (setup +34.7 ps at SS, by the
+flow's estimate).
+
+The same run's ``rtl`` check could not run::
+
+   ERROR rtl          0 of 1 items passed
+         error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+With a gate for each FIFO entry, the entries' unpacked array is written from
+16 processes on 16 clocks, which sign-off's RTL reading takes for one memory
+with 16 write ports and cannot map to registers. Synthesis had made registers
+of it. Fix (0d485bf): the entries are one packed array, so each entry's
+registers stand apart; the check then passed all 7 items. The record was
+taken again on this RTL (runs/release_2_0.rst).
+
 Clock tree
 ----------
 
