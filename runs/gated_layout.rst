@@ -103,7 +103,22 @@ With a gate for each FIFO entry, the entries' unpacked array is written from
 with 16 write ports and cannot map to registers. Synthesis had made registers
 of it. Fix (0d485bf): the entries are one packed array, so each entry's
 registers stand apart; the check then passed all 7 items. The record was
-taken again on this RTL (runs/release_2_0.rst).
+taken again on this RTL.
+
+That second record run failed the crossings check::
+
+   FAIL  crossings    7 of 8 items passed
+         fail synchroniser/u_smem_fifo.read_pointer_gray: ... stage 1 of 2
+         (u_smem_fifo.g_pointer_sync[3].u_read_pointer_sync.stages[0]) must feed one
+         flip-flop of its own clock and nothing else, and feeds scan_lockup_8, ...
+
+With the gated entries now counted as ``clk_smem`` flops, the chains' slices
+changed, and chain 8's last ``clk_smem`` flop, the one that feeds the lockup
+latch, was a synchronizer's first stage. Stitching kept such stages off the
+chain ends but not off that place. Fix (fa278c2): the stage is swapped with an
+earlier ``clk_smem`` flop, and the five lockup latches are now fed by FIFO
+entries and the write pointer. The third record run is the one of
+runs/release_2_0.rst.
 
 Clock tree
 ----------

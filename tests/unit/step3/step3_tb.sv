@@ -114,6 +114,43 @@ module step3_tb;
   int  job_shift;
   longint model_energy [8][24];
 
+  // Generator chips
+  // While armed, every negedge compares the chips of each g_generator[k].u_gold_gen with
+  // the model at the bench's own code chip count, which steps with the DUT's code_step.
+  bit chip_check = 1'b0;
+  int chip_group;
+  int chip_index;
+  int chips_after_wrap;
+  int chip_mismatches = 0;
+
+  always @(negedge clk) begin
+    if (chip_check) begin
+      for (int k = 0; k < 8; k++) begin
+        int code;
+        logic expected_i;
+        logic expected_q;
+        code = 16 * (8 * chip_group + k);
+        expected_i = 1'(z_chip(code, chip_index));
+        expected_q = 1'(z_chip(code, (chip_index + 131072) % SEQUENCE));
+        if (dut.chip_real[k] !== expected_i || dut.chip_imaginary[k] !== expected_q) begin
+          if (chip_mismatches < 8) begin
+            $error("generator %0d (code %0d): chip %0d is I %b Q %b, expected I %b Q %b%s", k, code,
+                   chip_index, dut.chip_real[k], dut.chip_imaginary[k], expected_i, expected_q,
+                   chips_after_wrap > 0 ? " after the frame restart" : "");
+          end
+          chip_mismatches++;
+          errors++;
+        end
+      end
+      if (dut.code_step === 1'b1) begin
+        if (chip_index == FRAME - 1 || chips_after_wrap > 0) begin
+          chips_after_wrap++;
+        end
+        chip_index = (chip_index + 1) % FRAME;
+      end
+    end
+  end
+
   function automatic int sample_real(int m);
     return int'($signed(samples[m][3:0]));
   endfunction
@@ -296,6 +333,7 @@ module step3_tb;
     long_period = job_long;
     periods    = 4'(job_periods);
     cfg_shift  = 5'(job_shift);
+    chip_check = 1'b0;
     pulse(setup_start);
     group      = 'x;
     frame_slot = 'x;
@@ -314,6 +352,12 @@ module step3_tb;
       end
     end
     failed = setup_error;
+    if (setup_done) begin
+      chip_group       = job_group;
+      chip_index       = code_phase(window_slot());
+      chips_after_wrap = 0;
+      chip_check       = 1'b1;
+    end
     if (cycles > setup_cycles_worst) begin
       setup_cycles_worst = cycles;
     end
@@ -455,9 +499,27 @@ module step3_tb;
     job_shift = shift;
   endtask
 
+  // Frame start x(n) to x(n + 17) of code n, over every generator and the given groups
+  function automatic int frame_start_bits(int groups []);
+    int count;
+    count = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int bit_index = 0; bit_index < 18; bit_index++) begin
+        bit seen [2];
+        seen = '{0, 0};
+        foreach (groups[j]) begin
+          seen[x_sequence[16 * (8 * groups[j] + k) + bit_index]] = 1'b1;
+        end
+        count += seen[0] && seen[1];
+      end
+    end
+    return count;
+  endfunction
+
   // Tests
   initial begin
     int seed;
+    int wrap_groups [];
     int pilot_code;
     int pilot_hypothesis;
     bit failed;
@@ -487,16 +549,29 @@ module step3_tb;
     run_job("noisy pilot with gaps", 2, 30, pilot_code, pilot_hypothesis);
 
     // Window from slot 1 because p < H/2, and a code phase of 35,840 chips that
-    // wraps the code at 38,400 inside the window; group 63 makes this the longest setup
-    set_job(63, 2, H / 2 - 1, 3, 1, 3, 1);
-    pilot_code = 2;
-    pilot_hypothesis = H - 1;
-    make_burst(pilot_code, pilot_hypothesis, 4, 2);
-    if (window_slot() != 1 || code_phase(1) != 35840) begin
-      $error("frame wrap case is set up wrongly");
-      errors++;
+    // wraps the code at 38,400 inside the window; group 63 makes this the longest setup.
+    // The generators reload their saved frame start at the wrap. Groups 30, 33 and 49
+    // give most of its 144 bits both values, and set bit 15 of generator 1 in 30 and 33.
+    wrap_groups = '{63, 30, 33, 49};
+    foreach (wrap_groups[j]) begin
+      string name;
+      name = $sformatf("frame wrap group %0d", wrap_groups[j]);
+      set_job(wrap_groups[j], 2, H / 2 - 1, 3, 1, 3, 1);
+      pilot_code = (2 + 3 * j) % 8;
+      pilot_hypothesis = H - 1 - j;
+      make_burst(pilot_code, pilot_hypothesis, 4, 2);
+      if (window_slot() != 1 || code_phase(1) != 35840) begin
+        $error("%s: case is set up wrongly", name);
+        errors++;
+      end
+      run_job(name, 1, 10, pilot_code, pilot_hypothesis);
+      if (chips_after_wrap < 18) begin
+        $error("%s: %0d generator chips checked after the frame restart, expected 18 or more",
+               name, chips_after_wrap);
+        errors++;
+      end
     end
-    run_job("frame wrap", 1, 10, pilot_code, pilot_hypothesis);
+    $display("frame start bits seen as 0 and as 1: %0d of 144", frame_start_bits(wrap_groups));
 
     // Full-scale pilot at N_coh 1,024
     set_job(0, 0, 5119, 4, 1, 4, 0);
