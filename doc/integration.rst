@@ -65,6 +65,32 @@ path, so the outputs leave as in release 1.1, and a top built with release
 of slack at the slow corner. What changes at the ports is given in the
 interface specification, section Releases.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function with clock gates for lower power, made
+as a new synthesis and layout from RTL in release 1.2's outline. What a top
+built around release 1.2 keeps: the outline, the pins, their order and
+positions (sign-off holds the pin-order view equal to release 1.2's), the
+supply straps, the clocks and port budgets, and the function at the ports.
+What it must take anew: the timing models at both corners, the abstract LEF,
+the netlist, the parasitics and the GDS, all from ``make views`` on the
+release 2.0 database. The tables below keep release 1.0's figures; the
+release 2.0 models give their own. On the views of the release 2.0 run,
+``make views-check`` printed::
+
+   views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,
+   res_valid clock-to-output 446 ps slow and 252 ps fast
+
+``res_valid`` leaves a little earlier than in releases 1.1 and 1.2 (489 and
+279 ps). The 45 new gates sit inside the block's own trees, so the clock
+latency that the models give has the gates in: the targets check read
+218.3 to 240.5 ps at the registers at the slow corner, with 22.2 ps of skew. The
+block draws 20.76 mW on the sign-off workload run in place of release 1.2's
+32.09 mW, and its static drop at sign-off was 1.41% on VDD and 1.69% on VSS,
+within the 3% a rail that the specification allows. A top that sized its grid
+for release 1.2's drop (under Power) keeps its margin.
+
 Hand-off files
 --------------
 

@@ -277,3 +277,99 @@ reports are in ``build/signoff/srch-release/``,
 ``build/signoff/srch_eco1-release/`` and ``build/signoff/srch_eco2-release/``,
 the views of release 1.2 in ``build/eco2/views/``.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function with less power, for the same place in
+the modem. Ports, registers, packets and cycle counts are release 1.2's, and
+so are the outline, the floorplan, the macro places and the pins with their
+order, which sign-off holds to release 1.2's pin-order view. The RTL gains 45
+clock gates behind the existing ``clock_gate`` wrapper: one for each SRAM clock
+pin, opened by that pin's access enable, and one for each of 33 register banks
+that the analysis of the workload run found clocked while idle (runs/
+power_analysis.rst). The specification's section Clocks, resets and test
+lists them. No RTL file was added.
+
+Unlike releases 1.1 and 1.2 it is a new synthesis and layout from RTL, so
+every hand-off view is new: the timing models, the abstract, the netlist, the
+parasitics and the GDS. The outline, the pins and their order, the supply
+straps and the function stay. A top built around release 1.2 takes release
+2.0 with its new views and no change to floorplan or pin planning.
+
+The ECO configurations, patches and make targets of releases 1.1 and 1.2 are
+not on the main line any more. Releases 1.0 to 1.2 rebuild from commit
+937ae0d as described above.
+
+From the release run of commit f64302a, one ``make release`` from a fresh
+clone under the release bars, which gave SIGNOFF PASS with both power goals
+met (runs/release_2_0.rst):
+
+=======================================  =====================  ===========  ===========
+figure                                   target                 release 1.2  release 2.0
+=======================================  =====================  ===========  ===========
+setup slack, SS, functional mode         at least 0             +23.4 ps     +55.8 ps
+hold slack, all corners and modes        at least 0             +13.0 ps     +12.7 ps
+output port slack, SS                    at least 0             +121.7 ps    +159.8 ps
+pins and pin order                       release 1.2's          reference    equal
+cells, placed                            about 52,000           55,652       57,801
+scan chains                              16, within 10%         818 to 827   820 to 821
+static IR drop, VDD / VSS                within 3% a rail       1.55% /      1.41% /
+                                                                1.85%        1.69%
+router and DRC violations                none                   0 and 0      0 and 0
+power on the sign-off workload           at most 25.0 mW        32.09 mW     20.76 mW
+standard cells                           at most 13.5 mW        14.44 mW     9.82 mW
+coverage, lines / branches               90%                    98.7% /      98.8% /
+                                                                97.0%        96.5%
+mutants caught, all / control            85% / 70%              30 / 20 of   30 / 19 of
+                                                                30 / 20      30 / 20
+=======================================  =====================  ===========  ===========
+
+The control draw's survivor holds the step-3 shadow gates open, which no port
+shows; the gating check catches it (tb/README.rst, section Mutants).
+
+Power
+~~~~~
+
+Sign-off's power check ran the whole workload run (168.1 us) on the routed
+netlist at the typical corner, as for every release. The baseline is release
+1.2's function laid out once from RTL with the release flow, before any gate
+went in (runs/baseline_2_0.rst).
+
+==================================  ===========  ========  ===========  ==============
+part, mW                            release 1.2  baseline  release 2.0  saving on the
+                                                                        baseline
+==================================  ===========  ========  ===========  ==============
+clock                               3.24         3.27      1.92         1.35
+sequential                          8.42         8.43      5.09         3.34
+combinational                       2.78         2.80      2.82         -0.02
+standard cells, the sum             14.44        14.50     9.82         4.68
+SRAMs by Liberty                    12.55        12.55     5.84         6.71
+SRAMs, stated figures               5.10         5.10      5.10         0
+all                                 32.09        32.15     20.76        11.39
+==================================  ===========  ========  ===========  ==============
+
+The standard cells save 4.68 mW, mostly in the step-3 correlator pairs and
+the sample FIFO, whose flops and leaf buffers no longer see idle edges. The
+SRAMs save 6.71 mW, 2.89 mW of it in the group table, which was clocked in
+every cycle and is used in 129 of the run's 180,781.
+
+The SRAM part of the saving rests on the kit's SRAM models, which charge
+every clock edge whether the SRAM is enabled or not. A compiled SRAM that
+draws little when deselected would show a smaller gain, so the SRAM and the
+standard-cell savings are given apart, and the standard cells have a goal of
+their own. All power figures are estimates at the typical corner, with
+typical-only SRAM views and activity from a simulation without cell delays.
+
+Everything listed under Known limitations holds for release 2.0 as well,
+apart from the reset defect, which release 1.2 fixed. In addition:
+
+* The registers behind the new gates have no reset, so none of the new gates
+  opens for one, apart from the shadow chains' (see the specification). A
+  gate added later in front of registers that reset must be held open
+  through the reset (the design review's finding P1), and the four-state
+  check reads every gate's enable.
+* The gating check starts the gate-level run's flops from a random state, as
+  silicon does, and judges a cycle only where the registers' values are
+  known. An SRAM gate's enable is the macro's own enable, so those twelve
+  gates can fail the check only through their test enable.

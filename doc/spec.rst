@@ -17,7 +17,7 @@ The block is one flat level in ASAP7 with nine SRAMs, closed at 1.0752 GHz
 packet formats and the arithmetic of every step are given in the interface
 specification (doc/interface.rst). This page covers the structure, the clocks,
 the memories, the floorplan and the budgets behind them. It describes release
-1.1, and Releases lists what changed from release 1.0. The code definitions
+2.0, and Releases lists what changed in each release since 1.0. The code definitions
 follow W-CDMA Mobile Communications System, chapter 2 (Radio Transmission
 Systems), section 2.2.2, and the 3GPP specification for spreading and
 modulation (FDD), sections 5.2.2 and 5.2.3.
@@ -524,6 +524,12 @@ so a start and an abort in one cycle leave it idle, which is now what ``seq``
 expects. The rise, not the level, is what counts, so a job taken while
 ``rst_smem_n`` is held low still drops the passes of the fresh burst in full
 after error 2, 3 or 5.
+
+Release 2.0 changes no function, port, register, packet or cycle count of
+release 1.2. It adds the clock gates of the section Clocks, resets and test,
+and moves no unit: the floorplan, the macro places and the pins are release
+1.2's. The registers behind each new gate keep their own load enables, so a
+gate held open would change nothing but power.
 
 Verification
 ------------

@@ -276,3 +276,27 @@ explains the run.
      -
      - 28,846
      - gated_layout.rst
+   * - release 2.0 record run, 48 gates, shift-mode ECO round
+     - fa278c2
+     - 8
+     - GDS, SIGNOFF PASS
+     - 57,801
+     - 55.8
+     - 0.0
+     - 12.7
+     - 0
+     - 0
+     - 28,846
+     - release_2_0.rst
+   * - release 2.0, clean checkout, release bars
+     - f64302a
+     - 8
+     - GDS, SIGNOFF PASS
+     - 57,801
+     - 55.8
+     - 0.0
+     - 12.7
+     - 0
+     - 0
+     - 28,846
+     - release_2_0.rst

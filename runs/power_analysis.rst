@@ -114,7 +114,7 @@ step-3 code generator 0..7 frame start (each)       18     82,515       2       
 ``u_sample_dist.beat_data``                         64     180,781      57,984         0.099    0.068
 ``u_smem_fifo.entries[0..15]`` (each)               65     129,129      3,624          0.057    0.055
 ``u_step1.u_psc_mf.delay16_i``, ``_q`` (each)       704    43,843       38,566         0.39     0.047
-``u_cmd_if.head_data``, ``skid_data``, ``table_low``  32   180,781      64 to 194      0.042    0.042
+command head, skid and table words (each)           32     180,781      64 to 194      0.042    0.042
 ``u_step1.u_profile_acc.u_slice2.stored``           128    43,843       3,840          0.046    0.042
 ``u_step1.u_peak_list.entry_energy``                128    43,843       48             0.040    0.040
 ``u_res_if.res_data``                               32     180,781      21             0.039    0.039
