@@ -41,7 +41,10 @@ Both columns come from release runs: release 1.2's from the run of commit
 937ae0d (runs/release_1_2.rst), release 2.0's from the run of commit f64302a
 (runs/release_2_0.rst). Timing rests on typical-only SRAM views derated by
 10%, and power on typical-only SRAM views and a simulation without cell
-delays, so both are estimates.
+delays, so both are estimates. The commits after f64302a change
+documentation, add the gating check's third fault run and align a table in
+tools/README.rst; none touches the RTL, the flow or the sign-off
+configuration.
 
 | target | specification | release 1.2 | release 2.0 | checked by |
 |---|---|---|---|---|
