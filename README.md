@@ -22,7 +22,8 @@ run of commit f64302a (not tagged), one `make release` from a fresh clone with
 an empty build folder, gave SIGNOFF PASS under the release bars with both
 power goals met. The release notes of every release are in doc/release.rst,
 and releases 1.0, 1.1 and 1.2 rebuild from commit 937ae0d, where the ECO
-configurations, patches and make targets of releases 1.1 and 1.2 still are.
+configurations, patches and make targets of releases 1.1 and 1.2 still are. Release 2.0
+rebuilds from a fresh clone of commit f64302a with `make release`.
 
 ![Final placement by unit](doc/images/units.png)
 
@@ -150,7 +151,7 @@ Open, each for the reason given (all carried from release 1.0 unless marked):
 - The repository holds no tag: the release commits are named by their hash.
 
 None of these fails a check, so there is no signoff/pending and tb/pending
-holds no row of its own.
+holds no row.
 
 ## Using it
 
