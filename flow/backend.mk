@@ -1,6 +1,6 @@
 # Back end: scan stitching, clock tree, routing, finish and ECO, each from the last stage's database
 
-.PHONY: eco-shift scan-stitch cts hold-shift route finish eco layout pictures
+.PHONY: eco-shift spares scan-stitch cts hold-shift route finish eco layout pictures
 
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD_DIR)/final
@@ -13,9 +13,20 @@ define pnr_stage
 	echo "$(1): $$(($$(date +%s) - start)) s"
 endef
 
+# Spare islands, planned on the globally placed design; the stage writes the insertion list
+SPARES_INPUTS = $(BUILD_DIR)/place.odb flow/spares.tcl flow/spare_plan.py $(STAGE_COMMON)
+$(BUILD_DIR)/spares.sha: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(SPARES_INPUTS))
+
+$(BUILD_DIR)/spares.odb: $(BUILD_DIR)/spares.sha
+	$(call pnr_stage,spares)
+	@grep '^spares: [0-9]* islands' $(BUILD_DIR)/spares.log
+
+spares: $(BUILD_DIR)/spares.odb
+
 # Scan stitching, port buffers and design repair
-SCAN_STITCH_INPUTS = $(BUILD_DIR)/place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
-$(BUILD_DIR)/scan_stitch.sha: $(BUILD_DIR)/place.odb FORCE
+SCAN_STITCH_INPUTS = $(BUILD_DIR)/spares.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+$(BUILD_DIR)/scan_stitch.sha: $(BUILD_DIR)/spares.odb FORCE
 	$(call stamp,$(SCAN_STITCH_INPUTS))
 
 $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.sha

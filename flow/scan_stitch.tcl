@@ -1,7 +1,7 @@
 # Scan stitching by location, scan enable tree, port buffers and design repair
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage_input $build_dir/place.odb
+set stage_input $build_dir/spares.odb
 set clock_tree_built 0
 source $flow_root/flow/load_design.tcl
 source $flow_root/flow/stage_report.tcl

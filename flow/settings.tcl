@@ -113,6 +113,27 @@ foreach vt $vt_flavors {
   }
 }
 
+# Spare islands
+# Every cell gets three islands within 40 um of path around the macros. The plan asks for them within
+# 34 um on a grid that overstates paths by up to 8%, which leaves room for legalization and for the
+# island's own extent. The command, sequencer, result and peak-list logic, where fixes have been made
+# so far, gets five.
+set spare_dense_units {u_cmd_if.* u_seq.* u_res_if.* u_step1.u_peak_list.*}
+set spare_plan_reach 34.0
+set spare_islands_per_cell 3
+set spare_islands_dense 5
+set spare_candidate_pitch 3.0
+set spare_island_spacing 10.0
+set spare_island_footprint {2.0 0.5}
+set spare_island_width 3.0
+set spare_island_cells {sdfh 2 sdfh_smem 1 nand2 4 nor2 4 inv 4 aoi22 2 oai22 2 xor2 2 buf 2 tiehi 1 tielo 1}
+# Regular threshold like most of the design's cells
+set spare_masters {
+  sdfh SDFHx1_ASAP7_75t_R sdfh_smem SDFHx1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  inv INVx1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+}
+
 # Scan stitching
 set scan_chain_count 16
 set scan_column_width 5.0

@@ -12,14 +12,17 @@ proc corner_slack {path_delay corner} {
 proc stage_report {stage} {
   set block [ord::get_db_block]
   set cells 0
+  set spare_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_cells; continue }
     incr cells
   }
   with_output_to_variable tns { report_tns -max -digits 1 }
   set figures [list \
     cells $cells \
+    spare_cells $spare_cells \
     setup_wns_slow [corner_slack max slow] \
     setup_tns [lindex $tns end] \
     hold_wns_slow [corner_slack min slow] \
