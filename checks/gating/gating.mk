@@ -8,7 +8,11 @@ GATING_ALLOWANCE = checks/gating/allowance.txt
 GATING_RESETS = --reset 'clk_srch=u_reset_srch.stages[1]' --reset 'clk_smem=u_reset_smem.stages[1]'
 GATING_NOT_JUDGED = u_gate_step1 u_gate_step2 u_gate_step3
 GATING_FAULTS = $(basename $(notdir $(wildcard checks/gating/faults/*.patch)))
-GATING_FAULT_DIR = $(CURDIR)/build/gating
+GATING_FAULT_DIR ?= $(CURDIR)/build/gating
+
+# Start state of the flops in the workload run: random, as in silicon, or unknown. A fault patch
+# can ask for an unknown start on its line "Start state:".
+GATING_START ?= random
 
 # A run that has not ended by then fails
 GATING_TIMEOUT = 3600
@@ -17,20 +21,21 @@ GATING_TIMEOUT = 3600
 
 # $(call gating_sim,DIR,MODE,TOP) writes the monitor of GATING_NETLIST and the file list into DIR, then
 # runs the workload with the monitor as a second top. The report judges the exit status and the log.
-# The flops start from a random state, as in silicon. From an unknown state, a register behind a gate
-# that never opens would stay unknown, so its misses could not be counted.
+# The flops start from a random state, as in silicon, unless GATING_START is unknown. From an unknown
+# state, a register behind a gate that never opens would stay unknown, so its misses could not be counted.
 define gating_sim
-	@test -n "$(GATE_SIM_RANDOM_STATE)" || { echo "GATING FAIL: GATE_SIM_RANDOM_STATE, the simulator's option for a random start state of the flops, is not set"; exit 1; }
+	@case "$(GATING_START)" in random|unknown) ;; *) echo "GATING FAIL: GATING_START is $(GATING_START), not random or unknown"; exit 1 ;; esac
+	@test "$(GATING_START)" = unknown || test -n "$(GATE_SIM_RANDOM_STATE)" || { echo "GATING FAIL: GATE_SIM_RANDOM_STATE, the simulator's option for a random start state of the flops, is not set"; exit 1; }
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	@python3 checks/gating/monitor.py $(2) $(GATING_NETLIST) $(1) $(GATING_RESETS) || { echo "GATING FAIL: no monitor for $(GATING_NETLIST)"; exit 1; }
 	@{ cat checks/gating/cells.f; ls macros/*.v; echo tests/xcheck/icg_model.sv; \
 	  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))"; } > $(1)/files.f
 	@start=$$(date +%s); \
-	timeout $(GATING_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) $(GATE_SIM_RANDOM_STATE) -f $(1)/files.f $(1)/netlist_rvt.v $(1)/monitor.sv \
+	timeout $(GATING_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) $(if $(filter random,$(GATING_START)),$(GATE_SIM_RANDOM_STATE)) -f $(1)/files.f $(1)/netlist_rvt.v $(1)/monitor.sv \
 	  --top srch_tb --top $(3) --seed 1 +$(2)_counts=$(1)/counts.tsv +test=workload +period_ns=0.93 > $(1)/sim.log 2>&1; \
 	echo $$? > $(1)/sim.status; \
-	echo "$(2): workload simulation took $$(($$(date +%s) - start)) s, exit status $$(cat $(1)/sim.status), log in $(1)/sim.log"
+	echo "$(2): workload simulation ($(GATING_START) start) took $$(($$(date +%s) - start)) s, exit status $$(cat $(1)/sim.status), log in $(1)/sim.log"
 endef
 
 gating-run: $(GATING_NETLIST)
@@ -49,7 +54,8 @@ gating-activity: $(GATING_NETLIST)
 
 # Fault runs
 # Each patch is applied to a copy of rtl/, which is synthesized on its own, and the check must fail
-# on that netlist for the reason that the patch names on its line "Expected result:".
+# on that netlist for the reason that the patch names on its line "Expected result:". The run starts
+# from a random state unless the patch's line "Start state:" says unknown.
 gating-faults:
 	@test -n "$(GATING_FAULTS)" || { echo "GATING FAULTS FAIL: no patch in checks/gating/faults"; exit 1; }
 	@failed=0; for fault in $(GATING_FAULTS); do \
@@ -70,8 +76,9 @@ gating-fault:
 	  > $(GATING_FAULT_DIR)/$(FAULT)/synth.log 2>&1 \
 	  || { tail -20 $(GATING_FAULT_DIR)/$(FAULT)/synth.log; echo "FAIL $(FAULT): synthesis failed"; exit 1; }; \
 	echo "$(FAULT): synthesis took $$(($$(date +%s) - start)) s"
-	@$(MAKE) --no-print-directory gating-check GATING_NETLIST=$(GATING_FAULT_DIR)/$(FAULT)/synth/synth.v \
-	  GATING_DIR=$(SIM_DIR)/gating-$(FAULT) > $(GATING_FAULT_DIR)/$(FAULT)/check.log 2>&1; \
+	@start_state=$$(sed -n 's/^Start state: //p' checks/gating/faults/$(FAULT).patch); \
+	$(MAKE) --no-print-directory gating-check GATING_NETLIST=$(GATING_FAULT_DIR)/$(FAULT)/synth/synth.v \
+	  GATING_DIR=$(SIM_DIR)/gating-$(FAULT) GATING_START=$${start_state:-random} > $(GATING_FAULT_DIR)/$(FAULT)/check.log 2>&1; \
 	status=$$?; \
 	expected=$$(sed -n 's/^Expected result: //p' checks/gating/faults/$(FAULT).patch); \
 	verdict=$$(grep '^GATING ' $(GATING_FAULT_DIR)/$(FAULT)/check.log | tail -n 1); \
