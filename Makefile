@@ -270,7 +270,8 @@ unit-step3:
 -include checks/gating/gating.mk
 
 
-# Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks, the hand-off views
+# Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks with the spare rows'
+# damaged copies, the hand-off views
 # and their check, our simulations, the clock gating check with its fault runs, then the sign-off
 # command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. RELEASE=1 (or make release)
@@ -279,7 +280,7 @@ unit-step3:
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
-signoff: layout own-checks views views-check bench unit xcheck sim-h24 probe sweep-full gating-check gating-faults
+signoff: layout own-checks targets-spares-faults views views-check bench unit xcheck sim-h24 probe sweep-full gating-check gating-faults
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 release:

@@ -1,7 +1,75 @@
-# Targets that sign-off does not measure: clock skew, SLVT share, starting utilization, scan chains, cell count
+# Targets that sign-off does not measure: clock skew, SLVT share, starting utilization, scan chains, cell
+# count, spare cells
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_root/flow/padding.tcl
 source $flow_root/checks/scan_shift/trace.tcl
+
+set results {}
+set failed 0
+proc result {name limit measured verdict} {
+  lappend ::results [format "%-20s %-22s %-46s %s" $name $limit $measured $verdict]
+  if {$verdict eq "FAIL"} { incr ::failed }
+}
+
+# Report
+# TARGETS_REPORT names another report file, so that a run on a damaged copy keeps its own.
+set report_file [expr {[info exists ::env(TARGETS_REPORT)] ? $::env(TARGETS_REPORT) : "$flow_root/build/checks/targets.rpt"}]
+proc write_report {heading details} {
+  file mkdir [file dirname $::report_file]
+  set report [open $::report_file w]
+  puts $report $heading
+  puts $report [format "%-20s %-22s %-46s %s" target limit measured result]
+  foreach line $::results {
+    puts $report $line
+    puts "targets: $line"
+  }
+  if {[llength $details]} { puts $report "" }
+  foreach line $details { puts $report $line }
+  close $report
+}
+
+# Spare cells
+# The islands, the spare flops' clocks and chains, and the reach around the macros are read from the
+# final DEF and the insertion list as text, so these rows need no database. TARGETS_SPARES_DEF and
+# TARGETS_SPARES_LIST name other inputs, such as a damaged copy.
+set spare_def [expr {[info exists ::env(TARGETS_SPARES_DEF)] ? $::env(TARGETS_SPARES_DEF) : "$build_dir/final/$design.def"}]
+set spare_list [expr {[info exists ::env(TARGETS_SPARES_LIST)] ? $::env(TARGETS_SPARES_LIST) : "$build_dir/spares/insertion.csv"}]
+proc spare_rows {} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set arguments [list --def $::spare_def --list $::spare_list --halo $::macro_halo]
+  foreach lef [concat $::cell_lefs $::macro_lefs] { lappend arguments --lef $lef }
+  catch {exec $python $::flow_root/checks/spare_reach.py {*}$arguments 2>@1} output
+  set rows {}
+  set details {}
+  foreach line [split $output \n] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      row { dict set rows [lindex $fields 1] [lrange $fields 2 end] }
+      detail { lappend details [lindex $fields 1] }
+    }
+  }
+  # A row that the script did not print fails with its last line, such as a Python error
+  foreach name {spare_islands spare_flops spare_reach spare_cells} {
+    if {[dict exists $rows $name] && [llength [dict get $rows $name]] == 3} {
+      result $name {*}[dict get $rows $name]
+    } else {
+      result $name "" "not measured: [lindex [split [string trim $output] \n] end]" FAIL
+    }
+  }
+  return $details
+}
+
+# TARGETS_ROWS=spares runs the spare rows alone, for the damaged copies of the final DEF
+set selected_rows [expr {[info exists ::env(TARGETS_ROWS)] ? $::env(TARGETS_ROWS) : "all"}]
+if {$selected_rows ni {all spares}} { error "targets: TARGETS_ROWS is $selected_rows, not all or spares" }
+if {$selected_rows eq "spares"} {
+  set details [spare_rows]
+  write_report "Spare rows of $spare_def against $spare_list" $details
+  foreach line $details { puts "targets: $line" }
+  if {$failed} { error "targets: $failed spare rows missed or not measured on $spare_def" }
+  puts "targets: spare rows passed on $spare_def"
+  exit
+}
 
 # Databases
 # TARGETS_DB and TARGETS_PLACED_DEF name other inputs, such as a damaged copy; TARGETS_SPEF names
@@ -28,13 +96,6 @@ foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-set results {}
-set failed 0
-proc result {name limit measured verdict} {
-  lappend ::results [format "%-20s %-22s %-46s %s" $name $limit $measured $verdict]
-  if {$verdict eq "FAIL"} { incr ::failed }
-}
 
 # Cell classes
 # Physical-only cells (taps, fill, decap) and macros are not counted as cells.
@@ -79,11 +140,11 @@ if {[llength $latencies] < 100} {
   set skew_detail [format "latency %.1f ps at %s, %.1f ps at %s" [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
 }
 
-# SLVT share
+# SLVT share, over the design's cells without the spares
 set counts [dict create cells 0 slvt 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![is_logic $master]} continue
+  if {![is_logic $master] || [string match spare_* [$inst getName]]} continue
   dict incr counts cells
   if {[string match *_SL [$master getName]]} { dict incr counts slvt }
 }
@@ -117,6 +178,7 @@ if {![file exists $placed_def]} {
   set start [string first "\nCOMPONENTS " $text]
   set end [string first "\nEND COMPONENTS" $text]
   foreach {match name master_name} [regexp -all -inline -line {^\s*- (\S+) (\S+)} [string range $text $start $end]] {
+    if {[string match spare_* $name]} continue
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { lappend unknown $master_name; continue }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
@@ -166,26 +228,21 @@ result scan_coverage "every scan flop" [format "%d of %d chained, %d SE not on s
   [expr {[dict get $trace scan_flops] - $unchained}] [dict get $trace scan_flops] $se_faults] \
   [expr {$unchained == 0 && $se_faults == 0 && [dict get $trace scan_flops] > 0 ? "PASS" : "FAIL"}]
 
-# Cell count, reported against the plan
+# Cell count of the design without the spares, reported against the plan
 set placed_text [expr {[info exists placed_cells] ? ", $placed_cells at placement" : ""}]
 result cells "about 52,000" "$cells$placed_text" INFO
 
+set spare_details [spare_rows]
+
 # Results
-set report_dir $flow_root/build/checks
-file mkdir $report_dir
-set report [open $report_dir/targets.rpt w]
-puts $report "Targets of $database (placed stage from $placed_def)"
-puts $report [format "%-20s %-22s %-46s %s" target limit measured result]
-foreach line $results {
-  puts $report $line
-  puts "targets: $line"
-}
-if {[info exists skew_detail]} { puts $report "\nclk_srch $skew_detail" }
-foreach line [lrange $broken 0 15] { puts $report "scan $line" }
-foreach name [lrange [dict get $trace unchained] 0 19] { puts $report "not chained: $name" }
-foreach name [lrange [dict get $trace se_faults] 0 19] { puts $report "SE not on scan_en: $name" }
-close $report
+set details {}
+if {[info exists skew_detail]} { lappend details "clk_srch $skew_detail" }
+foreach line [lrange $broken 0 15] { lappend details "scan $line" }
+foreach name [lrange [dict get $trace unchained] 0 19] { lappend details "not chained: $name" }
+foreach name [lrange [dict get $trace se_faults] 0 19] { lappend details "SE not on scan_en: $name" }
+write_report "Targets of $database (placed stage from $placed_def, spares from $spare_def)" [concat $details $spare_details]
 if {[info exists skew_detail]} { puts "targets: clk_srch $skew_detail" }
 foreach line [lrange $broken 0 3] { puts "targets: scan $line" }
+foreach line $spare_details { puts "targets: $line" }
 if {$failed} { error "targets: $failed missed or not measured on $database" }
 puts "targets: passed on $database"

@@ -17,6 +17,9 @@ STREAM_CLOCKS = (("smem_", "clk_smem"), ("cmd_", "clk_srch"), ("res_", "clk_srch
 # Output whose clock-to-output must be smaller at the fast corner than at the slow one
 CORNER_PORT = "res_valid"
 
+SPARE_COLUMNS = ["instance", "cell", "x", "y", "orientation", "island", "clock"]
+SPARE_PLACEMENT = re.compile(r"-\s+(spare_\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
 
 class ViewError(Exception):
     pass
@@ -205,17 +208,26 @@ def least(pin, timing_type, early=None):
     return min(values) if values else None
 
 
-# Die and reserved M7 groups from the final DEF
+# Die, reserved M7 groups and spare cells from the final DEF. A spare is kept as (cell, x, y,
+# orientation) with the origin in um, or with no place when it is not placed.
 def read_def(path):
     units = None
     die = None
     reserved = []
+    spares = {}
+    section = None
     with open(path) as lines:
         for line in lines:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 die = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif line.startswith(("COMPONENTS", "END COMPONENTS")):
+                section = line.split()[0]
+            elif section == "COMPONENTS" and line.lstrip().startswith("- spare_"):
+                match = SPARE_PLACEMENT.match(line.strip())
+                name, cell = line.split()[1:3]
+                spares[name] = (cell, int(match[3]) / units, int(match[4]) / units, match[5]) if match else (cell, None, None, None)
             elif line.startswith("    - LAYER M7 RECT"):
                 x0, _, x1, _ = (int(value) for value in re.findall(r"-?\d+", line.split("RECT")[1]))
                 reserved.append((x0 / units, x1 / units))
@@ -223,18 +235,65 @@ def read_def(path):
                 break
     if units is None or die is None:
         raise ViewError(f"{path}: no UNITS or DIEAREA")
-    return ((die[2] - die[0]) / units, (die[3] - die[1]) / units), reserved
+    return ((die[2] - die[0]) / units, (die[3] - die[1]) / units), reserved, spares
 
 
-def check(views, definition):
-    for name in ["srch.v", "srch.lef", "srch_pins.csv"] + [f"srch_{corner}.lib" for corner in CORNERS]:
+# Spare view against the final DEF's spare cells and the insertion list's islands and clocks
+def check_spares(path, spares, insertion_list):
+    problems = []
+    with open(path, newline="") as table:
+        if not table.readline().startswith("# spare cells of srch, written by "):
+            problems.append("spares CSV: the first line does not name the view and its generator")
+        lines = [line for line in table if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != SPARE_COLUMNS:
+        raise ViewError(f"{path}: columns {reader.fieldnames}, not {','.join(SPARE_COLUMNS)}")
+    rows = {}
+    for row in reader:
+        if None in row or None in row.values():
+            raise ViewError(f"{path}: unparsed line: {','.join(str(value) for value in row.values())[:60]}")
+        if row["instance"] in rows:
+            problems.append(f"spares CSV: {row['instance']} twice")
+        rows[row["instance"]] = row
+    with open(insertion_list, newline="") as table:
+        table.readline()
+        listed = {row["instance"]: row for row in csv.DictReader(table)}
+    if not spares:
+        problems.append("final DEF: no spare cells")
+
+    for name, (cell, x, y, orientation) in sorted(spares.items()):
+        row = rows.get(name)
+        if row is None:
+            problems.append(f"spares CSV: no row for {name}")
+            continue
+        if x is None:
+            problems.append(f"final DEF: {name} is not placed")
+            continue
+        if row["cell"] != cell or row["orientation"] != orientation:
+            problems.append(f"spares CSV: {name} is {row['cell']} {row['orientation']}, DEF {cell} {orientation}")
+        if abs(float(row["x"]) - x) > 0.0005 or abs(float(row["y"]) - y) > 0.0005:
+            problems.append(f"spares CSV: {name} at ({row['x']}, {row['y']}), DEF ({x:.3f}, {y:.3f})")
+        entry = listed.get(name)
+        if entry is None:
+            problems.append(f"insertion list: no {name}")
+        elif (row["island"], row["clock"]) != (entry["island"], entry["clock"]):
+            problems.append(f"spares CSV: {name} in island {row['island']} on '{row['clock']}', "
+                            f"listed {entry['island']} on '{entry['clock']}'")
+    extra = sorted(name for name in rows if name not in spares)
+    if extra:
+        problems.append(f"spares CSV: {len(extra)} rows that the DEF lacks, such as {extra[0]}")
+    return problems
+
+
+def check(views, definition, insertion_list):
+    for name in ["srch.v", "srch.lef", "srch_pins.csv", "srch_spares.csv"] + [f"srch_{corner}.lib" for corner in CORNERS]:
         if not (views / name).is_file():
             raise ViewError(f"{views / name} is missing")
     problems = []
 
     ports = netlist_ports(views / "srch.v")
     port_bits = {bit: direction for name, (direction, width) in ports.items() for bit in bits(name, width)}
-    die, reserved = read_def(definition)
+    die, reserved, spares = read_def(definition)
 
     # Abstract
     size, lef_pins, obstructions = read_lef(views / "srch.lef")
@@ -268,6 +327,8 @@ def check(views, definition):
         problems.append(f"pins CSV: {len(rows)} rows that do not name the {len(port_bits)} port bits once each")
     if any(row["edge"] not in EDGES for row in rows):
         problems.append("pins CSV: an edge that is not north, south, west or east")
+
+    problems.extend(check_spares(views / "srch_spares.csv", spares, insertion_list))
 
     # Timing models: ports, stream arcs, and the figures that tell the corners apart
     figures = {}
@@ -311,16 +372,17 @@ def check(views, definition):
     late = f"{CORNER_PORT} late clock-to-output"
     summary = (f"{len(port_bits)} port bits, LEF {size[0]:g} by {size[1]:g} um, "
                f"{len(reserved)} reserved M7 groups open, {CORNER_PORT} clock-to-output "
-               f"{figures['slow', late]:.0f} ps slow and {figures['fast', late]:.0f} ps fast")
+               f"{figures['slow', late]:.0f} ps slow and {figures['fast', late]:.0f} ps fast, "
+               f"{len(spares)} spare cells")
     return problems, summary
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("views check: FAIL: usage: views_check.py VIEWS_DIR FINAL_DEF")
+    if len(sys.argv) != 4:
+        print("views check: FAIL: usage: views_check.py VIEWS_DIR FINAL_DEF SPARE_INSERTION_LIST")
         return 2
     try:
-        problems, summary = check(Path(sys.argv[1]), Path(sys.argv[2]))
+        problems, summary = check(Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3]))
     except (ViewError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"views check: FAIL: {error}")
         return 1

@@ -130,11 +130,12 @@ pictures: $(FINAL_DIR)/srch.odb
 # the final files, the constraints and the rule-compliance report. Like own-checks, it takes the final
 # database as the layout stage left it.
 VIEWS_DIR = $(BUILD_DIR)/views
+SPARE_LIST ?= $(BUILD_DIR)/spares/insertion.csv
 VIEW_CORNERS = slow fast
-VIEWS_INPUTS = $(FINAL_DIR)/srch.odb $(FINAL_DIR)/srch.spef flow/views.tcl checks/rules_report.tcl \
-  constraints/func.sdc $(SETTINGS)
+VIEWS_INPUTS = $(FINAL_DIR)/srch.odb $(FINAL_DIR)/srch.spef $(FINAL_DIR)/srch.def $(SPARE_LIST) flow/views.tcl \
+  flow/spare_view.py checks/rules_report.tcl constraints/func.sdc $(SETTINGS)
 VIEWS = $(addprefix $(VIEWS_DIR)/srch,.lef _pins.csv $(VIEW_CORNERS:%=_%.lib) .gds .v .spef _func.sdc _shift.sdc \
-  _rules.rpt)
+  _rules.rpt _spares.csv)
 
 .PHONY: views
 
@@ -171,6 +172,11 @@ $(VIEWS_DIR)/srch_%.sdc: constraints/%.sdc
 $(VIEWS_DIR)/srch_rules.rpt: $(BUILD_DIR)/views.sha
 	@$(MAKE) --no-print-directory rules-report
 	cp $(CHECKS_DIR)/rules_report.rpt $@
+
+# Spare cells of the final DEF with their islands and clocks from the insertion list
+$(VIEWS_DIR)/srch_spares.csv: $(BUILD_DIR)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) flow/spare_view.py $(FINAL_DIR)/srch.def $(SPARE_LIST) $@
 
 views: $(VIEWS)
 	@echo "views: $(words $(VIEWS)) files in $(VIEWS_DIR)"
