@@ -441,3 +441,76 @@ says.
        goal is 25.0 mW, and the standard cells have their own goal of
        13.5 mW.
      - The analysis table in runs/power_analysis.rst; sign-off's goals.
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (islands of spare cells for metal-only changes, in
+release 2.0's outline and pins) was given with the requirements, the
+architecture, the release 2.0 plan and the repository at release 2.0 to one
+reviewer who had no part in it. The reviewer worked by reading and by covering
+counts on the floorplan, and ran no flow. Each finding changed the plan as the
+fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - serious
+     - Spare flops clocked like their neighbours would sit on step 1's or
+       step 3's gated clock in about two thirds of the islands. A
+       configuration bit written between jobs, or a flop like ECO 2's
+       ``u_seq.smem_reset_at_abort`` on the free clock, gets no edge there,
+       and wiring cannot add edges to a gated clock. With no spare on
+       ``clk_smem``, a fix on the FIFO's write side would move a ``clk_srch``
+       spare onto a ``clk_smem`` leaf inside the ``clk_srch`` part of its
+       chain, and shift hold at FF would miss by 26 to 56 ps.
+     - Every spare flop is on the free ``clk_srch``. A gated register is
+       built from one with the island's AOI22 and inverter as a hold loop.
+       Islands within reach of the FIFO's write side hold one more flop on
+       ``clk_smem``, which the stitching puts with the chain's ``clk_smem``
+       flops ahead of the lockup latch.
+     - Targets check, row ``spare_flops`` (each spare flop's clock traced to
+       its port and its chain traced from ``scan_in``); scan shift simulation
+       (``make scan-sim``); sign-off's power goals.
+   * - S2
+     - serious
+     - ECO 2 took 51 gates and one flop, three islands' worth, but the plan
+       asked for one island within 30 um. At 15 dense places at least 62 um
+       apart, 48 islands pass that row while a fix at the worst place finds
+       two.
+     - Every standard cell must have three whole islands within 40 um, and
+       the island count follows from that.
+     - Targets check, row ``spare_reach``, on the final DEF.
+   * - S3
+     - moderate
+     - The delay macros with their 1 um halos leave no row between them, a
+       wall from y 23 um to the north core edge. A step-1 cell at (107, 75)
+       and an island at (121, 75) are 14 um apart in a straight line but
+       about 118 um around the wall, about 20 fF of extra load.
+     - Reach is the shortest path around the macros and their halos, found
+       by a grid search on the final DEF.
+     - Targets check, row ``spare_reach``.
+   * - S4
+     - moderate
+     - With the island count given only roughly, deleting one island leaves
+       the island row passing, and with two islands in reach of every cell
+       deleting any one leaves the reach row passing too. A later
+       legalization could move a spare with no row failing.
+     - The check takes the expected islands from the insertion stage's list.
+       Two damaged copies of the final DEF must fail it.
+     - ``make targets-spares-faults``: one cell of one island moved 20 um
+       fails ``spare_islands``, and every island within 40 um of ECO 2's flop
+       removed fails ``spare_reach``.
+
+The reviewer also proposed a trial metal-only change on a copy of the
+release 2.1 database. None is made in this release, because a change without
+a functional reason would only be a demonstration. The next metal-only fix
+starts from the release 2.1 database and uses the spares under a ``[frozen]``
+table that keeps the base layers.
