@@ -62,6 +62,18 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_size $clock_sink_cluster -apply_ndr none
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] clock tree cells"
 
+# Spares are held from here on: flops dont_touch, every spare fixed in its legalized place. The tree
+# builder needed the flops free, and timing repair otherwise resizes, swaps and even moves them away
+# from their islands (a clk_smem spare went 10 um).
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {[string match spare_*_sdfh* [$inst getName]]} { $inst setDoNotTouch 1 }
+  $inst setPlacementStatus FIRM
+  incr spare_cells
+}
+puts "cts: $spare_cells spare cells held in place"
+
 # SRAM clock pins back on the tree, at the depth of the registers
 # Each goes on the net that feeds the nearest register leaf below its own root, so its gate (or a
 # buffer where it has none) stands where that leaf's buffer stands. The gate is placed beside the

@@ -114,12 +114,13 @@ foreach vt $vt_flavors {
 }
 
 # Spare islands
-# Every cell gets three islands within 40 um of path around the macros. The plan asks for them within
-# 34 um on a grid that overstates paths by up to 8%, which leaves room for legalization and for the
-# island's own extent. The command, sequencer, result and peak-list logic, where fixes have been made
-# so far, gets five.
+# Every place in the rows gets three islands within 40 um of path around the macros, so that the cells
+# that repair adds later are covered too. The plan asks for them within 32 um on a grid that overstates
+# paths by up to 8%, which leaves room for legalization, for the island's own extent and for the
+# coarser grid. The command, sequencer, result and peak-list logic, where fixes have been made so far,
+# gets five.
 set spare_dense_units {u_cmd_if.* u_seq.* u_res_if.* u_step1.u_peak_list.*}
-set spare_plan_reach 34.0
+set spare_plan_reach 32.0
 set spare_islands_per_cell 3
 set spare_islands_dense 5
 set spare_candidate_pitch 3.0

@@ -38,6 +38,7 @@ class Floor:
             rows = (ys >= ry0) & (ys <= ry1)
             self.row_free[np.ix_(cols, rows)] = True
         self.row_free &= self.free
+        self.row_area = self.row_free.copy()
         for fx0, fy0, fx1, fy1 in data["fences"]:
             cols = (xs >= fx0 - 1.0) & (xs <= fx1 + 1.0)
             rows = (ys >= fy0 - 1.0) & (ys <= fy1 + 1.0)
@@ -89,7 +90,7 @@ def reach_of(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("design", help="JSON from the spares stage: core, blocked boxes, rows, cells")
+    parser.add_argument("design", help="JSON from the spares stage: core, blocked boxes, rows, fences, cells")
     parser.add_argument("plan", help="island places to write, one line each: x y smem")
     parser.add_argument("--reach", type=float, required=True, help="planning path length, um")
     parser.add_argument("--islands", type=int, required=True, help="islands each cell needs")
@@ -105,8 +106,11 @@ def main():
         data = json.load(file)
     floor = Floor(data)
 
-    # Demand: the grid nodes under the cells, with the count each needs
+    # Demand: every row node, since repair and later fixes add cells anywhere, and the nodes under the
+    # control logic with their larger count
     need = {}
+    for i, j in zip(*np.nonzero(floor.row_area)):
+        need[(int(i), int(j))] = options.islands
     for x, y in data["cells"]:
         need[floor.node(x, y)] = options.islands
     for x, y in data["dense"]:
