@@ -456,6 +456,55 @@ the routed database by our own rule-compliance report.
   gets one site of padding on each side, which stays on through hold fixing
   and ECOs.
 
+Spare cells
+-----------
+
+From release 2.1 the layout carries islands of spare cells, so that a small
+logic fix after the masks are made can be wired in the metal and via layers
+alone. Each island holds 24 cells of the regular threshold flavor, like most
+of the design's cells:
+
+========================  =====  ==============================================
+cell                      count  connections
+========================  =====  ==============================================
+SDFHx1 (scan flip-flop)   2      ``clk_srch`` tree, D tied low, SE on
+                                 ``scan_en``, SI and QN in a scan chain
+NAND2x1                   4      inputs high
+NOR2x1                    4      inputs low
+INVx1                     4      input low
+AOI22x1                   2      inputs high
+OAI22x1                   2      inputs low
+XOR2x1                    2      inputs high
+BUFx2                     2      input low
+TIEHIx1, TIELOx1          1, 1   drive the island's tied inputs
+========================  =====  ==============================================
+
+The mix is the plan's. ECO 2, the larger of the two fixes that a spare budget
+could have served, added NAND, NOR, AND-OR, inverter and buffer cells and one
+register, which this mix covers. Islands within reach of the sample FIFO's
+write side hold a third flip-flop on ``clk_smem``. Every spare flip-flop is on
+a free clock, because wiring cannot add edges to a gated one. A register of a
+gated step or of the configuration is built from a ``clk_srch`` spare as a
+hold loop through the island's AOI22 and an inverter. Inputs are tied through
+the island's own tie cells, never straight to a rail, so that a fix cuts a
+short wire, and outputs are open. Cells are named
+``spare_<island>_<kind>_<n>`` (``spare_17_nand2_3``).
+
+The islands are placed by the flow (flow/spares.tcl) after global placement,
+at places chosen by query from the rows outside the macros' halos, and
+legalized with the design. The count follows from the reach: every place in
+the rows must have three islands within 40 um of path around the macros and
+their halos, and the command, sequencer, result and peak-list logic, where
+both fixes so far were made, five. Three islands hold 60 gates and 6 flops,
+about the size of ECO 2's fix. Path length, not straight distance, counts
+because the delay macros and their halos form a wall from the south end of
+``u_mf_delay32_lo`` to the north core edge, which a wire can pass only around
+or over on M5 to M7. The plan gave 71 islands (1,717 cells), 13 of them with a
+``clk_smem`` flop. The combinational spares and ties are dont_touch from the
+start, and the flip-flops from the clock tree on, since the tree builder must
+see them free. Once the tree is built every spare is fixed in place. Spare
+cells are counted apart from the design's cells in every figure.
+
 Releases
 --------
 
@@ -530,6 +579,11 @@ release 1.2. It adds the clock gates of the section Clocks, resets and test,
 and moves no unit: the floorplan, the macro places and the pins are release
 1.2's. The registers behind each new gate keep their own load enables, so a
 gate held open would change nothing but power.
+
+Release 2.1 is release 2.0 with the spare islands of the section Spare cells.
+Its RTL is release 2.0's without change, and so are its function, ports,
+registers, cycle counts, outline, floorplan, macro places and pin order. It
+is a new layout, and the database from which later metal-only fixes start.
 
 Verification
 ------------
