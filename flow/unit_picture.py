@@ -11,7 +11,8 @@ signal nets (nets of more than FANOUT_LIMIT pins, such as clocks, resets and
 scan enable, are not followed). Ties go to the unit that more of the nearest
 named cells belong to. The clock tree's buffers, which sit on clock nets only
 and reach no named cell, are drawn in black, and any other cell that reaches
-no named cell in gray.
+no named cell in gray. Spare cells (spare_*) have a color of their own and pass it
+to no other cell.
 Macros are outlined and named; tap, edge and filler cells are left out.
 The picture is drawn with KLayout's layout view and saved as PNG.
 """
@@ -33,6 +34,7 @@ UNITS = [
     ("sample FIFO and distributor", ("u_smem_fifo", "u_sample_dist"), 0x8e44ad),
     ("command, sequencer, results, resets, gates",
      ("u_cmd_if", "u_seq", "u_res_if", "u_reset_srch", "u_reset_smem", "u_gate_step"), 0xd62728),
+    ("spare cells", ("spare_",), 0x00d8e0),
 ]
 UNNAMED_COLOR = 0x9a9a9a
 CLOCK_COLOR = 0x101010
@@ -46,7 +48,7 @@ def unit_of(name):
     for index, (_, prefixes, _) in enumerate(UNITS):
         for prefix in prefixes:
             if name == prefix or name.startswith(prefix + ".") or name.startswith(prefix + "/") \
-                    or name.startswith(prefix + "\\") or (prefix == "u_gate_step" and name.startswith(prefix)):
+                    or name.startswith(prefix + "\\") or (prefix in ("u_gate_step", "spare_") and name.startswith(prefix)):
                 return index
     return None
 
@@ -84,7 +86,9 @@ def assign_units(instances, nets):
         found = unit_of(name)
         if found is not None:
             unit[name] = found
-            frontier.append(name)
+            # Spares lend their color to no other cell, because their nets are ties and scan chains
+            if not name.startswith("spare_"):
+                frontier.append(name)
     named = len(unit)
     while frontier:
         votes = collections.defaultdict(collections.Counter)
