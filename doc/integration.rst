@@ -91,6 +91,62 @@ block draws 20.76 mW on the sign-off workload run in place of release 1.2's
 within the 3% a rail that the specification allows. A top that sized its grid
 for release 1.2's drop (under Power) keeps its margin.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with islands of spare cells in its base layers
+(Clifden-SRCH specification, section Spare cells), laid out anew from release
+2.0's RTL. What a top built around release 2.0 keeps: the outline, the pins,
+their order and positions (sign-off holds the pin-order view equal to
+release 1.2's), the supply straps, the clocks, the port budgets and the
+function at the ports. What it must take anew: the timing models, the
+abstract, the netlist, the parasitics and the GDS from ``make views`` on the
+release 2.1 database, and the spare view ``srch_spares.csv``. The spares add
+1,717 cells to the 57,883 of the design and a few flip-flops to each clock
+tree. Figures of release 2.1 are in runs/release_2_1.rst.
+
+Spares and metal-only changes
+-----------------------------
+
+A later fix of the block's logic that fits in the spares is made on the
+release 2.1 database in the metal and via layers alone, so that the base
+masks are kept. The spare view lists every spare cell with its cell, place,
+orientation, island and clock. Each island holds two ``clk_srch`` scan
+flip-flops, four NAND2, four NOR2, four inverters, two AOI22, two OAI22, two
+XOR2, two BUFx2 and its own TIEHI and TIELO, and 13 islands near the sample
+FIFO's write side hold a third flip-flop on ``clk_smem``. Every place in the
+rows has three islands within 40 um of path around the macros.
+
+Such a change may touch:
+
+* signal wiring on M1 to M7 and the vias between those layers, including the
+  short wires from an island's tie cells that it cuts to free a spare's
+  input;
+* the nets of the logic it changes, and the connections of spare cells'
+  inputs and outputs.
+
+It may not touch:
+
+* any cell, its place, size, threshold flavor or orientation, the fill, or
+  the taps;
+* the pins, the outline, or the power grid (rails, straps and their vias on
+  M1, M2 and M5 to M9);
+* the reserved M7 tracks, and the clock trunks' M5 and M6 rule, which still
+  hold for every new wire.
+
+A register of a gated step or of the configuration cannot hang on a gated
+clock by wiring, so it is built from a free ``clk_srch`` spare flip-flop as a
+hold loop: the island's AOI22 takes the load enable and the data on one pair
+of inputs and the inverted enable (the island's inverter) and the flop's
+``QN`` on the other, and drives ``D``. The flop then loads the inverted data
+when the enable is high and keeps its state otherwise, so ``QN`` carries the
+register's value. ``QN`` already feeds the next flop's ``SI`` in the chain,
+which stays as it is, so the chain order and length do not change, only the
+patterns. A fix on the FIFO's write side uses an island's ``clk_smem`` flop,
+which the stitching placed with its chain's other ``clk_smem`` flops ahead of
+the lockup latch. Which islands a fix uses, and whether its timing closes with
+the spares as they are, is decided with that fix.
+
 Hand-off files
 --------------
 
@@ -98,27 +154,29 @@ Every file lies in ``build/srch/views/`` after ``make views``, which first
 builds what it copies. The last column names the command that makes each
 file, from which ``make views`` takes it.
 
-==================  ============================================================  =====================
-file                contents                                                      built by
-==================  ============================================================  =====================
-``srch.gds``        the routed block with the standard cells merged in, after     ``make layout``
-                    the ECO stage
-``srch.lef``        abstract: outline, pins and obstructions, with the reserved   ``make views``
-                    M7 tracks left open (flow/views.tcl)
-``srch_slow.lib``   timing model at SS, 0.63 V, 100 C, functional mode            ``make views``
-                    (flow/views.tcl)
-``srch_fast.lib``   timing model at FF, 0.77 V, 0 C, functional mode              ``make views``
-                    (flow/views.tcl)
-``srch.v``          routed netlist without fill cells                             ``make layout``
-``srch.spef``       parasitics extracted from the final database                  ``make layout``
-``srch_func.sdc``   constraints of the functional mode, a copy of                 ``make views``
-                    constraints/func.sdc
-``srch_shift.sdc``  constraints of the scan shift mode, a copy of                 ``make views``
-                    constraints/shift.sdc
-``srch_pins.csv``   pin order: pin, edge, index along the edge, layer, centre x   ``make views``
-                    and y in um (flow/views.tcl)
-``srch_rules.rpt``  rule-compliance report of the final database                  ``make rules-report``
-==================  ============================================================  =====================
+====================  ============================================================  =====================
+file                  contents                                                      built by
+====================  ============================================================  =====================
+``srch.gds``          the routed block with the standard cells merged in, after     ``make layout``
+                      the ECO stage
+``srch.lef``          abstract: outline, pins and obstructions, with the reserved   ``make views``
+                      M7 tracks left open (flow/views.tcl)
+``srch_slow.lib``     timing model at SS, 0.63 V, 100 C, functional mode            ``make views``
+                      (flow/views.tcl)
+``srch_fast.lib``     timing model at FF, 0.77 V, 0 C, functional mode              ``make views``
+                      (flow/views.tcl)
+``srch.v``            routed netlist without fill cells                             ``make layout``
+``srch.spef``         parasitics extracted from the final database                  ``make layout``
+``srch_func.sdc``     constraints of the functional mode, a copy of                 ``make views``
+                      constraints/func.sdc
+``srch_shift.sdc``    constraints of the scan shift mode, a copy of                 ``make views``
+                      constraints/shift.sdc
+``srch_pins.csv``     pin order: pin, edge, index along the edge, layer, centre x   ``make views``
+                      and y in um (flow/views.tcl)
+``srch_rules.rpt``    rule-compliance report of the final database                  ``make rules-report``
+``srch_spares.csv``   spare cells: instance, cell, placed origin x and y in um,      ``make views``
+                      orientation, island and clock (flow/spare_view.py)
+====================  ============================================================  =====================
 
 ``make views`` copies the files that other targets write. Both
 SDC files take their port budgets against the mean clock arrival at the block's

@@ -1,19 +1,19 @@
 name,figure,value
 srch,bench_step1_cycles,38400
-srch,cell_area_um2,9414.26
+srch,cell_area_um2,9661.09
 srch,core_area_um2,28846.5
 srch,die_area_um2,29746
-srch,excepted_endpoints,192
+srch,excepted_endpoints,204
 srch,exceptions,12
-srch,hold_slack_ns,0.012735
+srch,hold_slack_ns,0.014046
 srch,max_delays_ns,0.93
 srch,period_ns,0.93
-srch,power_mw,20.7633
-srch,setup_slack_ns,0.055791
-srch,standard_cell_power_mw,9.82288
+srch,power_mw,21.4092
+srch,setup_slack_ns,0.050372
+srch,standard_cell_power_mw,10.4684
 srch,synth_cells,49705
-srch,timed_endpoints,54206
-srch,wire_length_um,302704
+srch,timed_endpoints,54522
+srch,wire_length_um,306425
 srch_eco1,bench_step1_cycles,38400
 srch_eco1,cell_area_um2,9208.09
 srch_eco1,core_area_um2,28846.5
