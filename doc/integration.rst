@@ -102,8 +102,18 @@ release 1.2's), the supply straps, the clocks, the port budgets and the
 function at the ports. What it must take anew: the timing models, the
 abstract, the netlist, the parasitics and the GDS from ``make views`` on the
 release 2.1 database, and the spare view ``srch_spares.csv``. The spares add
-1,717 cells to the 57,883 of the design and a few flip-flops to each clock
-tree. Figures of release 2.1 are in runs/release_2_1.rst.
+1,717 cells to the 57,883 of the design and 155 flip-flops to the clock
+trees (142 on ``clk_srch``, 13 on ``clk_smem``). On the views of the release
+2.1 run, commit a243393, ``make views-check`` printed::
+
+   views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,
+   res_valid clock-to-output 432 ps slow and 246 ps fast, 1717 spare cells
+
+The targets check read 224.7 to 253.7 ps of clock latency at the ``clk_srch``
+flip-flops at the slow corner, 29.0 ps of skew, against 218.3 to 240.5 ps in
+release 2.0, and the block draws 21.41 mW on the sign-off workload run. Its
+static drop at sign-off was 1.41% on VDD and 1.69% on VSS, as in release 2.0.
+Further figures are in runs/release_2_1.rst.
 
 Spares and metal-only changes
 -----------------------------
@@ -384,8 +394,11 @@ M7 group is free of the abstract's obstructions, that the pin order names
 every port bit once, that the models have setup and hold arcs on the stream
 inputs and clock-to-output arcs on the stream outputs against the stream's
 clock, and that the fast model's clock-to-output on ``res_valid`` and minimum
-periods lie below the slow model's. It prints one PASS or FAIL line, and a
-missing file or a line that it cannot parse fails. On the views of the
+periods lie below the slow model's. It also holds the spare view against the
+final DEF (every ``spare_*`` instance with its cell, place and orientation,
+and no other row) and against the insertion list (island and clock). It
+prints one PASS or FAIL line, and a missing file or a line that it cannot
+parse fails. On the views of the
 release run it printed::
 
    views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,

@@ -373,3 +373,67 @@ apart from the reset defect, which release 1.2 fixed. In addition:
   silicon does, and judges a cycle only where the registers' values are
   known. An SRAM gate's enable is the macro's own enable, so those twelve
   gates can fail the check only through their test enable.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with islands of spare cells in its base layers, for
+the same place in the modem. A small logic fix after the masks are made can
+then be wired in the metal and via layers alone, and the release 2.1 database
+is the one such fixes start from. The RTL is release 2.0's without change, and
+so are the function, ports, registers, packets, cycle counts, outline,
+floorplan, macro places and pins with their order, which sign-off holds to
+release 1.2's pin-order view. The layout is new: a flow stage between global
+placement and scan stitching adds 71 islands, each of two ``clk_srch`` scan
+flip-flops, four NAND2, four NOR2, four inverters, two AOI22, two OAI22, two
+XOR2, two BUFx2 and a TIEHI and a TIELO, and 13 of them a third flip-flop on
+``clk_smem`` (the specification's section Spare cells).
+
+What an integrator takes anew: every view from ``make views`` (timing
+models, abstract, netlist, parasitics, GDS) and the new spare view
+``srch_spares.csv``, which lists each spare with its cell, place,
+orientation, island and clock. What stays: the outline, the pins, their order
+and positions, the supply straps, the clocks, the port budgets and the
+function. A top built around release 2.0 takes release 2.1 with its new views
+and no change to floorplan or pin planning. The integration notes' section
+Spares and metal-only changes says what a later metal-only change may touch
+and how a gated register is built from a free-clock spare.
+
+From the release run of commit a243393, one ``make release`` from a fresh
+clone under the release bars, which gave SIGNOFF PASS with both power goals
+met (runs/release_2_1.rst):
+
+=======================================  =====================  ===========  ===========
+figure                                   target                 release 2.0  release 2.1
+=======================================  =====================  ===========  ===========
+setup slack, SS, functional mode         at least 0             +55.8 ps     +50.4 ps
+hold slack, all corners and modes        at least 0             +12.7 ps     +14.0 ps
+output port slack, SS                    at least 0             +159.8 ps    +147.4 ps
+pins and pin order                       release 1.2's          equal        equal
+design cells, placed                     about 52,000           57,801       57,883
+spare cells (islands)                                           none         1,717 (71)
+scan chains                              16, within 10%         820 to 821   829 to 830
+clk_srch skew                            within 80 ps           22.2 ps      29.0 ps
+static IR drop, VDD / VSS                within 3% a rail       1.41% /      1.41% /
+                                                                1.69%        1.69%
+router and DRC violations                none                   0 and 0      0 and 0
+power on the sign-off workload           at most 25.0 mW        20.76 mW     21.41 mW
+standard cells                           at most 13.5 mW        9.82 mW      10.47 mW
+islands within 40 um of every cell       three                               three or more
+=======================================  =====================  ===========  ===========
+
+The spare flip-flops are clocked on every edge of the free clock and draw
+0.198 mW on the workload run, and the clock power rose by 0.26 mW in all, so
+release 2.1 draws 0.65 mW more than release 2.0, within both goals.
+
+Everything listed for release 2.0 holds for release 2.1 as well. In addition:
+
+* No metal-only change has been made on the release 2.1 database. Which
+  islands a fix uses, and whether its timing closes with the spares where
+  they are, is decided with that fix. A fix the size of ECO 1, with 380 new
+  cells and a register, does not fit the spares and remains a change of the
+  base layers.
+* Every spare is fixed in place from the clock tree on, and the spare
+  flip-flops are dont_touch. A later flow run on this database must keep
+  them so.
+* Reach is measured around the macros and their halos only, not over them.

@@ -300,3 +300,51 @@ explains the run.
      - 0
      - 28,846
      - release_2_0.rst
+   * - first spare layout, 58 islands, spares resized and moved (slack from the router's extraction)
+     - ef98c72
+     - 8
+     - GDS, targets spare rows failed
+     - 57,602 + 1,403 spares
+     - 20.0
+     - 0.0
+     - 13.4
+     - 0
+     - 
+     - 28,846
+     - spare_layout.rst
+   * - second spare layout, 71 islands, two spare flops moved
+     - 7d02a11 without fixing
+     - 8
+     - GDS, sign-off all but record
+     - 57,811 + 1,717 spares
+     - 65.4
+     - 0.0
+     - 13.1
+     - 0
+     - 0
+     - 28,846
+     - spare_layout.rst
+   * - release 2.1 record run, 71 islands, spares fixed
+     - a48d092
+     - 8
+     - GDS, SIGNOFF PASS
+     - 57,883 + 1,717 spares
+     - 50.4
+     - 0.0
+     - 14.0
+     - 0
+     - 0
+     - 28,846
+     - release_2_1.rst
+   * - release 2.1, clean checkout, release bars
+     - a243393
+     - 8
+     - GDS, SIGNOFF PASS
+     - 57,883 + 1,717 spares
+     - 50.4
+     - 0.0
+     - 14.0
+     - 0
+     - 0
+     - 28,846
+     - release_2_1.rst
