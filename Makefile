@@ -269,6 +269,9 @@ unit-step3:
 # Clock gating check and the register activity analysis
 -include checks/gating/gating.mk
 
+# ECO 3 (release 2.2): the metal-only change on release 2.1's database
+-include eco/eco3_layout.mk
+
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks with the spare rows'
 # damaged copies, the hand-off views
