@@ -1,7 +1,8 @@
 # Own sign-off scripts: rule compliance, targets and scan shift
 # Each prints its figures and fails on a miss or on a figure it could not measure. RULES_DB,
 # TARGETS_DB, TARGETS_PLACED_DEF, TARGETS_SPEF, TARGETS_SPARES_DEF, TARGETS_SPARES_LIST and SCAN_DB
-# point them at other inputs.
+# point them at other inputs. TARGETS_SPARES_USED names the change list of a metal-only ECO, for the
+# used spares' row.
 
 CHECKS_DIR = $(CURDIR)/build/checks
 
@@ -27,14 +28,16 @@ targets-check:
 # fail the islands row, and every island within 40 um of ECO 2's flop taken out, with the list to
 # match, which must fail the reach row. Each run must also print the damage itself (the pattern in
 # NAME.expect), so that a design that already fails the row does not pass this, and a row that fails
-# as not measured does not count.
+# as not measured does not count. With a change list, two more copies must fail the used spares' row:
+# one more spare pin on a changed net, and a change list without one spare output's row.
 SPARE_LIST ?= $(BUILD_DIR)/spares/insertion.csv
 SPARE_FAULTS_DIR = $(BUILD_DIR)/spare_faults
 SPARE_FAULT_CELL = u_seq.smem_reset_at_abort*
 
-# $(call spare_fault,NAME,ROW) runs the spare rows alone on NAME.def and NAME.csv
+# $(call spare_fault,NAME,ROW[,CHANGES]) runs the spare rows alone on NAME.def and NAME.csv, with the
+# change list CHANGES if given
 define spare_fault
-	@TARGETS_ROWS=spares TARGETS_SPARES_DEF=$(SPARE_FAULTS_DIR)/$(1).def TARGETS_SPARES_LIST=$(SPARE_FAULTS_DIR)/$(1).csv \
+	@TARGETS_ROWS=spares TARGETS_SPARES_USED=$(3) TARGETS_SPARES_DEF=$(SPARE_FAULTS_DIR)/$(1).def TARGETS_SPARES_LIST=$(SPARE_FAULTS_DIR)/$(1).csv \
 	  TARGETS_REPORT=$(SPARE_FAULTS_DIR)/$(1).rpt PYTHON_EXE=$(PYTHON_EXE) $(PNR) checks/targets.tcl > $(SPARE_FAULTS_DIR)/$(1).log 2>&1; \
 	status=$$?; log=$(SPARE_FAULTS_DIR)/$(1).log; grep -E '^targets: spare_[a-z]+ ' $$log; \
 	if [ $$status -eq 0 ]; then echo "FAIL: the spare rows passed on $(1).def"; exit 1; fi; \
@@ -51,6 +54,14 @@ targets-spares-faults:
 	$(PYTHON_EXE) checks/spare_damage.py remove --def $(FINAL_DIR)/srch.def --list $(SPARE_LIST) --out $(SPARE_FAULTS_DIR)/removed \
 	  --cell '$(SPARE_FAULT_CELL)'
 	$(call spare_fault,removed,spare_reach)
+ifneq ($(TARGETS_SPARES_USED),)
+	$(PYTHON_EXE) checks/spare_damage.py rewire --def $(FINAL_DIR)/srch.def --list $(SPARE_LIST) \
+	  --changes $(TARGETS_SPARES_USED) --out $(SPARE_FAULTS_DIR)/rewired
+	$(call spare_fault,rewired,spare_used,$(SPARE_FAULTS_DIR)/rewired.changes.csv)
+	$(PYTHON_EXE) checks/spare_damage.py unlist --def $(FINAL_DIR)/srch.def --list $(SPARE_LIST) \
+	  --changes $(TARGETS_SPARES_USED) --out $(SPARE_FAULTS_DIR)/unlisted
+	$(call spare_fault,unlisted,spare_used,$(SPARE_FAULTS_DIR)/unlisted.changes.csv)
+endif
 
 # Scan shift: the netlist and the traced chains come from the stitched database, then the
 # simulator shifts a pattern through every chain

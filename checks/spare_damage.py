@@ -3,18 +3,24 @@
 
     spare_damage.py move --def FINAL.def --list INSERTION.csv --out PREFIX [--instance NAME]
     spare_damage.py remove --def FINAL.def --list INSERTION.csv --out PREFIX --cell PATTERN
+    spare_damage.py rewire --def FINAL.def --list INSERTION.csv --changes CHANGES.csv --out PREFIX
+    spare_damage.py unlist --def FINAL.def --list INSERTION.csv --changes CHANGES.csv --out PREFIX
 
-Both write PREFIX.def, PREFIX.csv and PREFIX.expect, a pattern of the targets check's output that
+Each writes PREFIX.def, PREFIX.csv and PREFIX.expect, a pattern of the targets check's output that
 shows the damage found. "move" shifts one spare cell by 20 um and copies the list. "remove" takes
 out every island whose place lies within 40 um (straight, so within any longer path too) of the one
 standard cell that PATTERN matches, with their nets' connections, and drops those islands from the
 list, so that the islands row cannot see it and the reach row must find a cell with no island.
+"rewire" and "unlist" also write PREFIX.changes.csv, for the used spares' row. "rewire" moves the
+first input of a free gate in the first used island from its tie net to the net that the change list's
+first spare output joins. "unlist" leaves out that output's row and links PREFIX.def to the DEF.
 """
 
 import argparse
 import csv
 import fnmatch
 import math
+import os
 import re
 import sys
 
@@ -218,26 +224,99 @@ def remove(lines, sections, rows, pattern):
             f"({x:.1f}, {y:.1f}) taken out: {' '.join(sorted(near, key=int))}"), expect
 
 
+# Change list: its comment lines, header and rows
+def read_changes(path):
+    with open(path, newline="") as table:
+        lines = table.readlines()
+    comments = [line for line in lines if line.startswith("#")]
+    rows = list(csv.DictReader(line for line in lines if not line.startswith("#")))
+    if not rows:
+        raise DamageError(f"{path}: no changes listed")
+    return comments, rows
+
+
+def write_changes(path, comments, rows):
+    with open(path, "w", newline="") as table:
+        table.writelines(comments)
+        writer = csv.DictWriter(table, fieldnames=list(rows[0]), lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def first_spare_output(changes):
+    for row in changes:
+        if row["instance"].startswith("spare_") and not row["leaves"] and row["joins"]:
+            return row
+    raise DamageError("no spare output in the change list")
+
+
+def rewire(lines, sections, rows, changes):
+    output = first_spare_output(changes)
+    island = output["island"]
+    used = {row["instance"] for row in changes}
+    free = [row["instance"] for row in rows
+            if row["island"] == island and not row["clock"] and row["instance"] not in used
+            and not re.search(r"_tie(hi|lo)_", row["instance"])]
+    if not free:
+        raise DamageError(f"no free gate in island {island}")
+    instance = free[0]
+    ties = (f"spare_{island}_low", f"spare_{island}_high")
+    statements = nets(lines, sections)
+    tie = next((name for name in ties if name in statements
+                and any(inst == instance for inst, _ in statements[name][2])), None)
+    if tie is None or output["joins"] not in statements:
+        raise DamageError(f"{instance} is on no tie net of island {island}, or {output['joins']} is not in the DEF")
+    pin = next(pin for inst, pin in statements[tie][2] if inst == instance)
+
+    # Later statements first, so that the earlier one's line numbers hold
+    target = output["joins"]
+    edits = {tie: [connection for connection in statements[tie][2] if connection != (instance, pin)],
+             target: statements[target][2] + [(instance, pin)]}
+    for name in sorted(edits, key=lambda name: statements[name][0], reverse=True):
+        first, last, _ = statements[name]
+        lines[first:last + 1] = rebuild(lines, first, last, name, edits[name])
+    expect = f"^targets: spare_used: {instance} {pin} on {target}, no tie net of island {island}, not listed$"
+    return f"{instance} {pin} moved from {tie} to {target}", expect
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("damage", choices=("move", "remove"))
+    parser.add_argument("damage", choices=("move", "remove", "rewire", "unlist"))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--list", required=True)
+    parser.add_argument("--changes", help="change list of a metal-only ECO, for rewire and unlist")
     parser.add_argument("--out", required=True, help="prefix of the damaged DEF and list")
     parser.add_argument("--instance", help="spare cell to move; the first listed gate by default")
     parser.add_argument("--cell", help="pattern of the standard cell whose islands are taken out")
     args = parser.parse_args()
     try:
         first, rows = read_list(args.list)
-        lines, sections = read_lines(args.def_file)
-        if args.damage == "move":
-            summary, expect = move(lines, sections, rows, args.instance)
+        if args.damage in ("rewire", "unlist"):
+            if not args.changes:
+                raise DamageError(f"{args.damage} needs --changes")
+            comments, changes = read_changes(args.changes)
+        if args.damage == "unlist":
+            output = first_spare_output(changes)
+            changes.remove(output)
+            summary = f"{output['instance']} {output['pin']} to {output['joins']} left out of the change list"
+            expect = f"^targets: spare_used: {output['instance']} {output['pin']} drives {output['joins']}, not listed$"
+            if os.path.lexists(f"{args.out}.def"):
+                os.remove(f"{args.out}.def")
+            os.symlink(os.path.abspath(args.def_file), f"{args.out}.def")
         else:
-            if not args.cell:
-                raise DamageError("remove needs --cell")
-            summary, expect = remove(lines, sections, rows, args.cell)
-        with open(f"{args.out}.def", "w") as damaged:
-            damaged.writelines(lines)
+            lines, sections = read_lines(args.def_file)
+            if args.damage == "move":
+                summary, expect = move(lines, sections, rows, args.instance)
+            elif args.damage == "rewire":
+                summary, expect = rewire(lines, sections, rows, changes)
+            else:
+                if not args.cell:
+                    raise DamageError("remove needs --cell")
+                summary, expect = remove(lines, sections, rows, args.cell)
+            with open(f"{args.out}.def", "w") as damaged:
+                damaged.writelines(lines)
+        if args.damage in ("rewire", "unlist"):
+            write_changes(f"{args.out}.changes.csv", comments, changes)
         write_list(f"{args.out}.csv", first, rows)
         with open(f"{args.out}.expect", "w") as pattern:
             pattern.write(expect + "\n")

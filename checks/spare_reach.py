@@ -20,6 +20,12 @@ PLACE_TOLERANCE = 8.0
 LIST_HEADER = ["island", "instance", "cell", "place_x", "place_y", "clock"]
 CLOCK_PORTS = ("clk_srch", "clk_smem")
 
+# Change list of a metal-only ECO
+CHANGE_HEADER = ["island", "instance", "cell", "pin", "leaves", "joins", "function"]
+SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
+# Spare flop pins that belong to the scan chain and the clock tree, checked by the flop row
+FLOP_CHAIN_PINS = ("CLK", "SI", "SE")
+
 # Reach: at least this many whole islands within this path length of every standard cell
 REACH_ISLANDS = 3
 REACH_LIMIT = 40.0
@@ -42,6 +48,7 @@ LIMITS = {
     "spare_flops": "planned clock, chained",
     "spare_reach": f"{REACH_ISLANDS} islands in {REACH_LIMIT:g} um",
     "spare_cells": "counted apart",
+    "spare_used": "as the change list",
 }
 
 
@@ -270,6 +277,50 @@ def read_list(path):
     return islands
 
 
+# Change list: [(island or None, instance, cell, pin, leaves, joins)], one row a pin. The island is
+# None for a start cell, whose output moves to a new net.
+def read_changes(path, islands):
+    listed = {instance: (island, cell) for island, entry in islands.items() for instance, cell, _ in entry["cells"]}
+    changes = []
+    pins = set()
+    with open(path, newline="") as table:
+        lines = list(table)
+    comments = 0
+    while comments < len(lines) and lines[comments].startswith("#"):
+        comments += 1
+    if not comments or "change list" not in lines[0]:
+        raise SpareError(f"{path}: the first line does not name a change list")
+    reader = csv.reader(lines[comments:])
+    header = next(reader, None)
+    if header != CHANGE_HEADER:
+        raise SpareError(f"{path}: header {header}, not {','.join(CHANGE_HEADER)}")
+    for number, row in enumerate(reader, comments + 2):
+        if len(row) != len(CHANGE_HEADER):
+            raise SpareError(f"{path}:{number}: unparsed line: {','.join(row)[:60]}")
+        island, instance, cell, pin, leaves, joins = (field.strip() for field in row[:6])
+        if (instance, pin) in pins:
+            raise SpareError(f"{path}:{number}: {instance} {pin} listed twice")
+        pins.add((instance, pin))
+        name = SPARE_NAME.fullmatch(instance)
+        if island == "-":
+            if instance.startswith("spare_"):
+                raise SpareError(f"{path}:{number}: spare {instance} without its island")
+            changes.append((None, instance, cell, pin, leaves, joins))
+            continue
+        if not name or name.group(1) != island:
+            raise SpareError(f"{path}:{number}: instance {instance} does not name island {island}")
+        if instance not in listed:
+            raise SpareError(f"{path}:{number}: {instance} is not in the insertion list")
+        if listed[instance][1] != cell:
+            raise SpareError(f"{path}:{number}: {instance} is {listed[instance][1]} in the insertion list, {cell} here")
+        if leaves not in ("", f"spare_{island}_low", f"spare_{island}_high"):
+            raise SpareError(f"{path}:{number}: {instance} {pin} leaves {leaves}, not a tie net of island {island}")
+        changes.append((int(island), instance, cell, pin, leaves, joins))
+    if not changes:
+        raise SpareError(f"{path}: no changes listed")
+    return changes
+
+
 def centre(layout, masters, name):
     master_name, status, x, y, orientation = layout.components[name]
     master = masters[master_name]
@@ -416,6 +467,28 @@ class Netlist:
                     errors.append(f"{port}: {inst} has no connected output")
         return chained, errors
 
+    # Loads of a scan output's net that are not the chain's next stage, through buffers and inverters
+    def off_chain(self, net, source, depth=0):
+        found = []
+        for inst, pin in self.layout.nets.get(net, []):
+            if inst == "PIN":
+                if not pin.startswith("scan_out"):
+                    found.append(f"port {pin}")
+                continue
+            master = self.master(inst)
+            if inst == source or master is None:
+                continue
+            kind = role(master)
+            if (kind == "scan" and pin == "SI") or (kind == "latch" and pin == "D"):
+                continue
+            if kind in ("buffer", "inverter") and pin in master.inputs() and depth < 40:
+                output = self.output_net(inst)
+                if output is not None:
+                    found.extend(self.off_chain(output, inst, depth + 1))
+                continue
+            found.append(f"{inst} {pin}")
+        return found
+
     def chain_targets(self, net, depth):
         found = []
         for inst, pin in self.layout.nets.get(net, []):
@@ -479,6 +552,95 @@ def check_flops(layout, masters, islands):
         return ("spare_flops", LIMITS["spare_flops"], "not measured: no spare flops listed", "FAIL"), problems
     measured = f"{good} of {flops} on their clock and chained ({counts})"
     return ("spare_flops", LIMITS["spare_flops"], measured, verdict), problems
+
+
+def spare_kind(instance):
+    match = SPARE_NAME.fullmatch(instance)
+    return match.group(2) if match else instance
+
+
+# Used row: every pin of the change list on its listed net, and every other spare pin as inserted, with
+# inputs on the island's tie nets and outputs open. Flop clock and scan pins are left to the flop row,
+# but a flop output may drive nothing beyond its chain.
+def check_used(layout, masters, islands, changes):
+    netlist = Netlist(layout, masters)
+    problems = []
+    listed = {}
+    for island, instance, cell, pin, leaves, joins in changes:
+        listed[instance, pin] = joins
+        if instance not in layout.components:
+            problems.append(f"{instance} missing")
+            continue
+        master_name = layout.components[instance][0]
+        if master_name != cell:
+            problems.append(f"{instance} is {master_name}, listed {cell}")
+            continue
+        if master_name not in masters or pin not in masters[master_name].pins:
+            problems.append(f"{instance} ({master_name}) has no pin {pin}")
+            continue
+        net = layout.pin_net.get((instance, pin))
+        if net != (joins or None):
+            problems.append(f"{instance} {pin} on {net or 'no net'}, listed {joins or 'open'}")
+    wrong = len(problems)
+    used = {}
+    for island, instance, *_ in changes:
+        if island is not None:
+            used.setdefault(island, set()).add(instance)
+    starts = {instance for island, instance, *_ in changes if island is None}
+
+    unused = 0
+    unused_good = 0
+    unlisted = 0
+    for island, entry in sorted(islands.items()):
+        ties = (f"spare_{island}_low", f"spare_{island}_high")
+        for instance, cell, clock in entry["cells"]:
+            if instance not in layout.components:
+                problems.append(f"{instance} missing")
+                continue
+            master = masters.get(layout.components[instance][0])
+            if master is None:
+                problems.append(f"{instance}: no LEF for {layout.components[instance][0]}")
+                continue
+            faults = []
+            for pin, (direction, use) in sorted(master.pins.items()):
+                if use in ("POWER", "GROUND") or (instance, pin) in listed:
+                    continue
+                if is_scan_flop(master) and pin in FLOP_CHAIN_PINS:
+                    continue
+                net = layout.pin_net.get((instance, pin))
+                if direction != "OUTPUT" or master.kind.startswith("CORE TIE"):
+                    if net not in ties:
+                        faults.append(f"{instance} {pin} on {net or 'no net'}, no tie net of island {island}, not listed")
+                elif is_scan_flop(master):
+                    if net is not None:
+                        faults.extend(f"{instance} {pin} reaches {load} off its chain, not listed"
+                                      for load in netlist.off_chain(net, instance))
+                elif net is not None:
+                    faults.append(f"{instance} {pin} drives {net}, not listed")
+            problems.extend(faults)
+            unlisted += len(faults)
+            if instance not in used.get(island, ()):
+                unused += 1
+                unused_good += not faults
+
+    used_count = sum(len(names) for names in used.values())
+    island_text = ", ".join(str(island) for island in sorted(used)) or "none"
+    island_word = "island" if len(used) == 1 else "islands"
+    measured = (f"{used_count} used ({island_word} {island_text}), {len(changes) - wrong} of {len(changes)} "
+                f"listed pins on their nets ({len(starts)} start {'cell' if len(starts) == 1 else 'cells'}), "
+                f"{unused_good} of {unused} unused on ties and open, "
+                f"{unlisted} unlisted {'pin' if unlisted == 1 else 'pins'} wired")
+    details = []
+    for island in sorted(used):
+        cells = islands[island]["cells"]
+        kinds = sorted({spare_kind(instance) for instance, _, _ in cells})
+        spent = [kind for kind in kinds
+                 if all(instance in used[island] for instance, _, _ in cells if spare_kind(instance) == kind)]
+        details.append(f"island {island}: {len(used[island])} of {len(cells)} used "
+                       f"({' '.join(sorted(name.split('_', 2)[2] for name in used[island]))}), "
+                       f"none left of {' '.join(spent) or 'no kind'}")
+    verdict = "PASS" if not problems else "FAIL"
+    return ("spare_used", LIMITS["spare_used"], measured, verdict), details + problems, set(used)
 
 
 class Grid:
@@ -629,8 +791,9 @@ def core_area(layout, sites):
     return boxes[:, 0].min(), boxes[:, 1].min(), boxes[:, 2].max(), boxes[:, 3].max()
 
 
-# Reach row: whole islands within the path limit of every standard cell of the design
-def check_reach(layout, masters, sites, islands, whole, halo):
+# Reach row: whole islands within the path limit of every standard cell of the design. With a change
+# list, an island with a used spare no longer counts.
+def check_reach(layout, masters, sites, islands, whole, halo, used=None):
     core = core_area(layout, sites)
     obstacles = []
     cells = []
@@ -661,7 +824,7 @@ def check_reach(layout, masters, sites, islands, whole, halo):
 
     grid = Grid(core, obstacles, GRID_PITCH)
     sources = {}
-    for island in whole:
+    for island in whole - (used or set()):
         place = islands[island]["place"]
         spread = max(math.dist(place, centre(layout, masters, instance)) for instance, _, _ in islands[island]["cells"])
         node, offset = grid.snap(*place)
@@ -692,11 +855,14 @@ def check_reach(layout, masters, sites, islands, whole, halo):
     third_text = f"{third:.1f} um" if math.isfinite(third) else "none"
     measured = (f"{len(cells)} cells, {len(short)} short, worst {name} ({x:.1f}, {y:.1f}) "
                 f"with {within}, third at {third_text}")
+    if used is not None:
+        measured += f", {len(sources)} free islands"
     details = [f"worst cell {name}: nearest islands " +
                ", ".join(f"{island} at {length:.1f} um" for length, island in around[:REACH_ISLANDS + 2])]
     details.append(f"grid {grid.nx} by {grid.ny} nodes of {GRID_PITCH} um over the core, "
                    f"{int((~grid.free).sum())} blocked by {len(obstacles)} macros with a {halo} um halo, "
-                   f"{len(sources)} whole islands of {len(islands)}")
+                   f"{len(sources)} whole islands of {len(islands)}" +
+                   ("" if used is None else f" without the used ({' '.join(map(str, sorted(used))) or 'none'})"))
     for key, name, x, y in sorted(short, reverse=True)[:10]:
         third = f"{key[1]:.1f} um" if math.isfinite(key[1]) else "none"
         details.append(f"short: {name} ({x:.1f}, {y:.1f}) with {-key[0]}, third at {third}")
@@ -716,26 +882,33 @@ def main():
     parser.add_argument("--list", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEFs")
     parser.add_argument("--halo", type=float, required=True, help="macro halo in um")
+    parser.add_argument("--used", help="change list of a metal-only ECO, naming the used spares")
     args = parser.parse_args()
 
+    names = [name for name in LIMITS if args.used or name != "spare_used"]
     try:
-        for path in [args.def_file, args.list] + args.lef:
+        for path in [args.def_file, args.list] + args.lef + ([args.used] if args.used else []):
             if not Path(path).is_file():
                 raise SpareError(f"{path} does not exist")
         masters, sites = read_lefs(args.lef)
         islands = read_list(args.list)
+        changes = read_changes(args.used, islands) if args.used else None
         layout = read_def(args.def_file)
     except (SpareError, OSError, ValueError, IndexError) as error:
-        for name, limit in LIMITS.items():
-            emit((name, limit, f"not measured: {error}", "FAIL"))
+        for name in names:
+            emit((name, LIMITS[name], f"not measured: {error}", "FAIL"))
         return 1
 
     row, problems, whole = check_islands(layout, masters, islands)
     emit(row, problems)
     row, problems = check_flops(layout, masters, islands)
     emit(row, problems)
+    used = None
+    if changes is not None:
+        row, problems, used = check_used(layout, masters, islands, changes)
+        emit(row, problems)
     try:
-        row, details = check_reach(layout, masters, sites, islands, whole, args.halo)
+        row, details = check_reach(layout, masters, sites, islands, whole, args.halo, used)
     except SpareError as error:
         row, details = ("spare_reach", LIMITS["spare_reach"], f"not measured: {error}", "FAIL"), []
     emit(row, details)

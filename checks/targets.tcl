@@ -31,12 +31,19 @@ proc write_report {heading details} {
 # Spare cells
 # The islands, the spare flops' clocks and chains, and the reach around the macros are read from the
 # final DEF and the insertion list as text, so these rows need no database. TARGETS_SPARES_DEF and
-# TARGETS_SPARES_LIST name other inputs, such as a damaged copy.
+# TARGETS_SPARES_LIST name other inputs, such as a damaged copy. TARGETS_SPARES_USED names the change
+# list of a metal-only ECO, which adds the used spares' row and leaves their islands out of the reach.
 set spare_def [expr {[info exists ::env(TARGETS_SPARES_DEF)] ? $::env(TARGETS_SPARES_DEF) : "$build_dir/final/$design.def"}]
 set spare_list [expr {[info exists ::env(TARGETS_SPARES_LIST)] ? $::env(TARGETS_SPARES_LIST) : "$build_dir/spares/insertion.csv"}]
+set spare_changes [expr {[info exists ::env(TARGETS_SPARES_USED)] ? $::env(TARGETS_SPARES_USED) : ""}]
 proc spare_rows {} {
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
   set arguments [list --def $::spare_def --list $::spare_list --halo $::macro_halo]
+  set names {spare_islands spare_flops spare_reach spare_cells}
+  if {$::spare_changes ne ""} {
+    lappend arguments --used $::spare_changes
+    set names [linsert $names 2 spare_used]
+  }
   foreach lef [concat $::cell_lefs $::macro_lefs] { lappend arguments --lef $lef }
   catch {exec $python $::flow_root/checks/spare_reach.py {*}$arguments 2>@1} output
   set rows {}
@@ -49,7 +56,7 @@ proc spare_rows {} {
     }
   }
   # A row that the script did not print fails with its last line, such as a Python error
-  foreach name {spare_islands spare_flops spare_reach spare_cells} {
+  foreach name $names {
     if {[dict exists $rows $name] && [llength [dict get $rows $name]] == 3} {
       result $name {*}[dict get $rows $name]
     } else {
@@ -64,7 +71,7 @@ set selected_rows [expr {[info exists ::env(TARGETS_ROWS)] ? $::env(TARGETS_ROWS
 if {$selected_rows ni {all spares}} { error "targets: TARGETS_ROWS is $selected_rows, not all or spares" }
 if {$selected_rows eq "spares"} {
   set details [spare_rows]
-  write_report "Spare rows of $spare_def against $spare_list" $details
+  write_report "Spare rows of $spare_def against $spare_list[expr {$spare_changes eq "" ? "" : " and $spare_changes"}]" $details
   foreach line $details { puts "targets: $line" }
   if {$failed} { error "targets: $failed spare rows missed or not measured on $spare_def" }
   puts "targets: spare rows passed on $spare_def"
@@ -240,7 +247,8 @@ if {[info exists skew_detail]} { lappend details "clk_srch $skew_detail" }
 foreach line [lrange $broken 0 15] { lappend details "scan $line" }
 foreach name [lrange [dict get $trace unchained] 0 19] { lappend details "not chained: $name" }
 foreach name [lrange [dict get $trace se_faults] 0 19] { lappend details "SE not on scan_en: $name" }
-write_report "Targets of $database (placed stage from $placed_def, spares from $spare_def)" [concat $details $spare_details]
+set spare_sources "spares from $spare_def[expr {$spare_changes eq "" ? "" : ", used spares from $spare_changes"}]"
+write_report "Targets of $database (placed stage from $placed_def, $spare_sources)" [concat $details $spare_details]
 if {[info exists skew_detail]} { puts "targets: clk_srch $skew_detail" }
 foreach line [lrange $broken 0 3] { puts "targets: scan $line" }
 foreach line $spare_details { puts "targets: $line" }
