@@ -39,12 +39,13 @@ $(ECO3_DIR)/eco3_routed.odb: $(ECO3_DIR)/eco3_routed.sha
 $(ECO3_DIR)/eco3_finish.sha: $(ECO3_DIR)/eco3_routed.odb FORCE
 	$(call stamp,$(ECO3_DIR)/eco3_routed.def eco/eco3_finish.tcl flow/stage_report.tcl flow/padding.tcl constraints/func.sdc $(ECO3_SCRIPTS))
 
-# The targets check reads the placed design for the starting utilization, which the ECO keeps from the
-# release, so the release's placed DEF stands in the ECO's folder
+# The targets check reads the placed design for the starting utilization and the spare insertion list,
+# which the ECO keeps from the release, so the release's files stand in the ECO's folder
 $(ECO3_FINAL)/srch.odb: $(ECO3_DIR)/eco3_finish.sha
 	$(call eco3_stage,eco3_finish)
 	$(PYTHON_EXE) flow/merge_gds.py @$(ECO3_FINAL)/merge_gds.args
 	cp $(BUILD_DIR)/place.def $(ECO3_DIR)/place.def
+	rm -rf $(ECO3_DIR)/spares && mkdir -p $(ECO3_DIR)/spares && cp $(BUILD_DIR)/spares/insertion.csv $(ECO3_DIR)/spares/
 	@head -6 $(ECO3_DIR)/reports/eco3_figures.rpt
 
 eco3-layout: $(ECO3_FINAL)/srch.odb
