@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock gating and register activity monitors for a flat synthesized netlist."""
+"""Clock gating and register activity monitors for a flat synthesized or routed netlist."""
 
 import argparse
 import json
@@ -8,8 +8,9 @@ import sys
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLOP_CELL = re.compile(r"^(DFFHQN|DFFHQ|DFFASRHQN|SDFH)")
-OTHER_SEQUENTIAL_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
+BUFFER_CELL = re.compile(r"^(BUF|HB)")
+INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 
 # Clock pin of each SRAM and register file port, with the enable of that port
 MACRO_CLOCK_PINS = {"clk": "ce_in", "wclk": "wen_in", "rclk": "ren_in"}
@@ -240,6 +241,10 @@ def is_macro(cell_type):
     return not STANDARD_CELL.search(cell_type)
 
 
+def is_repeater(cell_type):
+    return bool(BUFFER_CELL.match(cell_type) or INVERTER_CELL.match(cell_type)) and not is_macro(cell_type)
+
+
 def change_expression(netlist, scope, cell):
     """1 when the flop would change at its next clock edge, X when that is unknown."""
     pins = cell["pins"]
@@ -260,7 +265,11 @@ def state_reference(netlist, scope, cell):
 
 
 class Design:
-    """Clock loads of the netlist: flops, macro clock pins and clock gates by the net on their clock."""
+    """Clock loads of the netlist: flops, macro clock pins and clock gates by the net on their clock.
+
+    A clock pin is taken to be on the net that its clock tree starts from, through the buffers
+    and inverters of a routed netlist, so that every sink of a gate is found on the gate's GCLK.
+    """
 
     def __init__(self, netlist):
         self.netlist = netlist
@@ -268,13 +277,21 @@ class Design:
         self.macro_pins = []
         self.gates = []
         self.loads = {}
+
+        # Buffers and inverters by their output net; a spare cell leaves its output open
+        self.repeaters = {}
+        for cell in netlist.cells:
+            if is_repeater(cell["type"]) and len(cell["pins"].get("Y", [])) == 1:
+                inverts = bool(INVERTER_CELL.match(cell["type"]))
+                self.repeaters[scalar(netlist, cell, "Y")] = (scalar(netlist, cell, "A"), inverts)
+
         for cell in netlist.cells:
             cell_type = cell["type"]
             if CLOCK_GATE_CELL.match(cell_type):
                 gate = {
                     "cell": cell,
                     "name": gate_name(cell["name"]),
-                    "clock": scalar(netlist, cell, "CLK"),
+                    "clock": self.clock(cell, "CLK"),
                     "enable": scalar(netlist, cell, "ENA"),
                     "test_enable": scalar(netlist, cell, "SE"),
                     "gated": scalar(netlist, cell, "GCLK"),
@@ -282,11 +299,9 @@ class Design:
                 self.gates.append(gate)
                 self.loads.setdefault(gate["clock"], []).append(("gate", gate))
             elif is_flop(cell_type):
-                flop = {"cell": cell, "name": display(cell["name"]), "clock": scalar(netlist, cell, "CLK")}
+                flop = {"cell": cell, "name": display(cell["name"]), "clock": self.clock(cell, "CLK")}
                 self.flops.append(flop)
                 self.loads.setdefault(flop["clock"], []).append(("flop", flop))
-            elif OTHER_SEQUENTIAL_CELL.match(cell_type) and not is_macro(cell_type):
-                raise NetlistError(f"{display(cell['name'])}: sequential cell {cell_type} is not supported")
             elif is_macro(cell_type):
                 clock_pins = [pin for pin in cell["pins"] if pin in MACRO_CLOCK_PINS]
                 if not clock_pins:
@@ -295,7 +310,7 @@ class Design:
                     macro_pin = {
                         "cell": cell,
                         "name": f"{display(cell['name'])}/{pin}",
-                        "clock": scalar(netlist, cell, pin),
+                        "clock": self.clock(cell, pin),
                         "enable": scalar(netlist, cell, MACRO_CLOCK_PINS[pin]),
                     }
                     self.macro_pins.append(macro_pin)
@@ -303,17 +318,39 @@ class Design:
         self.gate_by_output = {gate["gated"]: gate for gate in self.gates}
         self.check_gated_nets()
 
+    def source(self, net):
+        """The net that buffers and inverters repeat on this net, and whether they invert it."""
+        inverted = False
+        seen = set()
+        while net in self.repeaters:
+            if net in seen:
+                raise NetlistError(f"buffers form a loop at {net}")
+            seen.add(net)
+            net, inverts = self.repeaters[net]
+            inverted ^= inverts
+        return net, inverted
+
+    def clock(self, cell, pin):
+        net, inverted = self.source(scalar(self.netlist, cell, pin))
+        if inverted:
+            raise NetlistError(f"{display(cell['name'])}: pin {pin} is on the inverse of clock {display(net)}")
+        return net
+
     def check_gated_nets(self):
-        # Synthesis puts no buffers on a gated clock, so any other load there is a fault of the netlist
+        # A gated clock may reach only clock pins of flops, gates and macros, through buffers and
+        # inverters. Any other load, a latch included, is a fault of the netlist or a sink that the
+        # monitor cannot judge.
         clock_pins = {"CLK", "GCLK"} | set(MACRO_CLOCK_PINS)
         gated = set(self.gate_by_output)
         for cell in self.netlist.cells:
+            repeater = is_repeater(cell["type"])
             for pin, bits in cell["pins"].items():
                 for bit in bits:
-                    if self.netlist.net(bit) in gated and pin not in clock_pins:
+                    if self.source(self.netlist.net(bit))[0] not in gated or (repeater and pin in ("A", "Y")):
+                        continue
+                    if pin not in clock_pins:
                         raise NetlistError(f"gated clock {bit} drives pin {pin} of {display(cell['name'])}")
-                    if self.netlist.net(bit) in gated and pin == "CLK" and not (
-                            CLOCK_GATE_CELL.match(cell["type"]) or is_flop(cell["type"])):
+                    if pin == "CLK" and not (CLOCK_GATE_CELL.match(cell["type"]) or is_flop(cell["type"])):
                         raise NetlistError(f"gated clock {bit} drives {cell['type']} {display(cell['name'])}")
 
     def root(self, net):
