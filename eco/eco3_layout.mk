@@ -50,3 +50,6 @@ $(ECO3_FINAL)/srch.odb: $(ECO3_DIR)/eco3_finish.sha
 
 eco3-layout: $(ECO3_FINAL)/srch.odb
 .PHONY: eco3-layout
+
+# The finish stage writes the other final files with the database
+$(ECO3_FINAL)/srch.def $(ECO3_FINAL)/srch.v $(ECO3_FINAL)/srch.spef $(ECO3_FINAL)/srch.gds: $(ECO3_FINAL)/srch.odb ;
