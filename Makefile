@@ -272,6 +272,9 @@ unit-step3:
 # ECO 3 (release 2.2): the metal-only change on release 2.1's database
 -include eco/eco3_layout.mk
 
+# Hand-off of ECO 3: views of the ECO database, the masks that change, the picture
+-include eco/eco3_views.mk
+
 
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks with the spare rows'
 # damaged copies, the hand-off views

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Hand-off views held against the block's netlist and outline."""
 
+import argparse
+import collections
 import csv
 import re
 import sys
@@ -54,20 +56,29 @@ def netlist_ports(path):
     return ports
 
 
-# LEF: size, pins {name: direction} and obstruction boxes by layer. Every line must be one of the
+# LEF: size, pins {name: direction} and obstruction boxes by layer, and for the comparison with another
+# abstract the macro's header lines and each pin's use and port boxes. Every line must be one of the
 # statements that an abstract holds.
 LEF_LINE = re.compile(r"""\s*(
     \#.*|VERSION\s\S+\s;|BUSBITCHARS\s"[^"]*"\s;|DIVIDERCHAR\s"[^"]*"\s;|UNITS|END\sUNITS|DATABASE\sMICRONS\s\d+\s;|
-    MACRO\s\S+|FOREIGN\s\S+\s\S+\s\S+\s;|CLASS\s\S+\s;|ORIGIN\s\S+\s\S+\s;|SIZE\s(?P<x>\S+)\sBY\s(?P<y>\S+)\s;|
-    PIN\s(?P<pin>\S+)|DIRECTION\s(?P<direction>INPUT|OUTPUT|INOUT)\s;|USE\s\S+\s;|PORT|
-    LAYER\s(?P<layer>\S+)\s;|RECT\s+(?P<rect>\S+\s\S+\s\S+\s\S+)\s;|OBS|END(\s\S+)?|
+    MACRO\s\S+|(?P<header>FOREIGN\s\S+\s\S+\s\S+\s;|CLASS\s\S+\s;|ORIGIN\s\S+\s\S+\s;)|SIZE\s(?P<x>\S+)\sBY\s(?P<y>\S+)\s;|
+    PIN\s(?P<pin>\S+)|DIRECTION\s(?P<direction>INPUT|OUTPUT|INOUT)\s;|USE\s(?P<use>\S+)\s;|PORT|
+    LAYER\s(?P<layer>\S+)\s;|RECT\s+(?P<rect>\S+\s\S+\s\S+\s\S+)\s;|OBS|END(\s(?P<end>\S+))?|
     )\s*$""", re.X)
 
 
+class Abstract:
+    def __init__(self):
+        self.header = []
+        self.size = None
+        self.pins = {}
+        self.pin_uses = {}
+        self.pin_boxes = {}
+        self.obstructions = {}
+
+
 def read_lef(path):
-    size = None
-    pins = {}
-    obstructions = {}
+    abstract = Abstract()
     pin = None
     layer = None
     in_obstruction = False
@@ -75,24 +86,35 @@ def read_lef(path):
         match = LEF_LINE.fullmatch(line)
         if not match:
             raise ViewError(f"{path}:{number}: unparsed line: {line.strip()[:60]}")
-        if match["x"]:
-            size = (float(match["x"]), float(match["y"]))
+        if match["header"]:
+            abstract.header.append(" ".join(match["header"].split()))
+        elif match["x"]:
+            abstract.size = (float(match["x"]), float(match["y"]))
         elif match["pin"]:
             pin = match["pin"]
-            pins[pin] = None
+            abstract.pins[pin] = None
+            abstract.pin_boxes[pin] = []
         elif match["direction"]:
-            pins[pin] = match["direction"].lower()
+            abstract.pins[pin] = match["direction"].lower()
+        elif match["use"] and pin is not None:
+            abstract.pin_uses[pin] = match["use"]
         elif match["layer"]:
             layer = match["layer"]
-        elif match["rect"] and in_obstruction:
-            obstructions.setdefault(layer, []).append(tuple(map(float, match["rect"].split())))
+        elif match["rect"]:
+            box = tuple(map(float, match["rect"].split()))
+            if in_obstruction:
+                abstract.obstructions.setdefault(layer, []).append(box)
+            elif pin is not None:
+                abstract.pin_boxes[pin].append((layer, box))
         elif line.strip() == "OBS":
             in_obstruction = True
         elif line.strip() == "END":
             in_obstruction = False
-    if size is None:
+        elif match["end"] is not None and match["end"] == pin:
+            pin = None
+    if abstract.size is None:
         raise ViewError(f"{path}: no SIZE")
-    return size, pins, obstructions
+    return abstract
 
 
 # Liberty as nested groups (kind, arguments, attributes, children). A token that does not fit the
@@ -238,16 +260,18 @@ def read_def(path):
     return ((die[2] - die[0]) / units, (die[3] - die[1]) / units), reserved, spares
 
 
-# Spare view against the final DEF's spare cells and the insertion list's islands and clocks
-def check_spares(path, spares, insertion_list):
+# Spare view against the final DEF's spare cells and the insertion list's islands and clocks. The view of
+# a metal-only change has a used column, which check_used holds against the change list.
+def check_spares(path, spares, insertion_list, with_used):
     problems = []
     with open(path, newline="") as table:
         if not table.readline().startswith("# spare cells of srch, written by "):
             problems.append("spares CSV: the first line does not name the view and its generator")
         lines = [line for line in table if not line.startswith("#")]
     reader = csv.DictReader(lines)
-    if reader.fieldnames != SPARE_COLUMNS:
-        raise ViewError(f"{path}: columns {reader.fieldnames}, not {','.join(SPARE_COLUMNS)}")
+    columns = SPARE_COLUMNS + (["used"] if with_used else [])
+    if reader.fieldnames != columns:
+        raise ViewError(f"{path}: columns {reader.fieldnames}, not {','.join(columns)}")
     rows = {}
     for row in reader:
         if None in row or None in row.values():
@@ -282,10 +306,137 @@ def check_spares(path, spares, insertion_list):
     extra = sorted(name for name in rows if name not in spares)
     if extra:
         problems.append(f"spares CSV: {len(extra)} rows that the DEF lacks, such as {extra[0]}")
-    return problems
+    return problems, rows
 
 
-def check(views, definition, insertion_list):
+# Abstract of a metal-only change against the release's: header, size, pins and every obstruction
+# layer but M1 to M4 and their vias, which follow the changed wires
+OPEN_LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4")
+
+
+def box_text(box):
+    return " ".join(f"{value:g}" for value in box)
+
+
+def compare_abstracts(abstract, reference, reference_path):
+    problems = []
+    name = f"LEF against {reference_path}"
+    if abstract.header != reference.header:
+        problems.append(f"{name}: header {abstract.header}, held {reference.header}")
+    if abstract.size != reference.size:
+        problems.append(f"{name}: SIZE {abstract.size[0]:g} BY {abstract.size[1]:g}, held "
+                        f"{reference.size[0]:g} BY {reference.size[1]:g}")
+    for pin in sorted(set(abstract.pins) | set(reference.pins)):
+        if pin not in abstract.pins or pin not in reference.pins:
+            problems.append(f"{name}: pin {pin} only in {'the held abstract' if pin in reference.pins else 'this abstract'}")
+            continue
+        if (abstract.pins[pin], abstract.pin_uses.get(pin)) != (reference.pins[pin], reference.pin_uses.get(pin)):
+            problems.append(f"{name}: pin {pin} is {abstract.pins[pin]} {abstract.pin_uses.get(pin)}, "
+                            f"held {reference.pins[pin]} {reference.pin_uses.get(pin)}")
+        if sorted(abstract.pin_boxes[pin]) != sorted(reference.pin_boxes[pin]):
+            moved = sorted(set(abstract.pin_boxes[pin]) ^ set(reference.pin_boxes[pin]))
+            problems.append(f"{name}: pin {pin} shapes differ, such as {moved[0][0]} {box_text(moved[0][1])}")
+
+    changes = {}
+    layers = sorted(set(abstract.obstructions) | set(reference.obstructions))
+    for layer in layers:
+        boxes = collections.Counter(abstract.obstructions.get(layer, []))
+        held = collections.Counter(reference.obstructions.get(layer, []))
+        added, removed = boxes - held, held - boxes
+        if not added and not removed:
+            continue
+        if layer in OPEN_LAYERS:
+            changes[layer] = (sum(added.values()), sum(removed.values()))
+            continue
+        first = min(added or removed)
+        problems.append(f"{name}: {sum(added.values())} obstructions on {layer} only here and {sum(removed.values())} "
+                        f"only in the held abstract, such as {box_text(first)}")
+    held_layers = [layer for layer in layers if layer not in OPEN_LAYERS]
+    followed = ", ".join(f"{layer} +{added} -{removed}" for layer, (added, removed) in changes.items()) or "none changed"
+    summary = (f"abstract held to {reference_path} in size, {len(reference.pins)} pins and the obstructions on "
+               f"{len(held_layers)} layers ({' '.join(held_layers)}); M1 to M4 obstructions {followed}")
+    return problems, summary
+
+
+# Pin connections {(instance, pin): net} of the given instances from a DEF's NETS. Backslashes of
+# escaped names are dropped, as in the change list.
+def read_connections(path, instances):
+    connections = {}
+    net = None
+    in_nets = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if line.startswith("END NETS"):
+                return connections
+            text = line.strip()
+            if text.startswith("- "):
+                net = text.split()[1].replace("\\", "")
+                text = text.split(" + ")[0]
+            elif text.startswith(("+", "NEW", ";")):
+                continue
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+                instance = instance.replace("\\", "")
+                if instance in instances:
+                    connections[instance, pin] = net
+    raise ViewError(f"{path}: no NETS section")
+
+
+CHANGE_COLUMNS = ["island", "instance", "cell", "pin", "leaves", "joins", "function"]
+
+
+# Used marks of the spare view against the change list, and the change list against both DEFs: every
+# listed pin leaves its old net in the release's DEF and is on its new net in the change's, and no
+# other spare pin changes its net.
+def check_used(rows, changes_path, start_definition, definition):
+    with open(changes_path, newline="") as table:
+        reader = csv.DictReader(line for line in table if not line.startswith("#"))
+        if reader.fieldnames != CHANGE_COLUMNS:
+            raise ViewError(f"{changes_path}: columns {reader.fieldnames}, not {','.join(CHANGE_COLUMNS)}")
+        changes = list(reader)
+    if not changes:
+        raise ViewError(f"{changes_path}: no pin changes")
+    problems = []
+    listed = {}
+    for row in changes:
+        if None in row or None in row.values():
+            raise ViewError(f"{changes_path}: a row without six fields: {row}")
+        row = {key: value.replace("\\", "") for key, value in row.items()}
+        listed[row["instance"], row["pin"]] = (row["leaves"], row["joins"])
+    used = {instance for instance, pin in listed if instance.startswith("spare_")}
+    instances = set(rows) | {instance for instance, pin in listed}
+
+    before = read_connections(start_definition, instances)
+    after = read_connections(definition, instances)
+    for (instance, pin), (old_net, new_net) in sorted(listed.items()):
+        if before.get((instance, pin), "") != old_net:
+            problems.append(f"change list: {instance} {pin} on '{before.get((instance, pin), '')}' in {start_definition}, listed '{old_net}'")
+        if after.get((instance, pin), "") != new_net:
+            problems.append(f"change list: {instance} {pin} on '{after.get((instance, pin), '')}' in {definition}, listed '{new_net}'")
+    rewired = sorted(key for key in set(before) | set(after)
+                     if key[0].startswith("spare_") and before.get(key) != after.get(key) and key not in listed)
+    for instance, pin in rewired[:5]:
+        problems.append(f"change list: {instance} {pin} moves from '{before.get((instance, pin), '')}' to "
+                        f"'{after.get((instance, pin), '')}' and is not listed")
+    if len(rewired) > 5:
+        problems.append(f"change list: {len(rewired)} spare pins change their net unlisted")
+
+    marked = {name for name, row in rows.items() if row["used"] == "yes"}
+    wrong = sorted(name for name, row in rows.items() if row["used"] not in ("yes", "no"))
+    if wrong:
+        problems.append(f"spares CSV: used is neither yes nor no for {len(wrong)} rows, such as {wrong[0]}")
+    for name in sorted(marked - used):
+        problems.append(f"spares CSV: {name} marked used, not in the change list")
+    for name in sorted(used - marked):
+        problems.append(f"spares CSV: {name} in the change list, not marked used")
+    return problems, used
+
+
+def check(views, definition, insertion_list, changes=None, start_definition=None, held_abstract=None):
     for name in ["srch.v", "srch.lef", "srch_pins.csv", "srch_spares.csv"] + [f"srch_{corner}.lib" for corner in CORNERS]:
         if not (views / name).is_file():
             raise ViewError(f"{views / name} is missing")
@@ -296,7 +447,8 @@ def check(views, definition, insertion_list):
     die, reserved, spares = read_def(definition)
 
     # Abstract
-    size, lef_pins, obstructions = read_lef(views / "srch.lef")
+    abstract = read_lef(views / "srch.lef")
+    size, lef_pins, obstructions = abstract.size, abstract.pins, abstract.obstructions
     if abs(size[0] - die[0]) > 0.001 or abs(size[1] - die[1]) > 0.001:
         problems.append(f"LEF SIZE {size[0]} BY {size[1]}, die {die[0]} BY {die[1]}")
     for bit, direction in port_bits.items():
@@ -328,7 +480,17 @@ def check(views, definition, insertion_list):
     if any(row["edge"] not in EDGES for row in rows):
         problems.append("pins CSV: an edge that is not north, south, west or east")
 
-    problems.extend(check_spares(views / "srch_spares.csv", spares, insertion_list))
+    spare_problems, spare_rows = check_spares(views / "srch_spares.csv", spares, insertion_list, changes is not None)
+    problems.extend(spare_problems)
+    used = None
+    if changes is not None:
+        used_problems, used = check_used(spare_rows, changes, start_definition, definition)
+        problems.extend(used_problems)
+
+    held_summary = None
+    if held_abstract is not None:
+        held_problems, held_summary = compare_abstracts(abstract, read_lef(held_abstract), held_abstract)
+        problems.extend(held_problems)
 
     # Timing models: ports, stream arcs, and the figures that tell the corners apart
     figures = {}
@@ -374,15 +536,28 @@ def check(views, definition, insertion_list):
                f"{len(reserved)} reserved M7 groups open, {CORNER_PORT} clock-to-output "
                f"{figures['slow', late]:.0f} ps slow and {figures['fast', late]:.0f} ps fast, "
                f"{len(spares)} spare cells")
+    if used is not None:
+        summary += f", {len(used)} used"
+    if held_summary is not None:
+        summary += f"; {held_summary}"
     return problems, summary
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("views check: FAIL: usage: views_check.py VIEWS_DIR FINAL_DEF SPARE_INSERTION_LIST")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", type=Path, help="folder of the hand-off views")
+    parser.add_argument("definition", type=Path, help="final DEF")
+    parser.add_argument("insertion_list", type=Path, help="the spare insertion step's list")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only change, for the used spares")
+    parser.add_argument("--start-def", type=Path, help="final DEF of the release that the change is made on")
+    parser.add_argument("--held-abstract", type=Path, help="abstract of that release, which this one is held to")
+    args = parser.parse_args()
+    if (args.changes is None) != (args.start_def is None):
+        print("views check: FAIL: --changes and --start-def go together")
         return 2
     try:
-        problems, summary = check(Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3]))
+        problems, summary = check(args.views, args.definition, args.insertion_list, args.changes, args.start_def,
+                                  args.held_abstract)
     except (ViewError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"views check: FAIL: {error}")
         return 1
@@ -390,7 +565,7 @@ def main():
         print(f"  {problem}")
     if problems:
         count = f"{len(problems)} problem" + ("s" if len(problems) > 1 else "")
-        print(f"views check: FAIL: {count} in {sys.argv[1]}")
+        print(f"views check: FAIL: {count} in {args.views}")
         return 1
     print(f"views check: PASS: {summary}")
     return 0

@@ -157,6 +157,20 @@ which the stitching placed with its chain's other ``clk_smem`` flops ahead of
 the lockup latch. Which islands a fix uses, and whether its timing closes with
 the spares as they are, is decided with that fix.
 
+The views of such a change are the same set, written by ``make eco3-views``
+from the change's final database into ``build/eco3/views/``. The abstract
+keeps release 2.1's size, pins and obstructions on M5 to M9, and ``make
+eco3-views-check`` holds them equal. Its obstructions on M1 to M4 follow the
+new wires, because the abstract is the block's own shapes grown by four
+pitches, so a new M3 wire through a gap or a removed tie wire changes them. A
+top that takes blockages on M1 to M4 from the abstract must take the new one.
+The spare view gains a ``used`` column, which is ``yes`` for every spare that
+the change list wires in. ``make eco3-masks`` compares release 2.1's GDS with
+the change's layer by layer and writes the masks that change into
+``srch_masks.csv``. It fails when any layer other than M1 to M4 and V1 to V3
+differs, so a change that keeps to those layers leaves every base mask and
+the masks from V4 up as they are.
+
 Hand-off files
 --------------
 
@@ -185,7 +199,11 @@ file                  contents                                                  
                       and y in um (flow/views.tcl)
 ``srch_rules.rpt``    rule-compliance report of the final database                  ``make rules-report``
 ``srch_spares.csv``   spare cells: instance, cell, placed origin x and y in um,      ``make views``
-                      orientation, island and clock (flow/spare_view.py)
+                      orientation, island and clock (flow/spare_view.py), and for
+                      a metal-only change whether it is used
+``srch_masks.csv``    for a metal-only change only: every GDS layer and datatype    ``make eco3-masks``
+                      compared with the release before, with the masks that
+                      change on its last line (checks/mask_diff.py)
 ====================  ============================================================  =====================
 
 ``make views`` copies the files that other targets write. Both

@@ -131,8 +131,10 @@ pictures: $(FINAL_DIR)/srch.odb
 # database as the layout stage left it.
 VIEWS_DIR = $(BUILD_DIR)/views
 SPARE_LIST ?= $(BUILD_DIR)/spares/insertion.csv
+# SPARE_CHANGES names the change list of a metal-only change, whose used spares the spare view marks
+SPARE_CHANGES ?=
 VIEW_CORNERS = slow fast
-VIEWS_INPUTS = $(FINAL_DIR)/srch.odb $(FINAL_DIR)/srch.spef $(FINAL_DIR)/srch.def $(SPARE_LIST) flow/views.tcl \
+VIEWS_INPUTS = $(FINAL_DIR)/srch.odb $(FINAL_DIR)/srch.spef $(FINAL_DIR)/srch.def $(SPARE_LIST) $(SPARE_CHANGES) flow/views.tcl \
   flow/spare_view.py checks/rules_report.tcl constraints/func.sdc $(SETTINGS)
 VIEWS = $(addprefix $(VIEWS_DIR)/srch,.lef _pins.csv $(VIEW_CORNERS:%=_%.lib) .gds .v .spef _func.sdc _shift.sdc \
   _rules.rpt _spares.csv)
@@ -176,7 +178,7 @@ $(VIEWS_DIR)/srch_rules.rpt: $(BUILD_DIR)/views.sha
 # Spare cells of the final DEF with their islands and clocks from the insertion list
 $(VIEWS_DIR)/srch_spares.csv: $(BUILD_DIR)/views.sha
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON_EXE) flow/spare_view.py $(FINAL_DIR)/srch.def $(SPARE_LIST) $@
+	$(PYTHON_EXE) flow/spare_view.py $(FINAL_DIR)/srch.def $(SPARE_LIST) $@ $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
 
 views: $(VIEWS)
 	@echo "views: $(words $(VIEWS)) files in $(VIEWS_DIR)"
