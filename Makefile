@@ -9,7 +9,8 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
-.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow test-equiv test-early
+.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow test-equiv test-early \
+  test-eco3-ci
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,7 +103,7 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early
+TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early eco3-ci
 
 test-model:
 	python3 tests/model/check_model.py
@@ -119,6 +120,7 @@ test-equiv: equiv
 test-early: early
 test-probe: probe
 test-gating: gating-check
+test-eco3-ci: eco3-ci
 
 test:
 	@passed=0; failed=0; \
@@ -269,25 +271,30 @@ unit-step3:
 # Clock gating check and the register activity analysis
 -include checks/gating/gating.mk
 
-# ECO 3 (release 2.2): the metal-only change on release 2.1's database
--include eco/eco3_layout.mk
+# ECO 3 (release 2.2) on the routed release 2.1 database
+include eco/eco3.mk
 
 # Hand-off of ECO 3: views of the ECO database, the masks that change, the picture
 -include eco/eco3_views.mk
 
-
 # Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks with the spare rows'
-# damaged copies, the hand-off views
-# and their check, our simulations, the clock gating check with its fault runs, then the sign-off
-# command.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. RELEASE=1 (or make release)
-# applies the release bars, under which nothing may be open, and reports into a folder of its own.
-.PHONY: signoff release
+# damaged copies, the hand-off views and their check, our simulations, the clock gating check with
+# its fault runs, then the sign-off command; then the same for ECO 3 (release 2.2) on the routed
+# release 2.1 database. Both configurations run even when the first fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. RELEASE=1 (or make release)
+# applies the release bars, under which nothing may be open, and reports into folders of their own.
+.PHONY: signoff signoff-srch release
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
-signoff: layout own-checks targets-spares-faults views views-check bench unit xcheck sim-h24 probe sweep-full gating-check gating-faults
+signoff-srch: layout own-checks targets-spares-faults views views-check bench unit xcheck sim-h24 probe sweep-full gating-check gating-faults
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-srch || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco3-signoff || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "SIGN-OFF: $$failed of 2 configurations failed"; exit 1; fi
 
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
