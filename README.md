@@ -173,7 +173,7 @@ gating check in 106 s.
 
 | command | does |
 |---|---|
-| `make test` | what CI runs: model self-checks, the twelve bench runs, unit benches, four-state reset check, 24-hypothesis runs and the abort probe on the team's simulator, sign-off of the lock, design, bench, coverage and mutants, the flow through global placement with its checks, the gating check on the synthesized netlist, equivalence of the placed netlist, early sign-off of the constraints |
+| `make test` | what CI runs: model self-checks, the twelve bench runs, unit benches, four-state reset check, 24-hypothesis runs and the abort probe on the team's simulator, sign-off of the lock, design, bench, coverage and mutants, the flow through global placement with its checks, the gating check on the synthesized netlist, equivalence of the placed netlist, early sign-off of the constraints, and the same sign-off function checks for ECO 3 on its patched copy |
 | `make place` | synthesis, floorplan, power grid, scan swap and global placement into build/srch/ |
 | `make layout` | the rest: the spare islands, scan stitching, clock tree, shift-mode hold, routing, filler, GDS and the two ECO rounds |
 | `make own-checks` | rule-compliance report, targets with the spare rows, and scan shift simulation on the final database |
@@ -182,11 +182,13 @@ gating check in 106 s.
 | `make bench`, `make unit`, `make xcheck`, `make sim-h24` | four-state simulations: the twelve testbench runs, the unit benches, the reset check, five runs with 24 hypotheses |
 | `make probe`, `make sweep-full` | the probe of releases 1.0 and 1.1's abort defect, and the full abort sweep at five clock phases with the inside monitor, both on this RTL |
 | `make gating-check`, `make gating-faults`, `make gating-activity` | the clock gating check on the workload run at gate level, its four fault runs, and the register activity counts of a netlist (checks/gating/README.rst) |
+| `make eco3-src`, `make eco3-synth`, `make eco3-diff` | ECO 3: the copy with eco/eco3.patch applied in build/eco3/src/, its synthesis, and the registers whose next state differs from release 2.1's synthesized netlist (build/eco3/diff/differences.txt) |
+| `make eco3-layout`, `make eco3-checks`, `make eco3-sims`, `make eco3-gate` | ECO 3: the metal-only stage on release 2.1's final database, the copy's own checks, views and views check on it, the copy's bench runs, unit benches and reset check, and the runs that the patch adds on the ECO's routed netlist at gate level |
 | `make pictures` | the unit picture and the routed picture of the final database into doc/images/ |
 | `python3 checks/power_table.py` | power by class, unit, clock domain, SRAM and register bank from a sign-off power report (runs/power_analysis.rst) |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds (the cases are locked for release 2.0) |
-| `make signoff` | the layout rebuilt to GDS, our own checks with the spare rows' damaged copies, the hand-off views and their check, our simulations with the full sweep, the gating check and its faults, then the whole sign-off run (this machine's `signoff` command); `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
-| `make release` | the same under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); the report is in build/signoff/srch-release/ |
+| `make signoff` | the layout rebuilt to GDS, our own checks with the spare rows' damaged copies, the hand-off views and their check, our simulations with the full sweep, the gating check and its faults, then the whole sign-off run (this machine's `signoff` command); then the same for ECO 3 (`make eco3-signoff`, configuration srch_eco3), also when the first fails; `SIGNOFF_FLAGS=--record` writes the runs' figures to runs/signoff.csv |
+| `make release` | the same under the sign-off command's release bars, where nothing may be open (`make signoff RELEASE=1`); the reports are in build/signoff/srch-release/ and build/signoff/srch_eco3-release/ |
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, the OpenROAD flow scripts' ASAP7 platform, OpenROAD and
