@@ -13,13 +13,15 @@ ECO3_SIGNOFF_OUT = build/signoff/srch_eco3$(if $(RELEASE),-release)
 
 # Patched copy
 # The copy is rebuilt beside the old one and swapped in, so a failed patch leaves nothing half done.
-# Its design.json then names its files from the project's root, where sign-off runs.
+# Its design.json then names its files from the project's root, where sign-off runs. The copy's own
+# build folder, with the reports of its checks and simulations, moves over to the new copy.
 eco3-src:
 	@rm -rf $(ECO3_SRC).new && mkdir -p $(ECO3_SRC).new
 	@tar -cf - --exclude=./build --exclude=./.git . | tar -C $(ECO3_SRC).new -xf -
 	patch -p1 -s --batch --forward -d $(ECO3_SRC).new < eco/eco3.patch
 	cp $(ECO3_SRC).new/design.json $(ECO3_DIR)/design.patched.json
 	python3 eco/root_paths.py $(ECO3_SRC).new/design.json $(ECO3_SRC_ROOTED)
+	@if [ -d $(ECO3_SRC)/build ]; then mv $(ECO3_SRC)/build $(ECO3_SRC).new/build; fi
 	@rm -rf $(ECO3_SRC) && mv $(ECO3_SRC).new $(ECO3_SRC)
 
 # Synthesis of the copy, with its own copy of the synthesis script and settings
@@ -103,7 +105,8 @@ eco3-sims: eco3-bench eco3-unit eco3-xcheck
 # the copy, into the folder that own-checks also writes, so the two must not run side by side.
 ECO3_GATE_DIR = $(SIM_DIR)/eco3/bench_gate
 ECO3_NEW_RUNS = $(shell python3 -c "import json; released = json.load(open('design.json'))['bench']['plusargs']; \
-  print(' '.join(run.replace(' ', '@') for run in json.load(open('$(ECO3_SRC)/design.json'))['bench']['plusargs'] if run.split()[0] not in released))" 2>/dev/null)
+  print(' '.join(run.replace(' ', '@') for run in json.load(open('$(ECO3_SRC)/design.json'))['bench']['plusargs'] \
+  if run.rsplit(' +cases=', 1)[0] not in released))" 2>/dev/null)
 
 eco3-gate: eco3-layout eco3-src
 	@mkdir -p $(ECO3_GATE_DIR)
