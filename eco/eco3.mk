@@ -55,6 +55,7 @@ ECO3_LAYOUT_MK ?= eco/eco3_layout.mk
 $(ECO3_FINAL)/srch.odb: $(BUILD_DIR)/reports/eco_shift_figures.rpt
 
 eco3-layout: $(ECO3_FINAL)/srch.odb
+	@test -f $< || { echo "FAIL eco3 layout: nothing made $<, is $(ECO3_LAYOUT_MK) there?"; exit 1; }
 
 # Own checks, hand-off views and their check, run by the copy's own Makefile on the ECO's folder.
 # The final files are taken as they are, so the copy's make never rebuilds the layout. The spare rows
