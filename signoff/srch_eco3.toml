@@ -58,14 +58,19 @@ committed = "signoff/pins/srch_pins.csv"
 built = "build/eco3/views/srch_pins.csv"
 
 # Faults that a correct fix must not share: the fix taken out (release 2.1's logic under the patched
-# testbench), and a window that closes when step 2's pass ends rather than when its reading ends
+# testbench), a window that closes when step 2's pass ends rather than when its reading ends, and a
+# window that a bad command opens. The tables run plays the table window cases after its own.
 [[fault]]
 patch = "eco/faults/eco3_fix_removed.patch"
-fails = "bench:run/test=table_window,cases=cases"
+fails = "bench:run/test=tables,cases=cases"
 
 [[fault]]
 patch = "eco/faults/eco3_pass_end.patch"
-fails = "bench:run/test=table_window,cases=cases"
+fails = "bench:run/test=tables,cases=cases"
+
+[[fault]]
+patch = "eco/faults/eco3_bad_command_window.patch"
+fails = "bench:run/test=tables,cases=cases"
 
 # Modes
 [[mode]]
