@@ -65,13 +65,15 @@ ECO3_COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO3_SRC) BUILD_DIR=$(ECO3_DI
   SPARE_LIST=$(ECO3_SPARE_LIST) TARGETS_SPARES_LIST=$(ECO3_SPARE_LIST) \
   $(foreach file,odb def v spef gds,-o $(ECO3_FINAL)/srch.$(file))
 
+# The spare rows read the change list for the used spares, and see their rows fail on damaged copies
+ECO3_USED = TARGETS_SPARES_USED=$(CURDIR)/eco/eco3_changes.csv
+
 eco3-own-checks: eco3-layout eco3-src
-	$(ECO3_COPY_MAKE) own-checks
+	$(ECO3_COPY_MAKE) $(ECO3_USED) own-checks
+	$(ECO3_COPY_MAKE) $(ECO3_USED) targets-spares-faults
 
-eco3-views: eco3-layout eco3-src
-	$(ECO3_COPY_MAKE) views views-check
-
-eco3-checks: eco3-own-checks eco3-views
+# Views, their check and the mask comparison come from eco/eco3_views.mk
+eco3-checks: eco3-own-checks eco3-views-check eco3-masks
 
 # Simulations of the copy. The bench runs from the project's root with the copy's design.json, as
 # sign-off runs it; unit benches and the four-state check run in the copy.
@@ -101,17 +103,14 @@ eco3-xcheck: eco3-src
 
 eco3-sims: eco3-bench eco3-unit eco3-xcheck
 
-# The runs that the patch adds to the bench, on the ECO's routed netlist at gate level with the kit's
+# The tables run and the three table window cases that it plays, each alone, on the ECO's routed netlist at gate level with the kit's
 # cell models. The netlist is written from the ECO database by the scan shift check's netlist step in
 # the copy, into the folder that own-checks also writes, so the two must not run side by side.
 ECO3_GATE_DIR = $(SIM_DIR)/eco3/bench_gate
-ECO3_NEW_RUNS = $(shell python3 -c "import json; released = json.load(open('design.json'))['bench']['plusargs']; \
-  print(' '.join(run.replace(' ', '@') for run in json.load(open('$(ECO3_SRC)/design.json'))['bench']['plusargs'] \
-  if run.rsplit(' +cases=', 1)[0] not in released))" 2>/dev/null)
+ECO3_NEW_RUNS = $(foreach run,tables table_window table_window_errors table_window_stall,+test=$(run)@+cases=$(ECO3_SRC_ROOTED)/tests/cases)
 
 eco3-gate: eco3-layout eco3-src
 	@mkdir -p $(ECO3_GATE_DIR)
-	@test -n "$(ECO3_NEW_RUNS)" || { echo "FAIL eco3 gate: the patched design.json adds no bench run"; exit 1; }
 	cd $(ECO3_SRC) && BUILD_DIR=$(ECO3_DIR) $(PNR) checks/scan_shift/prepare.tcl > $(ECO3_GATE_DIR)/netlist.log 2>&1 || { tail -20 $(ECO3_GATE_DIR)/netlist.log; exit 1; }
 	@netlist=$$(sed -n 's/^scan shift: netlist of .* written to \(.*netlist_rvt\.v\)$$/\1/p' $(ECO3_GATE_DIR)/netlist.log); \
 	if [ -z "$$netlist" ] || [ ! -f "$$netlist" ]; then echo "FAIL: no netlist in $(ECO3_GATE_DIR)/netlist.log"; exit 1; fi; \
@@ -131,6 +130,8 @@ eco3-gate-run:
 # checks, also under make -j.
 eco3-signoff: eco3-synth eco3-checks eco3-sims
 	$(MAKE) --no-print-directory eco3-gate
+	$(MAKE) --no-print-directory eco3-gating-check
+	$(MAKE) --no-print-directory eco3-gating-faults
 	signoff run $(ECO3_SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_OUT)
 
 # CI: the ECO configuration's function checks on the patched copy
