@@ -37,7 +37,7 @@ define gating_sim
 	@python3 checks/gating/monitor.py $(2) $(GATING_NETLIST) $(1) $(GATING_RESETS) || { echo "GATING FAIL: no monitor for $(GATING_NETLIST)"; exit 1; }
 	@test -f $(GATING_SOURCE)/design.json || { echo "GATING FAIL: no design.json in $(GATING_SOURCE)"; exit 1; }
 	@{ cat checks/gating/cells.f; ls macros/*.v; echo tests/xcheck/icg_model.sv; \
-	  cd $(GATING_SOURCE) && python3 -c "import json, os; print('\n'.join(os.path.abspath(name) for name in json.load(open('design.json'))['bench']['files']))"; } > $(1)/files.f
+	  cd $(GATING_SOURCE) && python3 -c "import json, os; print('\n'.join(os.path.abspath(name if os.path.exists(name) else os.path.join('$(CURDIR)', name)) for name in json.load(open('design.json'))['bench']['files']))"; } > $(1)/files.f
 	@start=$$(date +%s); \
 	timeout $(GATING_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) $(if $(filter random,$(GATING_START)),$(GATE_SIM_RANDOM_STATE)) -f $(1)/files.f $(1)/netlist_rvt.v $(1)/monitor.sv \
 	  --top srch_tb --top $(3) --seed 1 +$(2)_counts=$(1)/counts.tsv +test=$(GATING_TEST) \
