@@ -5,8 +5,9 @@ The searcher is controlled over a command stream and reports over a result
 stream, both 32-bit valid/ready streams on ``clk_srch``. Samples arrive from
 the sample memory over a 64-bit AXI4-Stream on ``clk_smem``. This page gives
 everything that can be seen at the ports, so that a testbench can be written
-from it alone. It describes release 1.2 and marks each place where releases
-1.0 and 1.1 differ (see Releases).
+from it alone. It describes release 2.2 and marks each place where earlier
+releases differ (see Releases). Releases 2.0 and 2.1 behave at the ports
+exactly as release 1.2.
 
 Ports
 -----
@@ -337,12 +338,14 @@ Ordering and contention
 * Packets are taken in order. While a job runs, a job packet, a register
   write or a bad packet waits, with ``cmd_ready`` low, until the job's last
   result word has been taken. A group table write is taken during a job, and
-  so are the packets behind it until one of the kinds that wait.
+  so are the packets behind it until one of the kinds that wait, or until a
+  table write that waits for the job's step 2 (release 2.2, see Table writes
+  during a job).
 * A group table write and a step-2 decoder read can meet in one cycle. The
-  read goes first and the write waits one cycle, with ``cmd_ready`` low. A
-  write to the bank that the running step 2 decodes takes effect at that
-  cycle, so the decoder sees the old or the new entry depending on timing;
-  write the other bank.
+  read goes first and the write waits one cycle, with ``cmd_ready`` low.
+  Up to release 2.1 a write to the bank that the running step 2 decodes also
+  takes effect at that cycle, so the decoder sees the old or the new entry
+  depending on timing. Release 2.2 holds such a write back.
 * A result packet must be taken before the next step starts. While
   ``res_ready`` is low the job waits, the FIFO fills, and ``smem_tready``
   falls.
@@ -355,6 +358,79 @@ Ordering and contention
   samples) per cycle, whenever samples are waiting. ``smem_tvalid`` may stay
   low for any number of cycles, and the FIFO may run empty at any point of a
   pass. Such gaps change only the time that a step takes, never its result.
+
+Table writes during a job
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.2 the group packet of a job does not depend on when table
+writes arrive. Step 2 decodes the table as it stood when the job word was
+taken, with every table write ahead of the job word on the command stream
+applied and none behind it. To keep this, a table write to the job's bank
+waits until the job's step 2 can no longer read the table.
+
+The window of a job opens with the transfer of its job word, if the job asks
+for step 2 (bit 1 of steps). A table write behind that word whose address bit
+6 equals the job word's bank (bit 18) waits. The window closes with the first
+of these events at the ports:
+
+===================================================  ==================================================
+the job                                              event that closes the window
+===================================================  ==================================================
+sends its group packet                               the transfer of the group packet's last word
+ends with an error before its group packet           the transfer of the error packet (errors 2, 4, 5)
+ends with error 4 right behind its group packet      the transfer of the error packet
+(``rst_smem_n`` while the group packet goes out,
+with step 3 still to run)
+is dropped by ``rst_srch_n``                         the fall of ``rst_srch_n``, which drops the write
+===================================================  ==================================================
+
+Error 3 comes only after the group packet, so its window has closed by then.
+A job without step 2 opens no window, and neither does a bad command (error
+1), whatever the bank and steps of the job before it.
+
+Let the transfer that closes the window happen at clock edge n. The waiting
+write then reaches the table at edge n + 2. ``cmd_ready`` is high again from
+edge n + 2, so a word that the host holds on the port is taken at edge n + 3.
+Where the packet right behind the write is a job, a register write or a bad
+packet, it still waits for the job's last result word, and the port takes its
+next word three edges after that word's transfer too. For example, a job of
+steps 1 and 2 on bank 0 is followed by a write to bank 0 group 40, a write to
+bank 1 group 6 and a register write. The first write waits from the job's
+step 1, the port takes the second write and the register write's first word
+and then holds ``cmd_ready`` low. When the group packet's last word is taken
+at edge n, the first write reaches the table at edge n + 2, the second at edge
+n + 3, and the register write's second word is taken at edge n + 3.
+
+While a write waits, the searcher goes on taking the words behind it until its
+two-word input buffer is full. That is four words when another table write
+follows (that write's three and one more), else two (the first word of the
+packet that follows and one more). ``cmd_ready`` then stays low, and every
+packet behind the write waits too.
+
+A write to the other bank, and any write during a job without step 2 or behind
+a bad command, is taken as in release 2.1, with its one-cycle wait at a
+decoder read.
+
+The order of two events is free in two places:
+
+* A ``rst_srch_n`` that falls in the cycle after the closing transfer (between
+  edges n and n + 1) may or may not leave the waiting write in the table. One
+  that falls earlier drops it, and one that falls later leaves it written.
+* A ``rst_smem_n`` near the last word of a group packet, with step 3 still to
+  run, counts as for error 5 in Reset near an error. A fall earlier than 3.4
+  cycles before the transfer of the group packet's last word ends the job with
+  error 4 in step 2 right behind the group packet, and the write waits for the
+  error packet. A fall later than 1.0 cycle before it leaves the window to
+  close with the group packet, and step 3 then ends with error 4. Between the
+  two either can happen.
+
+A waiting table write moves only as the job moves, like a waiting job packet
+or register write. Step 2 starts only once the peaks packet has been taken,
+and the write only once the group packet or the error packet has been taken.
+So the host must go on taking result words while a table write waits. A host
+that stops reading results until its command stream moves again stops both
+streams for good. The simplest way to avoid the wait is to load the bank that
+the running job does not use.
 
 Resets
 ------
@@ -447,3 +523,12 @@ cycle after it. Releases 1.0 and 1.1 then start a drop that the reset sample
 memory never serves, and the job waits, with ``cmd_ready`` low, until the next
 reset. Every input sequence that puts no ``rst_smem_n`` between an error and
 the last word of its packet gives exactly the packets of release 1.1.
+
+Releases 2.0 and 2.1 change nothing that can be seen at the ports.
+
+Release 2.2 makes a group table write to the bank of a running job's step 2
+wait, as Table writes during a job describes, and changes nothing else that
+can be seen at the ports. Every input sequence in which no such write stands
+behind the job word of a job with step 2 before that job's group packet or
+error packet has been taken gives exactly the packets and the ``cmd_ready``
+timing of release 2.1.

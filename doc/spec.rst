@@ -585,6 +585,38 @@ Its RTL is release 2.0's without change, and so are its function, ports,
 registers, cycle counts, outline, floorplan, macro places and pin order. It
 is a new layout, and the database from which later metal-only fixes start.
 
+Release 2.2 fixes the outcome of a group table write that meets a job. Up to
+release 2.1 a write to the bank that the running step 2 decodes takes effect
+whenever it is taken, so the group packet depends on the timing of the
+software's table loads. From release 2.2 step 2 decodes the table as it stood
+when the job word was taken (interface, section Table writes during a job).
+The sequencer gives a window from its own registers::
+
+   table_window = (job_busy & step_select[1]) | (pass_expected & steps_left[1])
+
+Before step 2 starts the window is open while the job still expects passes
+and has step 2 to run. Once step 2 is selected it stays open until the
+sequencer leaves step 2, after the group packet or the error packet has been
+taken. A bad command selects no step and expects no pass, so it opens no
+window, whatever an earlier job left in ``steps_left`` and ``job_bank``. The
+top level holds a waiting write whose bank matches the job's::
+
+   table_hold = table_window & (table_address[6] == job_bank)
+
+and the decoder then reports the table as busy to the parser and leaves the
+write out of the memory's access enable, which also drives the memory's clock
+gate. The write stays in the parser's write register, which already holds a
+write through a decoder read, and every packet behind it waits.
+
+The change is made as ECO 3 on the release 2.1 database, in the metal and via
+layers alone. The RTL above is a patch (eco/eco3.patch) that make applies to a
+copy, and the layout is release 2.1's with twelve spares of island 38 wired in
+by a hand-written change list (eco/eco3_changes.csv). They compute the hold
+from the flip-flops' inverted outputs and replace the outputs of three cells
+of release 2.1: the group table's enable, the parser's table-ready term and
+the next state of ``table_write``. runs/eco3.rst gives the list and the
+layout run.
+
 Verification
 ------------
 
