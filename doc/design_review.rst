@@ -514,3 +514,87 @@ release 2.1 database. None is made in this release, because a change without
 a functional reason would only be a demonstration. The next metal-only fix
 starts from the release 2.1 database and uses the spares under a ``[frozen]``
 table that keeps the base layers.
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (ECO 3, group table writes that meet a job, made in
+metal alone on the release 2.1 database) was given with the requirements, the
+architecture and the repository at release 2.1 to one reviewer who had no part
+in it. The reviewer worked by reading and small calculations, and ran nothing.
+With no routed database in the checkout, which nets exist and the timing of the
+new wires were not looked at. Each finding changed the plan as the fix column
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - T1
+     - serious
+     - A job of steps 1 and 2 on bank 0 is taken, and the software then
+       loads bank 0. The first write waits, the parser stops on the second
+       write and ``cmd_ready`` falls. After step 1 the peaks packet waits for
+       ``res_ready``, which a software thread blocked on the command stream
+       never raises, so step 2 never starts, the write is never released,
+       and both streams stop. Release 2.1 takes the same writes within a
+       cycle each.
+     - The interface says that a waiting table write moves only as the job
+       moves, like a waiting job packet or register write, so the host must
+       go on taking result words. The integration and release notes give
+       the software rule.
+     - Bench case ``table_window_stall``, played by the ``tables`` run:
+       ``res_ready`` held low from before the peaks packet until 4,000 cycles
+       after it is offered, with a same-bank write waiting; then the job and
+       the write complete in order.
+   * - T2
+     - moderate
+     - The sequencer's bad-command path sets ``job_busy`` but loads neither
+       ``steps_left`` nor ``job_bank``. After a job of steps 1 and 2 on
+       bank 1 ends in error 5, ``steps_left`` = 010 and ``job_bank`` = 1
+       remain, so a window built from those registers would hold a bank-1
+       write behind a later bad command until its error packet is taken.
+     - The window is ``job_busy`` with step 2 selected, or
+       ``pass_expected`` with step 2 still to run. A bad command selects no
+       step and expects no pass, so it opens no window.
+     - Bench case ``table_window_errors``: error 5 on bank 1, a bad command,
+       then bank-1 writes taken at once. The sign-off fault
+       ``eco3_bad_command_window`` (a window from ``job_busy`` and
+       ``steps_left``) fails it.
+   * - T3
+     - moderate
+     - The clock gating check ran only the workload, one job on bank 0 with
+       its table loaded beforehand, so the new hold term is 0 in every cycle.
+       An ECO netlist that adds the hold to the macro's access enable but not
+       to its clock gate's enable passes the bench and the check, while a
+       write waiting from step 1 of a 15-slot, two-antenna job gives the macro
+       about 96,000 idle clock pulses.
+     - The gating check also runs the ``table_window`` case, in which a
+       same-bank write waits through a whole decode, on the ECO's routed
+       netlist. A gating fault run leaves the hold out of the gate's enable.
+     - ``make eco3-gating-check`` (workload and ``table_window``) and ``make
+       eco3-gating-faults`` (``table_gate_no_hold``, seen failing with idle
+       pulses at the group table's gate).
+   * - T4
+     - minor
+     - The plan left the patched copy's coverage and mutants out of CI to
+       save time, though the main sign-off step takes 351 s of CI's 11 min
+       17 s and a second one of that size gives about 17 minutes.
+     - CI runs lock, design and bench with coverage and mutants on
+       ``srch_eco3`` as on the main configuration.
+     - CI time on record in runs/eco3.rst.
+   * - T5
+     - minor
+     - The abstract is the block's own shapes grown by four pitches, so a
+       new M3 wire through a gap wider than about 0.29 um, or a removed tie
+       wire, changes the M3 obstructions, and an abstract held equal to
+       release 2.1's fails a correct change.
+     - The abstract is held to release 2.1's in size, pins and obstructions
+       off M1 to M4. The integration notes say that the M1 to M4
+       obstructions follow the new wires.
+     - ``make eco3-views-check`` on the ECO views.

@@ -115,6 +115,37 @@ release 2.0, and the block draws 21.41 mW on the sign-off workload run. Its
 static drop at sign-off was 1.41% on VDD and 1.69% on VSS, as in release 2.0.
 Further figures are in runs/release_2_1.rst.
 
+Release 2.2
+-----------
+
+Release 2.2 is ECO 3, the first change made on the release 2.1 database in
+the metal and via layers alone. A group table write to the bank that the
+running job's step 2 decodes now waits until that step can no longer read
+the table (interface, section Table writes during a job). Twelve spares of
+island 38, next to the command parser and the sequencer, are wired in, and
+26 nets are routed anew on M2 to M4. No cell, place, pin, fill or supply
+shape changes, and neither does any wire or via from V4 up.
+
+What a top built around release 2.1 keeps: every base mask, the masks from
+V4 to M9, the outline, the pins and their positions, the supply straps, the
+clocks and the port budgets. What it must take anew:
+
+* the masks M2, V1, V2, M3, V3 and M4 (``srch_masks.csv`` lists them from the
+  layer-by-layer comparison of the two GDS files), and the GDS;
+* the netlist, the parasitics and the timing models from ``make eco3-views``,
+  since the new wires load 14 existing nets;
+* the abstract, whose M1 to M4 obstructions follow the new wires, while its
+  size, pins and the obstructions from M5 up equal release 2.1's;
+* the spare view, whose ``used`` column marks the twelve used spares;
+* the software rule below.
+
+A table write to the running job's bank waits with the job, like a job
+packet or register write, and every packet behind it waits too. Step 2
+starts only after the peaks packet has been taken, and the write is taken
+only after the group packet or the job's error packet. The search DSP must
+therefore go on taking result words while it loads a table, or both streams
+stop. Loading the bank that the running job does not use never waits.
+
 Spares and metal-only changes
 -----------------------------
 
@@ -155,7 +186,8 @@ which stays as it is, so the chain order and length do not change, only the
 patterns. A fix on the FIFO's write side uses an island's ``clk_smem`` flop,
 which the stitching placed with its chain's other ``clk_smem`` flops ahead of
 the lockup latch. Which islands a fix uses, and whether its timing closes with
-the spares as they are, is decided with that fix.
+the spares as they are, is decided with that fix. ECO 3 kept to M2 to M4 with
+island 38 and needed no register (runs/eco3.rst).
 
 The views of such a change are the same set, written by ``make eco3-views``
 from the change's final database into ``build/eco3/views/``. The abstract
