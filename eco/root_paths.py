@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Points a patched copy's design.json at its files from the project's root, so that sign-off can run
-the copy from there, and gives each bench run the copy's case folder. The flow entries keep naming the
-project's own settings and constraints, which the ECO's layout stages use and the patch leaves alone."""
+the copy from there. The bench runs keep their names, which the locked power workload names, because
+the patched testbench reads the copy's cases by default. The flow entries keep naming the project's own
+settings and constraints, which the ECO's layout stages use and the patch leaves alone."""
 
 import json
 import sys
@@ -21,7 +22,6 @@ def main():
     bench["files"] = [rooted(name) for name in bench["files"]]
     bench["inc"] = [rooted(name) for name in bench["inc"]]
     bench["data"] = [rooted(name) for name in bench["data"]]
-    bench["plusargs"] = ["%s +cases=%s/tests/cases" % (run, prefix) for run in bench["plusargs"]]
     design["spec"] = rooted(design["spec"])
     design["model"] = rooted(design["model"])
     with open(path, "w") as handle:

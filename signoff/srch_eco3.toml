@@ -62,15 +62,15 @@ built = "build/eco3/views/srch_pins.csv"
 # window that a bad command opens. The tables run plays the table window cases after its own.
 [[fault]]
 patch = "eco/faults/eco3_fix_removed.patch"
-fails = "bench:run/test=tables,cases=cases"
+fails = "bench:run/test=tables"
 
 [[fault]]
 patch = "eco/faults/eco3_pass_end.patch"
-fails = "bench:run/test=tables,cases=cases"
+fails = "bench:run/test=tables"
 
 [[fault]]
 patch = "eco/faults/eco3_bad_command_window.patch"
-fails = "bench:run/test=tables,cases=cases"
+fails = "bench:run/test=tables"
 
 # Modes
 [[mode]]
