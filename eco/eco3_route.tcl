@@ -54,7 +54,14 @@ set_routing_layers -signal $eco3_bottom_layer-$eco3_top_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Global routing writes the congestion report only where it leaves overflow, and then the stage stops
+# before detailed routing
+file delete $build_dir/reports/eco3_congestion.rpt
 global_route -guide_file $build_dir/eco3_route.guide -congestion_report_file $build_dir/reports/eco3_congestion.rpt
+if {[file exists $build_dir/reports/eco3_congestion.rpt]} {
+  error "eco3: global routing left overflow, see reports/eco3_congestion.rpt"
+}
+puts "eco3: global routing without overflow"
 detailed_route -bottom_routing_layer $eco3_bottom_layer -top_routing_layer $eco3_top_layer \
   -output_drc $build_dir/reports/eco3_route_drc.rpt -verbose 1
 set channel [open $build_dir/reports/eco3_route_drc.rpt]
