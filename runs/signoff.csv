@@ -42,3 +42,18 @@ srch_eco2,setup_slack_ns,0.023393
 srch_eco2,synth_cells,49467
 srch_eco2,timed_endpoints,54084
 srch_eco2,wire_length_um,309526
+srch_eco3,bench_step1_cycles,38400
+srch_eco3,cell_area_um2,9661.09
+srch_eco3,core_area_um2,28846.5
+srch_eco3,die_area_um2,29746
+srch_eco3,excepted_endpoints,204
+srch_eco3,exceptions,12
+srch_eco3,hold_slack_ns,0.014046
+srch_eco3,max_delays_ns,0.93
+srch_eco3,period_ns,0.93
+srch_eco3,power_mw,21.4096
+srch_eco3,setup_slack_ns,0.050371
+srch_eco3,standard_cell_power_mw,10.4688
+srch_eco3,synth_cells,49767
+srch_eco3,timed_endpoints,54522
+srch_eco3,wire_length_um,306752
