@@ -103,13 +103,23 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early eco3-ci
+TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early
 
 test-model:
 	python3 tests/model/check_model.py
 
+# CI's sign-off step: the function checks of both configurations, release 2.1's (srch) and ECO 3's
+# (srch_eco3), side by side, since their mutant runs are most of CI's time and neither fills the
+# machine. Each gets 7 jobs, 14 of this machine's 15 cores; each one's lines are printed when it ends,
+# and the step fails when either does.
+CI_JOBS := 7
+
 test-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff-srch eco3-ci
+
+.PHONY: ci-signoff-srch
+ci-signoff-srch:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 
 test-bench: bench
 test-unit: unit

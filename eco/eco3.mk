@@ -136,4 +136,4 @@ eco3-signoff: eco3-synth eco3-checks eco3-sims
 
 # CI: the ECO configuration's function checks on the patched copy
 eco3-ci: eco3-src
-	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/eco3-ci
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/eco3-ci
