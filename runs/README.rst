@@ -348,3 +348,27 @@ explains the run.
      - 0
      - 28,846
      - release_2_1.rst
+   * - ECO 3 record run, metal-only on release 2.1, 12 spares used
+     - d8f5997
+     - 8
+     - metal ECO, SIGNOFF PASS
+     - 57,883 + 1,717 spares
+     - 50.4
+     - 0.0
+     - 14.0
+     - 0
+     - 0
+     - 28,846
+     - eco3.rst
+   * - release 2.2, clean checkout, release bars, both configurations
+     - 4278fa7
+     - 8
+     - metal ECO, SIGNOFF PASS (srch and srch_eco3)
+     - 57,883 + 1,717 spares
+     - 50.4
+     - 0.0
+     - 14.0
+     - 0
+     - 0
+     - 28,846
+     - release_2_2.rst
