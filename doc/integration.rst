@@ -139,6 +139,20 @@ clocks and the port budgets. What it must take anew:
 * the spare view, whose ``used`` column marks the twelve used spares;
 * the software rule below.
 
+On the views of the release 2.2 run, commit 4278fa7, ``make
+eco3-views-check`` printed::
+
+   views check: PASS: 174 port bits, LEF 327.888 by 90.72 um, 161 reserved M7 groups open,
+   res_valid clock-to-output 432 ps slow and 246 ps fast, 1717 spare cells, 12 used; abstract
+   held to build/srch/views/srch.lef in size, 176 pins and the obstructions on 11 layers
+   (LVTN LVTP M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP); M1 to M4 obstructions M3 +266 -257,
+   M4 +314 -344
+
+and ``make eco3-masks`` found M2, V1, V2, M3, V3 and M4 changed and the other
+39 layers of the GDS equal. The block draws 21.41 mW on the sign-off workload
+run, as release 2.1, and its static drop is 1.41% on VDD and 1.69% on VSS.
+Further figures are in runs/release_2_2.rst.
+
 A table write to the running job's bank waits with the job, like a job
 packet or register write, and every packet behind it waits too. Step 2
 starts only after the peaks packet has been taken, and the write is taken

@@ -437,3 +437,74 @@ Everything listed for release 2.0 holds for release 2.1 as well. In addition:
   flip-flops are dont_touch. A later flow run on this database must keep
   them so.
 * Reach is measured around the macros and their halos only, not over them.
+
+Release 2.2
+-----------
+
+Release 2.2 fixes the outcome of a group table write that meets a job. Up to
+release 2.1 a write to the bank that the running step 2 decodes takes effect
+whenever it is taken, so the group packet depends on when the software loads
+the table. From release 2.2 step 2 decodes the table as it stood when the job
+word was taken, and a write to that bank waits until step 2 can no longer read
+it (interface, section Table writes during a job). Nothing else changes at the
+ports, and an input sequence with no such write gives exactly the packets and
+``cmd_ready`` timing of release 2.1.
+
+It is ECO 3, the first change made on the release 2.1 database in the metal
+and via layers alone. Twelve spares of island 38 are wired in, three cells of
+release 2.1 hand their outputs to the new logic, and 26 nets are routed anew
+on M2 to M4 (runs/eco3.rst). Every cell and its place, the fill, the pins, the
+outline, the clock tree, the power grid and every wire and via from V4 up are
+release 2.1's, which sign-off's frozen check holds against release 2.1's final
+database. Release 2.1's RTL and flow stay on the main line so that make
+rebuilds that database, and release 2.2's RTL, model, testbench and cases are
+the patch eco/eco3.patch, which make applies to a copy in build/eco3/src.
+
+What an integrator takes anew:
+
+* the metal masks M2, V1, V2, M3, V3 and M4, from the layer-by-layer
+  comparison of the two GDS files (``srch_masks.csv``), and the GDS;
+* the netlist, the parasitics and the timing models from ``make eco3-views``;
+* the abstract, whose M1 to M4 obstructions follow the new wires;
+* the spare view, with the used spares marked;
+* the software rule: a table write to the running job's bank waits with the
+  job, so the search DSP must go on taking result words while it loads that
+  bank, or both streams stop. Loading the other bank never waits.
+
+What stays: every base mask and the masks from V4 to M9, the outline, the
+pins and their positions, the supply straps, the clocks and the port budgets.
+
+From the release run of commit 4278fa7, one ``make release`` from a fresh
+clone under the release bars, which gave SIGNOFF PASS for release 2.1's
+configuration and for release 2.2's (runs/release_2_2.rst):
+
+=======================================  =====================  ==============  ==============
+figure                                   target                 release 2.1     release 2.2
+=======================================  =====================  ==============  ==============
+setup slack, SS, functional mode         at least 0             +50.4 ps        +50.4 ps
+hold slack, all corners and modes        at least 0             +14.0 ps        +14.0 ps
+output port slack, SS                    at least 0             +147.4 ps       +148.2 ps
+cells added, removed, moved, resized     0 each                                 0, 0, 0, 0
+nets rerouted                            at most 26                             26
+held layers, pins, clock tree            release 2.1's                          unchanged
+static IR drop, VDD / VSS                within 3% a rail       1.41% / 1.69%   1.41% / 1.69%
+router and DRC violations                none                   0 and 0         0 and 0
+power on the sign-off workload           at most 25.0 mW        21.41 mW        21.41 mW
+standard cells                           at most 13.5 mW        10.47 mW        10.47 mW
+coverage, lines / branches               90%                    98.8% / 96.5%   98.8% / 96.5%
+=======================================  =====================  ==============  ==============
+
+The workload run loads its tables before its job, so the hold is never set
+there, and release 2.2 draws release 2.1's power within a microwatt.
+
+Everything listed for release 2.1 holds for release 2.2 as well. In addition:
+
+* Island 38 has no inverter or NOR2 left. The reach row counts only the 70
+  islands that no change used, and every standard cell still has three of
+  them within 40 um.
+* The testbench checks the window's ends at the ports, but a ``rst_smem_n``
+  near a group packet was swept at one clock phase only, and no run resets
+  the block after a waiting write has reached the table.
+* A table write that waits also stops the command stream behind it, which
+  release 2.1 never did for a table write. Software that loads the bank of
+  the running job must keep taking result words.

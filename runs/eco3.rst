@@ -17,7 +17,7 @@ We synthesized the patched copy (eco/eco3.patch) with the release's script
 and compared it with release 2.1's netlist register by register (``make
 eco3-diff``)::
 
-   register diff: 114 points differ, 0 registers only in the new netlist (eqcheck exit 1)
+   register diff: 114 points differ, 0 registers only in the new netlist
 
 The 114 points are 111 register bits of the command parser whose next state or
 load enable follows the table-ready term (``table_data``, ``head_data``,
@@ -73,11 +73,9 @@ All twelve are in island 38 at (165.6, 34.6) um, 12 to 25 um from the cells
 they join. The island keeps its two flip-flops, an OAI22, an XOR2, three
 NAND2, an AOI22 and both buffers, and has no inverter or NOR2 left. The
 change list applied to release 2.1's routed netlist as text was proved equal
-to the patched RTL by our equivalence script before any layout work; release
-2.1's netlist against the same RTL is not equivalent::
-
-   equiv (release 2.1 netlist with the change list): Verdict: EQUIVALENT (exit 0)
-   equiv (release 2.1 netlist as it is):             Verdict: NOT-EQUIVALENT (exit 1)
+to the patched RTL by our equivalence script (tools/equiv.tcl) before any
+layout work, and release 2.1's netlist against the same RTL failed the same
+script as not equivalent (tools/README.rst gives the tool's lines).
 
 The layout stage
 ----------------
@@ -101,17 +99,19 @@ The layout stage
 4. eco/eco3_finish.tcl writes the final database, DEF, netlist, GDS arguments
    and parasitics, and reports the worst paths through the new logic.
 
-The whole stage takes under a minute. Global routing had nothing to report,
-and the detailed router left 3 M2 spacing violations after its first pass and
-none after the second::
+The whole stage takes under a minute. Global routing left no overflow, and
+the detailed router left three M2 spacing violations after its first pass and
+none after the second. It laid 436 um of wire (6 um on M2, 171 um on M3 and
+258 um on M4) and 426 vias, and the stage printed::
 
-   Total wire length = 436 um.  Total wire length on LAYER M2 = 6 um, M3 = 171 um, M4 = 258 um.
-   Total number of vias = 426.
+   eco3: 61507 nets held as 1067189 special shapes, 26 nets to route
+   eco3: global routing without overflow
    eco3: 0 router violations
 
-A section-by-section comparison of the final DEF with release 2.1's found the
+A section-by-section comparison of the final DEF with release 2.1's, by a
+one-off script that is not in the repository, found the
 components, pins, blockages, regions, special nets and the wiring of all
-61,495 other nets byte-identical, and exactly the 26 nets of the change
+61,507 other nets byte-identical, and exactly the 26 nets of the change
 different. Sign-off's frozen check reads the same (``nets_rerouted`` 26,
 cells added, removed, moved and resized 0).
 
@@ -177,14 +177,111 @@ two NOR2 of the island and then the parser's existing take logic::
          1092.8   data required time
            95.3   slack (MET)
 
+Sign-off
+--------
+
+``signoff run signoff/srch_eco3.toml -j 8 --record``, started at commit
+d8f5997 on the ECO database of that commit, gave SIGNOFF PASS with 31 checks
+passed (antenna and levels not applicable, record written) in 42 minutes::
+
+   PASS  frozen       16 of 16 items passed
+   PASS  faults       3 of 3 items passed
+   PASS  goals        9 of 9 items passed
+   SIGNOFF PASS srch_eco3: 31 passed; not applicable: antenna, levels, record
+
+The frozen check compared the ECO's final DEF with release 2.1's: ports,
+pins, pin order, outline, base layers and clock tree with 0 changes, and 0
+changes on each of M5 to M9 and V4 to V8. Its figures are 0 cells added,
+removed, resized and moved, and 26 nets rerouted, the goal's bound. The three
+faults (the hold taken out, a window that closes when step 2's pass ends, a
+window that a bad command opens) each failed the ``tables`` run. Against
+release 2.1's record run (commit a48d092, the same layout but the change):
+
+==========================================  ============================  ============================
+figure                                      release 2.1                   ECO 3
+==========================================  ============================  ============================
+setup slack, SS, func                       +50.4 ps                      +50.4 ps
+hold slack, all modes and corners           +14.0 ps (FF)                 +14.0 ps (FF)
+output port slack, SS, func                 +147.4 ps                     +148.2 ps
+                                            (chain 1 to ``scan_out[1]``)  (the same path)
+static IR drop, VDD / VSS                   1.41% / 1.69%                 1.41% / 1.69%
+power on the workload run                   21.41 mW                      21.41 mW
+clock + sequential + combinational          2.177 + 5.388 + 2.903 mW      2.178 + 5.388 + 2.903 mW
+placed cells (design and spares)            59,600                        59,600
+wire length                                 306,425 um                    306,752 um
+router and DRC violations                   0 and 0                       0 and 0
+coverage, lines / branches                  98.8% / 96.5%                 98.8% / 96.5%
+mutants, all / control                      30 of 30 / 19 of 20           30 of 30 / 19 of 20
+==========================================  ============================  ============================
+
+The workload run loads its tables before its job, so the hold is never set
+there and the power is release 2.1's within 0.4 uW. One of the thirty mutants
+of the all draw inverted the bank compare of ``table_hold``, and the
+``tables`` run caught it. The control draw's survivor is release 2.1's
+(``u_step3.u_bank.drain_elapsed``), outside the change.
+
+The release run of commit 4278fa7, from a fresh clone with an empty build
+folder, made the ECO anew on release 2.1's rebuilt database and gave SIGNOFF
+PASS for srch_eco3 under the release bars with 32 checks passed, ``record``
+among them, and every figure of this table again (runs/release_2_2.rst).
+
+Our own checks on the ECO database, run by ``make eco3-signoff`` before the
+sign-off command (its log of the first record attempt, whose sign-off part
+then failed as below):
+
+* rules report: every rule 0 violations;
+* targets check: 71 of 71 islands whole, 155 of 155 spare flops on their
+  clock and chained, ``spare_used`` 12 used in island 38 with 38 of 38 listed
+  pins on their nets and 1,705 of 1,705 unused spares on their ties, reach 0
+  cells short over the 70 free islands (worst third island 33.4 um), and the
+  four damaged copies each failing their row;
+* scan shift simulation through the 16 chains;
+* views check with the used spares and the abstract held to release 2.1's;
+  masks that change: M2, V1, V2, M3, V3 and M4;
+* the copy's twelve bench runs, unit benches and four-state check, and the
+  ``tables`` run and its three window cases at gate level on the ECO's
+  routed netlist;
+* the clock gating check on the ECO's routed netlist: the workload and the
+  ``table_window`` case (a write held through a whole decode) with no miss
+  and no SRAM idle pulse, the group table's gate open 129 and 726 times with
+  a write each time; the fault ``table_gate_no_hold`` gave 28,859 idle
+  pulses at that gate and failed as expected.
+
+The first record attempt (``make eco3-signoff SIGNOFF_FLAGS=--record`` at
+1494961) failed power, IR drop and goals. The locked power workload names the
+run ``test=workload``, and the copy's runs were then named
+``test=workload,cases=cases`` because each carried the copy's case folder. The
+patched testbench now reads the copy's cases by default, so the runs keep
+their release names.
+
+CI
+--
+
+CI (.ci/run, empty HOME) from a fresh clone of commit 4278fa7, the release
+commit, passed all 12 steps in 17 min 26 s, beside a first release run of
+that commit, which was stopped before its end. The ECO 3 step
+(``signoff run --only lock,design,bench,coverage,mutants`` on srch_eco3)
+took 385 s and the main sign-off step 340 s, so the ECO configuration added
+about six and a half minutes to release 2.1's 11 min 17 s. An earlier CI run
+from commit 1494961 passed too, in 17 min 59 s.
+
+On the day of the release run the same commit's CI took 26 min 25 s beside
+that run and 25 min 6 s alone (main sign-off step 485 s, ECO 3 step 623 s).
+Commit e026bb7 then put the two sign-off runs side by side in one step with 7
+jobs each, and CI passed all 11 steps in 23 min 14 s alone, the sign-off
+step in 771 s against 974 s for the two one after the other at 12 jobs each
+(24 min 41 s in all). Steps that e026bb7 does not touch took up to 1.8 times
+as long as in the earlier runs, so the machine's speed varies by that much;
+CI stays over the 20 minutes aimed at on this day's runs.
+
 What failed on the way
 ----------------------
 
 * The first edit stopped at its first row: the router's Tcl has no CSV
   package. The change list's fields hold no commas or quotes, so the stage
   splits rows itself and stops on a row with another count of fields.
-* The second stopped with ODB-0370, since the spares are dont_touch from
-  insertion. The stage now lifts the mark on the rows' instances and nets for
+* The second stopped at the first spare pin, since the spares are
+  dont_touch from insertion and the database refuses to disconnect them. The stage now lifts the mark on the rows' instances and nets for
   the move and sets it again.
 * The sign-off design check takes at most twelve bench runs, and the bench
   already had twelve. The three new cases are played by the ``tables`` run

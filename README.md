@@ -8,6 +8,21 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
+**Release 2.2** is release 2.1's layout with one change made in the metal and
+via layers alone (ECO 3): a group table write to the bank that the running
+job's step 2 decodes now waits until that step can no longer read the table,
+so a job's group packet no longer depends on when the software loads the
+table (doc/interface.rst, section Table writes during a job). Twelve spares of
+one island are wired in and 26 nets are routed anew on M2 to M4. Every cell,
+place, pin, fill cell, supply shape, clock tree and every wire and via from V4
+up is release 2.1's, so only the masks M2, V1, V2, M3, V3 and M4 change.
+Release 2.1's RTL and flow stay on the main line, and release 2.2's RTL,
+model, testbench and cases are the patch eco/eco3.patch, which make applies to
+a copy (runs/eco3.rst). The release run of commit 4278fa7 (not tagged), one
+`make release` from a fresh clone with an empty build folder, gave SIGNOFF
+PASS under the release bars for both configurations, release 2.1's (srch) and
+release 2.2's (srch_eco3) (runs/release_2_2.rst).
+
 **Release 2.1** is release 2.0 with 71 islands of spare cells in its base
 layers, so that a small logic fix after the masks are made can be wired in the
 metal and via layers alone. Its RTL, function, ports, registers, cycle counts,
@@ -19,9 +34,9 @@ cells, and the 13 islands near the sample FIFO's write side a third flip-flop
 on `clk_smem`: 1,717 spare cells beside the design's 57,883. Every standard
 cell has at least three whole islands within 40 um of path around the macros
 (doc/spec.rst, section Spare cells; doc/integration.rst, section Spares and
-metal-only changes). The release run of commit a243393 (not tagged), one
-`make release` from a fresh clone with an empty build folder, gave SIGNOFF
-PASS under the release bars with both power goals met (runs/release_2_1.rst).
+metal-only changes). Its release run was of commit a243393
+(runs/release_2_1.rst), and release 2.2's release run rebuilt its database
+and signed it off again.
 
 **Release 2.0** is release 1.2's function with 45 clock gates for less power,
 in release 1.2's outline and pins (20.76 mW against 32.09 mW on the sign-off
@@ -32,55 +47,100 @@ configurations, patches and make targets of releases 1.1 and 1.2 still are.
 
 ![Final placement by unit](doc/images/units.png)
 
-The final placement of release 2.1, each top-level unit's cells in a color of
-its own and the spare islands in cyan: step 1's three profile SRAMs and the
+The final placement of release 2.1, which release 2.2 keeps, each top-level
+unit's cells in a color of its own and the spare islands in cyan: step 1's three profile SRAMs and the
 matched filter's delay register files at the west end, the sample FIFO and
 distributor on the north edge where the samples enter, step 2, the control
 units and step 1's peak list in the middle over the south edge's command and
 result pins, and the pilot correlator bank of step 3 to the east. Cells take
 their unit from their instance name, or from the nearest named cell through
-the nets (flow/unit_picture.py). The routed layout is in doc/images/routed.png.
+the nets (flow/unit_picture.py). The routed layout is in doc/images/routed.png,
+and release 2.2's change, the used spares and the new wires, in
+doc/images/eco3.png.
 
 ## Targets and results
 
-Both columns come from release runs: release 2.0's from the run of commit
-f64302a (runs/release_2_0.rst), release 2.1's from the run of commit
-a243393 (runs/release_2_1.rst). Timing rests on typical-only SRAM views
-derated by 10%, and power on typical-only SRAM views and a simulation without
-cell delays, so both are estimates. Design cells and spare cells are counted
-apart; sign-off's placed-cell count holds both.
-The commits after a243393 change documentation only.
+Both columns come from the release run of commit 4278fa7
+(runs/release_2_2.rst), in which `make release` rebuilt release 2.1's
+database and signed off both configurations: release 2.1's column is srch,
+release 2.2's srch_eco3. Release 2.0's figures are in doc/release.rst.
+Timing rests on typical-only SRAM views derated by 10%, and power on
+typical-only SRAM views and a simulation without cell delays, so both are
+estimates. Design cells and spare cells are counted apart; sign-off's
+placed-cell count holds both. The commits after 4278fa7 change documentation
+and CI's sign-off step (e026bb7), which no release step reads.
 
-| target | specification | release 2.0 | release 2.1 | checked by |
+| target | specification | release 2.1 | release 2.2 | checked by |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 at 930 ps | +55.8 ps | +50.4 ps | sign-off `slack` |
-| hold, SS and FF, both modes | slack >= 0 | +12.7 ps (FF) | +14.0 ps (FF) | sign-off `slack` |
-| port budgets, outputs at SS | slack >= 0 | +159.8 ps (reset to `res_valid`) | +147.4 ps (chain 1's last flop to `scan_out[1]`) | sign-off `slack` |
-| clk_srch skew | within 80 ps | 22.2 ps | 29.0 ps | `make targets-check` |
-| clk_srch insertion delay at the flops, SS | | 218.3 to 240.5 ps | 224.7 to 253.7 ps | `make targets-check` |
-| SLVT share | at most 28% | 6.3% | 7.8% | `make targets-check` |
+| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 at 930 ps | +50.4 ps | +50.4 ps | sign-off `slack` |
+| hold, SS and FF, both modes | slack >= 0 | +14.0 ps (FF) | +14.0 ps (FF) | sign-off `slack` |
+| port budgets, outputs at SS | slack >= 0 | +147.4 ps (chain 1's last flop to `scan_out[1]`) | +148.2 ps (the same path) | sign-off `slack` |
+| clk_srch skew | within 80 ps | 29.0 ps | 29.0 ps | `make targets-check` |
+| clk_srch insertion delay at the flops, SS |  | 224.7 to 253.7 ps | 224.8 to 253.7 ps | `make targets-check` |
+| SLVT share | at most 28% | 7.8% | 7.8% | `make targets-check` |
 | static IR drop per rail | within 3% | 1.41% VDD, 1.69% VSS | 1.41% VDD, 1.69% VSS | sign-off `ir` |
 | reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | 0, 0, 0 | `make rules-report` |
-| scan chains | 16, balanced within 10% | 16 of 820 to 821 flops | 16 of 829 to 830 flops, spares in | `make targets-check`, `make scan-sim` |
-| starting utilization | 52% | 52.7% | 52.7% (spares come later) | floorplan check |
+| scan chains | 16, balanced within 10% | 16 of 829 to 830 flops, spares in | 16 of 829 to 830 flops, spares in | `make targets-check`, `make scan-sim` |
+| starting utilization | 52% | 52.7% (spares come later) | 52.7% (spares come later) | floorplan check |
 | die area, outline frozen at RTL freeze | at most 29,746 um² (327.888 by 90.720 um) | 29,746 um² | 29,746 um² | sign-off `goals` |
 | pins and pin order | release 1.2's | equal to release 1.2's pin-order view | equal to release 1.2's pin-order view | sign-off `rebuilt` |
 | step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | 38,400 | bench run `workload` |
-| placed cells | about 52,000 | 57,801 | 57,883 design cells and 1,717 spare cells (59,600) | `make targets-check`, sign-off `placement` |
-| spare islands whole and in place | every island of the insertion list | | 71 of 71, worst cell 2.6 um from its island's place | `make targets-check` |
-| spare flops on their clock and in a chain | every spare flop | | 155 of 155 (142 `clk_srch`, 13 `clk_smem`) | `make targets-check` |
-| islands in reach of every standard cell | three within 40 um around the macros | | every cell, the worst's third at 33.4 um | `make targets-check` |
-| spare rows seen failing | on both damaged copies | | island row on a 20 um move, reach row with 14 islands removed | `make targets-spares-faults` |
+| table writes that meet a job | interface, section Table writes during a job | a write to the decoded bank takes effect when taken | the `tables` run with its three window cases passes at RTL and on the ECO's routed netlist; three faults fail it | sign-off `bench`, `gatesim`, `faults`; `make eco3-gate` |
+| placed cells | about 52,000 | 57,883 design cells and 1,717 spare cells (59,600) | 57,883 design cells and 1,717 spare cells (59,600) | `make targets-check`, sign-off `placement` |
+| spare islands whole and in place | every island of the insertion list | 71 of 71, worst cell 2.6 um from its island's place | 71 of 71, worst cell 2.6 um from its island's place | `make targets-check` |
+| spare flops on their clock and in a chain | every spare flop | 155 of 155 (142 `clk_srch`, 13 `clk_smem`) | 155 of 155 (142 `clk_srch`, 13 `clk_smem`) | `make targets-check` |
+| islands in reach of every standard cell | three within 40 um around the macros | every cell, the worst's third at 33.4 um | every cell over the 70 islands that no change used, the worst's third at 33.4 um | `make targets-check` |
+| spare rows seen failing | on both damaged copies | island row on a 20 um move, reach row with 14 islands removed | as release 2.1, and the used-spares row on a rewired and on an unlisted spare pin | `make targets-spares-faults` |
 | router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
 | coverage, lines and branches | 90% | 98.8% and 96.5% | 98.8% and 96.5% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants`; tb/README.rst |
-| clock gates: misses, SRAM idle pulses, bank idle pulses | none, none, within the analysis's allowance | 0, 0, within (45 gates judged) | 0, 0, within (45 gates judged) | `make gating-check` |
-| clock gates kept by synthesis | every gate of the RTL | | 48 of 48 | synthesis |
-| power on the whole workload run, `power_mw` | at most 25.0 mW (goal) | 20.76 mW | 21.41 mW | sign-off `power`, `goals` |
-| standard cells: clock + sequential + combinational | at most 13.5 mW (goal) | 1.92 + 5.09 + 2.82 = 9.82 mW | 2.18 + 5.39 + 2.90 = 10.47 mW | sign-off `power`, `goals` |
-| SRAMs: Liberty power plus the 5.10 mW that the specification states | | 5.84 + 5.10 = 10.94 mW | 5.84 + 5.10 = 10.94 mW | sign-off `power` |
+| clock gates: misses, SRAM idle pulses, bank idle pulses | none, none, within the analysis's allowance | 0, 0, within (45 gates judged) | 0, 0, within, on the ECO's routed netlist, also with a table write held through a decode | `make gating-check`, `make eco3-gating-check` |
+| clock gates kept by synthesis | every gate of the RTL | 48 of 48 | 48 of 48 | synthesis |
+| power on the whole workload run, `power_mw` | at most 25.0 mW (goal) | 21.41 mW | 21.41 mW | sign-off `power`, `goals` |
+| standard cells: clock + sequential + combinational | at most 13.5 mW (goal) | 2.18 + 5.39 + 2.90 = 10.47 mW | 2.18 + 5.39 + 2.90 = 10.47 mW | sign-off `power`, `goals` |
+| SRAMs: Liberty power plus the 5.10 mW that the specification states |  | 5.84 + 5.10 = 10.94 mW | 5.84 + 5.10 = 10.94 mW | sign-off `power` |
+| metal-only change: cells added, removed, moved, resized | 0 each (goals) | | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ports, pins, pin order, outline, base layers, clock tree, M5 to M9 and V4 to V8 | release 2.1's | | 0 changes | sign-off `frozen` |
+| nets rerouted | at most 26, the change list's 24 nets and 2 cut tie nets (goal) | | 26 | sign-off `frozen`, `goals` |
+| masks that change | M1 to M4 and V1 to V3 at most | | M2, V1, V2, M3, V3, M4 | `make eco3-masks` |
+| used spares | as the change list, every other spare as inserted | | 12 in island 38, 38 of 38 listed pins on their nets, 1,705 of 1,705 unused spares as inserted | `make targets-check` with the change list |
+| abstract | release 2.1's size, pins and obstructions from M5 up | | equal | `make eco3-views-check` |
 
 ## State
+
+Release 2.2 changes no file of the main line's RTL, flow or layout: release
+2.1's database is rebuilt by make, and ECO 3 is its patch (eco/eco3.patch),
+its hand-written change list (eco/eco3_changes.csv), its layout stage
+(eco/eco3_layout.mk and the scripts beside it) and its sign-off configuration
+(signoff/srch_eco3.toml). `make signoff` and `make release` sign off both
+configurations.
+
+Closed at release 2.2:
+
+- the rule for a group table write that meets a job, written by port events
+  in the interface (opened by the job word, closed by the group packet's or
+  the error packet's last word or by `rst_srch_n`, the write in the table two
+  edges later), with the software rule of review finding T1, in the RTL patch,
+  the reference model and the testbench's window and stall checks;
+- three new cases played by the `tables` run (writes at every point of a job
+  and of the other bank, error and reset ends with the bad command of T2, and
+  a stalled result stream), passing at RTL and at gate level on the ECO's
+  routed netlist, failing on release 2.1's logic and on two wrong fixes;
+- the change list of 12 spares and 3 start cells, proved equivalent to the
+  patched RTL on release 2.1's netlist before layout, and the metal-only
+  stage that routes only the changed nets on M2 to M4 while every other net
+  is held as special shapes, stopping where global routing leaves overflow;
+- sign-off of srch_eco3 with its frozen table (0 cells added, removed, moved
+  or resized, 26 nets rerouted, held layers and clock tree unchanged), its
+  three faults and the power goals;
+- the targets check's used-spares row and the reach over the islands that no
+  change used, the views check's hold of the change list and of release
+  2.1's abstract (T5), the mask comparison, and the clock gating check on the
+  routed netlist with a write held through a decode and its fault run (T3);
+- CI with the ECO configuration's function checks (T4), review findings T1 to
+  T5 with their tests (doc/design_review.rst), release 2.1's clock power rise
+  split by cause (runs/eco3.rst), the release run, and the release and
+  integration notes.
 
 Release 2.1 changes no RTL file: the RTL is release 2.0's, whose RTL freeze
 was declared at commit 0ec1ab0 (one later change packed the FIFO's entries
@@ -150,15 +210,33 @@ Open, each for the reason given (all carried from release 1.0 unless marked):
   enables, so those twelve can fail it only through their test enable. Its
   rule for an unknown enable after reset fires only from an unknown start,
   as in its fault run (checks/gating/README.rst; release 2.0).
-- No metal-only change was made or tried on the release 2.1 database. Which
-  islands a later fix uses, and whether its timing closes with the spares as
-  they are, is decided with that fix (release 2.1).
+- Island 38 has no inverter or NOR2 left after ECO 3. The reach row counts
+  only islands that no change used, and every cell still has three within
+  40 um (release 2.2).
+- The testbench checks the window's ends against the interface at one clock
+  phase of `rst_smem_n` near a group packet, and has no run for a
+  `rst_srch_n` after the wait has ended (tb/README.rst of the patched copy;
+  release 2.2).
+- CI takes 23 min 14 s (commit e026bb7), over the 20 minutes aimed at.
+  Commit 4278fa7 took 17 min 26 s in an earlier run and 25 min 6 s
+  alone on the day of its release run, with the same steps taking up to 1.8 times
+  as long, so the machine's speed varies by that much. The two sign-off runs
+  side by side saved 3 min 23 s against running them one after the other
+  (release 2.2).
+- The mask comparison counts merged shapes, and decides only on whether a
+  layer's XOR is empty (release 2.2).
+- `make eco3-views` writes the ECO's rules report through release 2.1's
+  checks folder (build/checks/), so after it that folder's report is the
+  ECO database's, while build/srch/views/ keeps release 2.1's own copy. Both
+  read 0 violations on every rule in the release run (release 2.2).
 - The reach row counts paths around the macros and their halos only, not
   over them on M5 to M7, and its grid overstates straight paths by up to
   2.7% (release 2.1).
 - The spare flip-flops draw 0.198 mW on the free clock, not the plan's
-  0.06 mW, and the clock power rose by 0.26 mW against release 2.0, which we
-  did not split by cause. Both power goals are still met (release 2.1).
+  0.06 mW. Of the clock power's 0.26 mW rise against release 2.0, about
+  0.25 mW is the tree to the islands and 0.04 mW the spare flops' clock pins,
+  an attribution with bounds given in runs/eco3.rst. Both power goals are
+  still met (release 2.1).
 - The repository holds no tag: the release commits are named by their hash.
 
 None of these fails a check, so there is no signoff/pending and tb/pending
@@ -167,9 +245,11 @@ holds no row.
 ## Using it
 
 CI runs `.ci/run`, which installs what the checks use and then runs `make
-test`. From a fresh clone of commit a243393, beside the release run, it
-passed all 11 steps in 11 min 17 s, the sign-off step in 351 s and the
-gating check in 106 s.
+test`. From a fresh clone of commit e026bb7, alone on this machine, it passed
+all 11 steps in 23 min 14 s: the sign-off step, which runs the lock, design,
+bench, coverage and mutant checks of srch and srch_eco3 side by side, in
+771 s, the early sign-off in 244 s and the gating check in 224 s. That is over
+the 20 minutes aimed at (see Open below).
 
 | command | does |
 |---|---|
@@ -183,7 +263,9 @@ gating check in 106 s.
 | `make probe`, `make sweep-full` | the probe of releases 1.0 and 1.1's abort defect, and the full abort sweep at five clock phases with the inside monitor, both on this RTL |
 | `make gating-check`, `make gating-faults`, `make gating-activity` | the clock gating check on the workload run at gate level, its four fault runs, and the register activity counts of a netlist (checks/gating/README.rst) |
 | `make eco3-src`, `make eco3-synth`, `make eco3-diff` | ECO 3: the copy with eco/eco3.patch applied in build/eco3/src/, its synthesis, and the registers whose next state differs from release 2.1's synthesized netlist (build/eco3/diff/differences.txt) |
-| `make eco3-layout`, `make eco3-checks`, `make eco3-sims`, `make eco3-gate` | ECO 3: the metal-only stage on release 2.1's final database, the copy's own checks, views and views check on it, the copy's bench runs, unit benches and reset check, and the runs that the patch adds on the ECO's routed netlist at gate level |
+| `make eco3-layout`, `make eco3-checks`, `make eco3-sims`, `make eco3-gate` | ECO 3: the metal-only stage on release 2.1's final database (runs/eco3.rst), the own checks with the change list's spare rows and their damaged copies, the views, views check and mask comparison, the copy's bench runs, unit benches and reset check, and the `tables` run with its three window cases on the ECO's routed netlist at gate level |
+| `make eco3-views`, `make eco3-views-check`, `make eco3-masks`, `make eco3-picture` | ECO 3's hand-off views into build/eco3/views/, their check against the change list and release 2.1's abstract, the masks that change, and doc/images/eco3.png |
+| `make eco3-gating-check`, `make eco3-gating-faults` | the clock gating check on the ECO's routed netlist with the workload and the `table_window` case, and its fault run `table_gate_no_hold` |
 | `make pictures` | the unit picture and the routed picture of the final database into doc/images/ |
 | `python3 checks/power_table.py` | power by class, unit, clock domain, SRAM and register bank from a sign-off power report (runs/power_analysis.rst) |
 | `python3 model/make_cases.py` | rewrites tests/cases/ from fixed seeds (the cases are locked for release 2.0) |
