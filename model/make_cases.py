@@ -20,7 +20,7 @@ ROOT = FilePath(__file__).resolve().parent.parent
 GENERATOR = "model/make_cases.py"
 END_MARKER_WORD = 0xFFFFFFFFF
 END_MARKER_PASS = 0xFFFFFFFF
-LIMITS = {"beats": 15 * 640 + 64, "commands": 1024, "expected": 256, "passes": 48}
+LIMITS = {"beats": 15 * 640 + 64, "commands": 1024, "expected": 256, "passes": 48, "schedule": 16}
 START_BEATS = 64
 
 TABLE = comma_free_table()
@@ -49,6 +49,33 @@ def table_load(bank, table):
     for group in range(64):
         words += table_write(bank, group, table[group])
     return words
+
+
+class Commands:
+    """A command list that counts its packets, so that a schedule can name them."""
+
+    def __init__(self):
+        self.words = []
+        self.packets = 0
+
+    def add(self, words):
+        first = self.packets
+        self.words += words
+        self.packets += sum(last for last, _ in words)
+        return first
+
+
+# Schedule of a case (schedule.hex), read by the testbench. A step first offers the command
+# packets up to, not including, its packet, then waits for its event and acts. RESULT and OFFER
+# name a result packet as (command packet, packet of its results), which build() numbers.
+SEND, HOLD, SMEM_CUT, SRCH_CUT = 1, 2, 3, 4
+BEAT, TLAST, RESULT, OFFER = 1, 2, 3, 4
+END_MARKER_STEP = (1 << 64) - 1
+
+
+def step(action, event, packet, reference, value=0, cut=0):
+    return {"action": action, "event": event, "packet": packet, "reference": reference,
+            "value": value, "cut": cut}
 
 
 # bursts
@@ -693,6 +720,280 @@ def abort_reset(hypotheses):
     return bursts, commands, passes, verify, about
 
 
+# Group table writes that meet a job (release 2.2). Every job of these cases decodes the entry of
+# the cell's group, and the table writes switch that entry between the right word (A), another
+# group's word (B) and the right word turned by five slots (C), which give three different
+# group packets. The cell's slot timing is 0, so a step-2 job finds it on an empty peak list too.
+WINDOW_GROUP = 40
+WINDOW_SLOTS = 3
+ENTRY_A = TABLE[WINDOW_GROUP]
+ENTRY_B = TABLE[17]
+ENTRY_C = np.roll(TABLE[WINDOW_GROUP], 5)
+BANK1_GROUP = 63 - WINDOW_GROUP
+SPARE_GROUPS = (5, 6, 7)
+
+
+def window_cell(seed):
+    cell = Cell(group=WINDOW_GROUP, code=2, frame_start=4 * SLOT_SAMPLES, data=0.3,
+                paths=[Path(0, phase_gain(1.0, 70))])
+    return cell, [make_burst([cell], WINDOW_SLOTS, 1.0, seed)]
+
+
+def spare_write(number):
+    """A write of bank 1 that leaves its entry as loaded, to stand behind a waiting write."""
+    group = SPARE_GROUPS[number % len(SPARE_GROUPS)]
+    return table_write(1, group, TABLE_BANK1[group])
+
+
+def window_job(tag, steps, bank=0, **fields):
+    return job(tag, steps, WINDOW_SLOTS, bank=bank, **fields)
+
+
+def entry_state(trace):
+    return trace["group"], trace["frame_slot"], int(trace["metrics"].max())
+
+
+def check_states(case, jobs, cell, wanted):
+    """Each step-2 job against the group packets that the states of the entry give on its bank."""
+    probe = {}
+    for state, entry in (("A", ENTRY_A), ("B", ENTRY_B), ("C", ENTRY_C)):
+        commands = (table_load(0, TABLE) + table_load(1, TABLE_BANK1)
+                    + table_write(0, WINDOW_GROUP, entry) + table_write(1, BANK1_GROUP, entry)
+                    + window_job(1, 2) + window_job(2, 2, bank=1))
+        searcher = Searcher()
+        searcher.run(commands, [cell[1][0]] * 2, [(0, pass_beats(WINDOW_SLOTS)), (1, pass_beats(WINDOW_SLOTS))])
+        for bank in range(2):
+            probe[bank, state] = entry_state(searcher.jobs[bank])
+    for bank in range(2):
+        states = [probe[bank, state] for state in "ABC"]
+        check(len(set(states)) == 3, case, f"the entry's states on bank {bank} give {states}")
+    check(probe[0, "A"][:2] == (WINDOW_GROUP, frame_slot_of(cell[0])), case, "state A does not find the cell")
+    decoded = [trace for trace in jobs if "group" in trace]
+    found = "".join(state for trace in decoded for state in "ABC"
+                    if entry_state(trace) == probe[trace["bank"], state])
+    check(found == wanted, case, f"the step-2 jobs saw the entry in states {found}, not {wanted}")
+
+
+def table_window(hypotheses):
+    cell, bursts = window_cell(1201)
+    full = (0, pass_beats(WINDOW_SLOTS))
+    commands = Commands()
+    schedule = []
+    commands.add(table_load(0, TABLE) + table_load(1, TABLE_BANK1))
+
+    # Ahead of the job word, then behind it while step 1 runs. The second job's word and a
+    # write stand behind that write, so the stream stops until the group packet.
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    commands.add(window_job(1, 2))
+    commands.add(window_job(2, 3))
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_A))
+    commands.add(window_job(3, 2))
+    commands.add(spare_write(0))
+
+    # In step 2's pass, and during the decode, each with two writes behind it
+    send = commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    schedule.append(step(SEND, BEAT, send, 3, 1000))
+    commands.add(spare_write(1) + spare_write(2))
+    commands.add(window_job(4, 2))
+    send = commands.add(table_write(0, WINDOW_GROUP, ENTRY_A))
+    schedule.append(step(SEND, TLAST, send, 4, 100))
+    commands.add(spare_write(0) + spare_write(1))
+    fifth = commands.add(window_job(5, 6, periods=2))
+
+    # In step 2's pass of a job that goes on to step 3, where the write waits only until the
+    # group packet, then one in step 3, taken at once
+    send = commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    schedule.append(step(SEND, BEAT, send, 5, 1000))
+    commands.add(spare_write(2) + spare_write(0))
+    send = commands.add(table_write(0, WINDOW_GROUP, ENTRY_C))
+    schedule.append(step(SEND, RESULT, send, (fifth, 0), 300))
+    commands.add(spare_write(1))
+    sixth = commands.add(window_job(6, 2))
+
+    # After the job, then the other bank during the decode, then a job without step 2
+    send = commands.add(table_write(0, WINDOW_GROUP, ENTRY_A))
+    schedule.append(step(SEND, RESULT, send, (sixth, 0), 0))
+    commands.add(window_job(7, 2))
+    send = commands.add(table_write(1, BANK1_GROUP, ENTRY_B))
+    schedule.append(step(SEND, TLAST, send, 8, 100))
+    commands.add(spare_write(2) + spare_write(0))
+    commands.add(window_job(8, 2, bank=1))
+    commands.add(window_job(9, 1))
+    send = commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    schedule.append(step(SEND, BEAT, send, 10, 500))
+    commands.add(spare_write(1) + spare_write(2))
+    commands.add(window_job(10, 2))
+    passes = [full] * 12
+
+    def verify(jobs):
+        check_step1("table_window", jobs[1], cell)
+        check(jobs[1]["peaks"][0][0] == 0, "table_window", "the cell is not entry 0")
+        check_step3("table_window", jobs[4], cell, hypotheses)
+        check_states("table_window", jobs, (cell, bursts), "BBABACABB")
+
+    about = ("Group table writes to the bank of a running job (bank 0), all on a cell of group "
+             f"{WINDOW_GROUP} at slot timing 0 with S = {WINDOW_SLOTS}. Banks 0 and 1 are loaded, "
+             "then the entry of the cell's group is written with another group's word (B) right "
+             "ahead of a step-2 job, which decodes it. Then it is written back (A) right behind "
+             "the job word of a job with steps 1 and 2, which must still see B, with a job word "
+             "and a write of bank 1 behind it. The entry changes again at beat 1,000 of a step-2 "
+             "pass, 100 cycles after the tlast of a step-2 pass (during the decode), at beat "
+             "1,000 of the step-2 pass of a job with steps 2 and 3 (N_coh 512, M 2), and 300 "
+             "cycles after that job's group packet, in step 3, to the right word turned by five "
+             "slots (C). Each of the first three has two writes of bank 1 behind it, which leave "
+             "their entries as loaded. Then the entry is written in the cycle after a job's "
+             "last result word, the other bank's entry of the cell (bank 1 group "
+             f"{BANK1_GROUP}) is written 100 cycles after the tlast of a bank-0 step-2 job, and "
+             "a bank-0 write comes at beat 500 of a step-1 job. Each step-2 job must see the "
+             "entry as it stood at its job word: B, B, A, B, A, C, A, then B on bank 1, then B.")
+    return bursts, commands.words, passes, verify, about, {"schedule": schedule}
+
+
+def table_window_errors(hypotheses):
+    cell, bursts = window_cell(1301)
+    full = (0, pass_beats(WINDOW_SLOTS))
+    commands = Commands()
+    passes = []
+    cuts = {}
+    commands.add(table_load(0, TABLE) + table_load(1, TABLE_BANK1))
+
+    # Error 2 in step 2, with the write waiting from the job word
+    commands.add(window_job(1, 2))
+    passes.append((0, 500))
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    commands.add(spare_write(0) + spare_write(1))
+    commands.add(window_job(2, 2))
+    passes.append(full)
+
+    # Error 3: the write waits only until the group packet
+    commands.add(window_job(3, 6, long=True, periods=15))
+    third_pass = len(passes)
+    passes += [full, (0, 100)]
+    third_write = commands.add(table_write(0, WINDOW_GROUP, ENTRY_A))
+    commands.add(spare_write(2) + spare_write(0))
+    commands.add(window_job(4, 2))
+    passes.append(full)
+
+    # Error 4 from a rst_smem_n in step 1's pass
+    commands.add(window_job(5, 3))
+    fifth_pass = len(passes)
+    cuts[fifth_pass] = ("smem", 1)
+    passes.append(full)
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    commands.add(spare_write(1) + spare_write(2))
+    commands.add(window_job(6, 2))
+    passes.append(full)
+
+    # Error 4 from a rst_smem_n while the group packet of a job with steps 2 and 3 waits: the
+    # job ends with the error packet, and the write waits for it
+    seventh = commands.add(window_job(7, 6, periods=2))
+    seventh_pass = len(passes)
+    cuts[seventh_pass + 1] = ("smem", 2)
+    passes += [full, full]
+    seventh_write = commands.add(table_write(0, WINDOW_GROUP, ENTRY_A))
+    commands.add(spare_write(0) + spare_write(1))
+    commands.add(window_job(8, 2))
+    passes.append(full)
+
+    # Error 5: every profile value lies below the floor
+    commands.add(register_write(0x02, 0xFFFF))
+    commands.add(window_job(9, 3))
+    passes += [full, (0, 100)]
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    commands.add(spare_write(2) + spare_write(0))
+    commands.add(register_write(0x02, 0))
+    commands.add(window_job(10, 2))
+    passes.append(full)
+
+    # rst_srch_n while the write waits: the write is dropped
+    commands.add(window_job(11, 3))
+    eleventh_pass = len(passes)
+    passes.append(full)
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_A))
+    commands.add(spare_write(1))
+    resume = commands.add(window_job(12, 2))
+    cuts[eleventh_pass] = ("srch", resume)
+    passes.append(full)
+
+    # A job on bank 1 ends with error 5, a bad command follows and leaves the sequencer's bank
+    # and step fields as they were, then writes of bank 1 behind it
+    commands.add(register_write(0x02, 0xFFFF))
+    thirteenth = commands.add(window_job(13, 3, bank=1))
+    passes += [full, (0, 100)]
+    commands.add(register_write(0x05, 0))
+    commands.add(table_write(1, BANK1_GROUP, ENTRY_B))
+    commands.add(spare_write(2) + spare_write(0) + spare_write(1))
+    commands.add(register_write(0x02, 0))
+    commands.add(window_job(14, 2, bank=1))
+    passes.append(full)
+    end = commands.packets
+
+    schedule = [
+        step(SEND, BEAT, third_write, third_pass, 1000),
+        step(SMEM_CUT, BEAT, seventh_write, fifth_pass, 800, cut=fifth_pass),
+        step(SEND, BEAT, seventh_write, seventh_pass, 1000),
+        step(HOLD, TLAST, resume, seventh_pass, 100),
+        step(SMEM_CUT, OFFER, resume, (seventh, 0), 20, cut=seventh_pass + 1),
+        step(SRCH_CUT, BEAT, resume, eleventh_pass, 800, cut=eleventh_pass),
+        step(HOLD, RESULT, end, (thirteenth, 1), 300),
+    ]
+
+    def verify(jobs):
+        errors = [(trace.get("error"), trace.get("error_step")) for trace in jobs]
+        check(errors == [(2, 2), (None, None), (3, 3), (None, None), (4, 1), (None, None), (4, 2),
+                         (None, None), (5, 2), (None, None), ("rst_srch_n", None), (None, None),
+                         (5, 2), (None, None)], "table_window_errors", f"errors {errors}")
+        check(jobs[8]["peaks"] == [] and jobs[12]["peaks"] == [], "table_window_errors",
+              "a profile value reaches the floor")
+        check_states("table_window_errors", jobs, (cell, bursts), "BBABBABBB")
+
+    about = ("Group table writes to the bank of a job that ends in an error, on the cell of "
+             f"table_window (group {WINDOW_GROUP}, slot timing 0, S = {WINDOW_SLOTS}). A step-2 "
+             "job whose pass ends after 500 beats (error 2), with a write of the cell's entry and "
+             "two writes of bank 1 behind its job word. A job with steps 2 and 3 whose window "
+             "fits nowhere (N_coh 1024, M 15, error 3), with the write at beat 1,000 of its "
+             "step-2 pass. A job with steps 1 and 2 cut by rst_smem_n at beat 800 of its step-1 "
+             "pass (error 4 in step 1). A job with steps 2 and 3 (M 2) whose group packet waits "
+             "on res_ready while rst_smem_n falls, so that error 4 in step 2 follows the group "
+             "packet, with the write at beat 1,000 of its step-2 pass. A job with steps 1 and 2 "
+             "at STEP1_FLOOR 65,535 (error 5). A job with steps 1 and 2 cut by rst_srch_n at "
+             "beat 800 of its step-1 pass, which drops the write behind it. Last, a job with "
+             "steps 1 and 2 on bank 1 ends in error 5, a register write to 0x05 follows (error 1, "
+             "whose packet waits 300 cycles on res_ready), and four writes of bank 1 behind it "
+             "must be taken at once. A step-2 job behind each reads the entry. The group packets "
+             "must show B, B (the error-3 job), A, B, B (the job cut after its group packet), A, "
+             "B, B (the write was dropped), then B on bank 1.")
+    timing = {"schedule": schedule, "cuts": cuts}
+    return bursts, commands.words, passes, verify, about, timing
+
+
+def table_window_stall(hypotheses):
+    cell, bursts = window_cell(1401)
+    full = (0, pass_beats(WINDOW_SLOTS))
+    commands = Commands()
+    commands.add(table_load(0, TABLE) + table_load(1, TABLE_BANK1))
+    first = commands.add(window_job(1, 3))
+    commands.add(table_write(0, WINDOW_GROUP, ENTRY_B))
+    commands.add(spare_write(0) + spare_write(1))
+    commands.add(window_job(2, 2))
+    end = commands.packets
+    passes = [full] * 3
+    schedule = [step(HOLD, TLAST, end, 0, 4000)]
+
+    def verify(jobs):
+        check_step1("table_window_stall", jobs[0], cell)
+        check(jobs[0]["peaks"][0][0] == 0, "table_window_stall", "the cell is not entry 0")
+        check_states("table_window_stall", jobs, (cell, bursts), "AB")
+
+    about = ("A job with steps 1 and 2 on bank 0 (group "
+             f"{WINDOW_GROUP} at slot timing 0, S = {WINDOW_SLOTS}), with a write of the cell's "
+             "entry right behind its job word, two writes of bank 1 and a step-2 job behind "
+             "that. res_ready is held low from the tlast of the step-1 pass until 4,000 cycles "
+             "after the peaks packet is offered, so both streams stop. The job must then see "
+             "the entry as loaded (A) and the step-2 job behind it the new word (B).")
+    return bursts, commands.words, passes, verify, about, {"schedule": schedule}
+
+
 CASES = {
     "workload": workload,
     "step1": step1,
@@ -705,6 +1006,9 @@ CASES = {
     "noise": noise,
     "floor": floor,
     "abort_reset": abort_reset,
+    "table_window": table_window,
+    "table_window_errors": table_window_errors,
+    "table_window_stall": table_window_stall,
 }
 
 
@@ -713,7 +1017,7 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(folder, bursts, commands, passes, expected, about, hypotheses):
+def write_case(folder, bursts, commands, passes, expected, about, hypotheses, schedule):
     folder.mkdir(parents=True, exist_ok=True)
     for number in range(2):
         beats = bursts[number] if number < len(bursts) else np.zeros(1, dtype=np.uint64)
@@ -725,6 +1029,11 @@ def write_case(folder, bursts, commands, passes, expected, about, hypotheses):
                 [f"{(last << 32) | word:09x}" for last, word in commands] + [f"{END_MARKER_WORD:09x}"])
     write_lines(folder / "expected.hex",
                 [f"{(last << 32) | word:09x}" for last, word in expected] + [f"{END_MARKER_WORD:09x}"])
+    if schedule:
+        write_lines(folder / "schedule.hex",
+                    [f"{entry['action']:x}{entry['event']:x}{entry['packet']:03x}{entry['reference']:03x}"
+                     f"{entry['cut']:03x}{entry['value']:05x}" for entry in schedule]
+                    + [f"{END_MARKER_STEP:016x}"])
     header = f"Generated by {GENERATOR} (HYPOTHESES = {hypotheses}); do not edit."
     (folder / "about.txt").write_text(header + "\n" + about + "\n")
 
@@ -736,13 +1045,29 @@ def model_inputs(bursts, passes):
     return own, [(number, count) for number, (_, count, _) in enumerate(passes)]
 
 
+def resolve(name, entry, model):
+    """A schedule step with its result packet numbered in the case's expected list."""
+    entry = dict(entry)
+    if isinstance(entry["reference"], tuple):
+        packet, number = entry["reference"]
+        first, count = model.packet_results[packet]
+        check(number < count, name, f"command packet {packet} has {count} result packets")
+        entry["reference"] = first + number
+    check(entry["packet"] < 1 << 12 and entry["reference"] < 1 << 12 and entry["cut"] < 1 << 12
+          and entry["value"] < 1 << 20, name, f"schedule step {entry} does not fit its fields")
+    return entry
+
+
 def build(name, hypotheses):
-    bursts, commands, passes, verify, about = CASES[name](hypotheses)
+    made = CASES[name](hypotheses)
+    bursts, commands, passes, verify, about = made[:5]
+    timing = made[5] if len(made) > 5 else {}
     passes = [entry if len(entry) == 3 else (*entry, 0) for entry in passes]
     model = Searcher(hypotheses)
-    expected = model.run(commands, *model_inputs(bursts, passes))
+    expected = model.run(commands, *model_inputs(bursts, passes), cuts=timing.get("cuts"))
     check(model.next_pass == len(passes), name, f"the jobs took {model.next_pass} of {len(passes)} passes")
     verify(model.jobs)
+    schedule = [resolve(name, entry, model) for entry in timing.get("schedule", [])]
 
     for burst_beats in bursts:
         check(burst_beats.size <= LIMITS["beats"], name, "burst too long")
@@ -752,7 +1077,8 @@ def build(name, hypotheses):
     check(len(commands) <= LIMITS["commands"], name, "too many command words")
     check(len(expected) <= LIMITS["expected"], name, "too many result words")
     check(len(passes) <= LIMITS["passes"], name, "too many passes")
-    return bursts, commands, passes, expected, about, model
+    check(len(schedule) <= LIMITS["schedule"], name, "too many schedule steps")
+    return bursts, commands, passes, expected, about, model, schedule
 
 
 def summary(name, model, expected):
@@ -788,8 +1114,8 @@ def main():
     for name in arguments.names or CASES:
         if name not in CASES:
             parser.error(f"unknown case {name}")
-        bursts, commands, passes, expected, about, model = build(name, arguments.hypotheses)
-        write_case(out / name, bursts, commands, passes, expected, about, arguments.hypotheses)
+        bursts, commands, passes, expected, about, model, schedule = build(name, arguments.hypotheses)
+        write_case(out / name, bursts, commands, passes, expected, about, arguments.hypotheses, schedule)
         print(summary(name, model, expected))
         if name == "workload":
             trace = model.jobs[0]

@@ -48,6 +48,14 @@ class JobError(Exception):
         self.step = step
 
 
+class SearcherReset(Exception):
+    """rst_srch_n during a job: the command stream resumes at packet ``resume``."""
+
+    def __init__(self, resume):
+        super().__init__(f"rst_srch_n, commands resume at packet {resume}")
+        self.resume = resume
+
+
 def pass_beats(slots):
     return slots * BEATS_PER_SLOT + TAIL_BEATS
 
@@ -180,6 +188,7 @@ class Searcher:
         self.hypotheses = hypotheses
         self.table = np.zeros((2, 64, 15), dtype=np.int32)
         self.table_loaded = np.zeros((2, 64), dtype=bool)
+        self.jobs = []
         self.reset()
 
     def reset(self):
@@ -190,21 +199,43 @@ class Searcher:
         self.peaks = []
         self.group = 0
         self.frame_slot = 0
-        self.jobs = []
 
     # command stream
-    def run(self, commands, bursts, passes):
-        """Results for a command stream, with passes as (burst number, beats sent)."""
+    def run(self, commands, bursts, passes, cuts=None):
+        """Results for a command stream, with passes as (burst number, beats sent).
+
+        A group table write takes effect in command order: a job decodes the table as it stood
+        when its job packet was taken, with every earlier write and no later one.
+
+        ``cuts`` maps a pass index to a reset during that pass. ("smem", step) is a rst_smem_n,
+        which ends the job with error 4 in that step. ("srch", packet) is a rst_srch_n, which
+        drops the job, the packets that the searcher had taken behind it and every register,
+        and the command stream goes on at that packet. Either reset uses the pass up.
+        ``packet_results`` then gives the first result packet and the count of each command
+        packet.
+        """
         self.bursts = [np.asarray(burst, dtype=np.uint64) for burst in bursts]
         self.passes = list(passes)
+        self.cuts = dict(cuts or {})
         self.next_pass = 0
+        self.packet_results = []
         results = []
         packet = []
+        resume = 0
         for last, word in commands:
             packet.append(word)
-            if last:
-                results.extend(self.packet(packet))
-                packet = []
+            if not last:
+                continue
+            first = sum(end for end, _ in results)
+            if len(self.packet_results) >= resume:
+                try:
+                    results.extend(self.packet(packet))
+                except SearcherReset as cut:
+                    results.extend(self.sent)
+                    self.reset()
+                    resume = cut.resume
+            self.packet_results.append((first, sum(end for end, _ in results) - first))
+            packet = []
         return results
 
     def packet(self, words):
@@ -253,7 +284,8 @@ class Searcher:
         self.jobs.append(trace)
         self.job_trace = trace
         first_pass = self.next_pass
-        results = []
+        # The packets sent so far, which a rst_srch_n leaves behind
+        results = self.sent = []
         try:
             if steps & 1:
                 results += self.step1(fields, trace)
@@ -287,6 +319,12 @@ class Searcher:
     def take_pass(self, slots, step):
         index = self.next_pass_index()
         self.job_trace["passes"].append(index)
+        if index in self.cuts:
+            kind, value = self.cuts[index]
+            if kind == "smem":
+                raise JobError(ERROR_SMEM_RESET, value)
+            self.job_trace["error"] = "rst_srch_n"
+            raise SearcherReset(value)
         burst, sent = self.passes[index]
         needed = pass_beats(slots)
         if sent < needed:

@@ -3,7 +3,8 @@
 // shifts sum the energies of the S measured slots, one energy memory read per cycle. The
 // metrics are compared as they complete, in group then shift order, keeping the first strict
 // maximum and the largest of the others. The group table sits on the free clock so that table
-// writes go on while the step is stopped, and a write waits in any cycle with a decoder read.
+// writes go on while the step is stopped. A write waits in any cycle with a decoder read, and
+// while table_hold says that it goes to the bank that the running job's step 2 has still to read.
 
 module cfd (
   input  logic        clk,
@@ -25,6 +26,7 @@ module cfd (
   input  logic        table_write,
   input  logic [6:0]  table_address,
   input  logic [63:0] table_data,
+  input  logic        table_hold,
   output logic        table_ready
 );
 
@@ -231,12 +233,12 @@ module cfd (
   end
 
   // Group table
-  assign table_ready = !table_read;
+  assign table_ready = !table_read && !table_hold;
 
   sram_128x64 u_group_table (
     .clk        (clk_free),
     .test_enable (test_enable),
-    .enable     (table_read || table_write),
+    .enable     (table_read || (table_write && !table_hold)),
     .write      (!table_read),
     .address    (table_read ? {table_bank, scan_group} : table_address),
     .write_data (table_data),

@@ -20,6 +20,7 @@ module seq (
   input  logic             command_bad,
   input  logic [31:0]      command_word,
   output logic             job_busy,
+  output logic             table_window,
 
   // sample distribution
   input  logic             smem_in_reset,
@@ -446,6 +447,14 @@ module seq (
       end
     end
   end
+
+  // Group table window (release 2.2): from the job packet of a job that runs step 2 until that
+  // step can no longer read the table. Before step 2 starts it is open while the job still
+  // expects passes and asks for step 2; once step 2 is selected, until the job moves on from it,
+  // which is when its result packet or the job's error packet has been taken. A bad command
+  // selects no step and expects no pass, so it opens no window, whatever steps_left and
+  // job_bank an earlier job left behind.
+  assign table_window = (job_busy & step_select[1]) | (pass_expected & steps_left[1]);
 
   // Pulses to the units
   always_ff @(posedge clk) begin

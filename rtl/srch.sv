@@ -129,6 +129,8 @@ module srch #(
   logic [6:0]  table_address;
   logic [63:0] table_data;
   logic        table_ready;
+  logic        table_window;
+  logic        table_hold;
 
   cmd_if u_cmd_if (
     .clk           (clk_srch),
@@ -210,6 +212,7 @@ module srch #(
     .command_bad         (command_bad),
     .command_word        (command_word),
     .job_busy            (job_busy),
+    .table_window        (table_window),
     .smem_in_reset       (smem_in_reset),
     .dist_pass_start     (dist_pass_start),
     .dist_pass_chip_rate (dist_pass_chip_rate),
@@ -337,6 +340,10 @@ module srch #(
     .update_cycles (update_cycles)
   );
 
+  // A table write to the bank of the running job's step 2 waits while that step can still read
+  // the table (release 2.2)
+  assign table_hold = table_window & (table_address[6] == job_bank);
+
   step2 u_step2 (
     .clk           (clk_step2),
     .test_enable   (scan_en),
@@ -362,6 +369,7 @@ module srch #(
     .table_write   (table_write),
     .table_address (table_address),
     .table_data    (table_data),
+    .table_hold    (table_hold),
     .table_ready   (table_ready)
   );
 

@@ -25,6 +25,7 @@ module step2 (
   input  logic        table_write,
   input  logic [6:0]  table_address,
   input  logic [63:0] table_data,
+  input  logic        table_hold,
   output logic        table_ready
 );
 
@@ -73,6 +74,7 @@ module step2 (
     .table_write    (table_write),
     .table_address  (table_address),
     .table_data     (table_data),
+    .table_hold     (table_hold),
     .table_ready    (table_ready)
   );
 

@@ -17,7 +17,9 @@ sys.path.insert(0, str(ROOT / "model"))
 import codes  # noqa: E402
 import srch_model as model  # noqa: E402
 from downlink import Cell, Path as RadioPath, burst, phase_gain  # noqa: E402
-from make_cases import CASES, TABLE, job, register_write, table_load, table_write  # noqa: E402
+from make_cases import (  # noqa: E402
+    CASES, ENTRY_B, TABLE, WINDOW_GROUP, WINDOW_SLOTS, job, register_write, table_load, table_write, window_cell,
+)
 
 RANDOM = np.random.Generator(np.random.PCG64(7))
 
@@ -441,6 +443,53 @@ def test_table_used_before_loading():
     except ValueError:
         return
     raise AssertionError("a job ran on an unloaded bank")
+
+
+def window_groups(results):
+    """Group word and best metric of every group packet."""
+    words = [word for _, word in results]
+    return [(words[index + 1], words[index + 2]) for index, word in enumerate(words) if word >> 28 == 2]
+
+
+def test_table_writes_in_command_order():
+    # A job decodes the table as it stood at its job word, so a write behind the job word
+    # reaches only the jobs after it.
+    _, bursts = window_cell(1201)
+    full = (0, model.pass_beats(WINDOW_SLOTS))
+    write = table_write(0, WINDOW_GROUP, ENTRY_B)
+    behind = model.Searcher().run(table_load(0, TABLE) + job(1, 2, WINDOW_SLOTS) + write + job(2, 2, WINDOW_SLOTS),
+                                  bursts, [full] * 2)
+    ahead = model.Searcher().run(table_load(0, TABLE) + write + job(1, 2, WINDOW_SLOTS) + job(2, 2, WINDOW_SLOTS),
+                                 bursts, [full] * 2)
+    behind, ahead = window_groups(behind), window_groups(ahead)
+    assert behind[0] != ahead[0] and behind[1] == ahead[0] == ahead[1], (behind, ahead)
+    assert behind[0][0] & 63 == WINDOW_GROUP
+
+
+def test_resets_in_a_pass():
+    _, bursts = window_cell(1201)
+    full = (0, model.pass_beats(WINDOW_SLOTS))
+    load = table_load(0, TABLE)
+    packets = 64
+    commands = (load + register_write(0x00, 6) + job(1, 3, WINDOW_SLOTS)
+                + table_write(0, WINDOW_GROUP, ENTRY_B) + job(2, 2, WINDOW_SLOTS))
+    plain = window_groups(model.Searcher().run(load + job(2, 2, WINDOW_SLOTS), bursts, [full]))
+
+    # rst_smem_n: error 4 in step 1, nothing dropped, the write behind the job still taken
+    searcher = model.Searcher()
+    results = searcher.run(commands, bursts, [full] * 2, cuts={0: ("smem", 1)})
+    assert results[0] == (1, 0xF1000014), hex(results[0][1])
+    assert searcher.next_pass == 2 and searcher.jobs[0]["dropped"] == []
+    assert window_groups(results)[0] != plain[0]
+    assert searcher.packet_results[packets + 1:] == [(0, 1), (1, 0), (1, 1)], searcher.packet_results
+
+    # rst_srch_n: the job and the write behind it are dropped, the registers and peak list
+    # return to reset, the table stays
+    searcher = model.Searcher()
+    results = searcher.run(commands, bursts, [full] * 2, cuts={0: ("srch", packets + 3)})
+    assert window_groups(results) == plain and len(results) == 4, results
+    assert searcher.step1_shift == 4 and searcher.peaks == [] and searcher.table_loaded[0].all()
+    assert searcher.packet_results[packets + 1:] == [(0, 0), (0, 0), (0, 1)], searcher.packet_results
 
 
 def test_cases_are_current():

@@ -43,6 +43,7 @@ module step2_tb;
   logic [6:0]  table_address = '0;
   logic [63:0] table_data = '0;
   logic        table_ready;
+  logic        table_hold = 1'b0;
   logic        test_enable = 1'b0;
 
   step2 dut (.*);
@@ -230,7 +231,7 @@ module step2_tb;
     if (table_write && !table_ready) begin
       table_waits++;
     end
-    if (!reset && !table_ready) begin
+    if (!reset && !table_ready && !table_hold) begin
       table_busy_run++;
       if (table_busy_run > 1) begin
         errors++;
@@ -259,6 +260,29 @@ module step2_tb;
       end
     end
     check(mismatches == 0, $sformatf("group table: %0d codes differ from the writes taken", mismatches));
+  endtask
+
+  // A held write stays out of the memory, with the macro's enable low, until the hold falls.
+  task automatic check_hold();
+    int writes;
+    int enabled;
+
+    writes = table_writes;
+    enabled = 0;
+    @(negedge clk_free);
+    table_hold = 1'b1;
+    table_queue.push_back('{7'h2A, random_entry()});
+    repeat (20) begin
+      @(negedge clk_free);
+      if (dut.u_cfd.u_group_table.enable)
+        enabled++;
+    end
+    check(table_write && table_writes == writes && enabled == 0,
+          $sformatf("a held write: %0d writes taken, enable high in %0d cycles", table_writes - writes, enabled));
+    table_hold = 1'b0;
+    wait_table_idle();
+    check(table_writes == writes + 1, "the held write was not taken when the hold fell");
+    check_table();
   endtask
 
   task automatic load_bank(bit table_bank, bit same_rows);
@@ -604,6 +628,7 @@ module step2_tb;
     wait_table_idle();
     check_table();
     check(table_waits > 0, "no table write ever met a decoder read");
+    check_hold();
     $display("FIGURE step2_decode_cycles_max %0d", decode_cycles_max);
     $display("table writes %0d, %0d cycles waited on a decoder read", table_writes, table_waits);
     if (errors == 0) begin
