@@ -8,6 +8,11 @@ export BUILD_DIR
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 
+# Functional constraints of the layout: the base grade's by default. FUNC_SDC=constraints/func_fast.sdc
+# with its own BUILD_DIR and CHECKS_DIR lays out at the fast grade's clk_srch period.
+FUNC_SDC ?= constraints/func.sdc
+export FUNC_SDC
+
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
 .PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow test-equiv test-early \
   test-eco3-ci
@@ -25,7 +30,7 @@ define stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(RTL) constraints/func.sdc tools/synth.tcl $(SETTINGS)
+SYNTH_INPUTS = $(RTL) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
 $(BUILD_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
@@ -36,7 +41,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha
 synth: $(BUILD_DIR)/synth.v
 
 # Floorplan, with the manufacturability rules
-FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v constraints/func.sdc flow/floorplan.tcl flow/rules.tcl flow/padding.tcl $(SETTINGS)
+FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v $(FUNC_SDC) flow/floorplan.tcl flow/rules.tcl flow/padding.tcl $(SETTINGS)
 $(BUILD_DIR)/floorplan.sha: $(BUILD_DIR)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
@@ -66,7 +71,7 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.sha
 scan: $(BUILD_DIR)/scan.odb
 
 # Global placement and its checks
-PLACE_INPUTS = $(BUILD_DIR)/scan.odb constraints/func.sdc flow/place.tcl flow/padding.tcl $(SETTINGS)
+PLACE_INPUTS = $(BUILD_DIR)/scan.odb $(FUNC_SDC) flow/place.tcl flow/padding.tcl $(SETTINGS)
 $(BUILD_DIR)/place.sha: $(BUILD_DIR)/scan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 

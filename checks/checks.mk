@@ -4,7 +4,9 @@
 # point them at other inputs. TARGETS_SPARES_USED names the change list of a metal-only ECO, for the
 # used spares' row.
 
-CHECKS_DIR = $(CURDIR)/build/checks
+# CHECKS_DIR puts the reports of another layout, such as the fast grade's, into a folder of its own
+CHECKS_DIR ?= $(CURDIR)/build/checks
+export CHECKS_DIR
 
 .PHONY: rules-report targets-check targets-spares-faults scan-sim own-checks views-check
 

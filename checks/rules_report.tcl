@@ -29,7 +29,7 @@ set dbu [$block getDefUnits]
 proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
 proc box_text {box} { return "([um [$box xMin]] [um [$box yMin]]) ([um [$box xMax]] [um [$box yMax]])" }
 
-set report_dir $flow_root/build/checks
+set report_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "$flow_root/build/checks"}]
 file mkdir $report_dir
 set report [open $report_dir/rules_report.rpt w]
 puts $report "Rule-compliance report of $database"

@@ -13,7 +13,8 @@ proc result {name limit measured verdict} {
 
 # Report
 # TARGETS_REPORT names another report file, so that a run on a damaged copy keeps its own.
-set report_file [expr {[info exists ::env(TARGETS_REPORT)] ? $::env(TARGETS_REPORT) : "$flow_root/build/checks/targets.rpt"}]
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "$flow_root/build/checks"}]
+set report_file [expr {[info exists ::env(TARGETS_REPORT)] ? $::env(TARGETS_REPORT) : "$checks_dir/targets.rpt"}]
 proc write_report {heading details} {
   file mkdir [file dirname $::report_file]
   set report [open $::report_file w]
@@ -115,7 +116,7 @@ proc is_logic {master} {
 # derates are taken off first, because they would widen the spread by 10% of the latency, and OCV is
 # judged by the timing sign-off.
 set ::clock_tree_built 1
-read_sdc $flow_root/constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_timing_derate
 if {[file exists $spef]} {

@@ -2,7 +2,10 @@
 
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 
-# clk_srch, 1.0752 GHz
+# clk_srch, 1.0752 GHz, the base grade
+# The fast grade's constraints, func_fast.sdc, are written from this file by constraints/fast_grade.py
+# (make constraints) with the clk_srch period alone changed: here and in each bound below that is one
+# clk_srch period (-ignore_clock_latency 930).
 create_clock -name clk_srch -period 930 [get_ports clk_srch]
 set_clock_uncertainty -setup 30 [get_clocks clk_srch]
 set_clock_uncertainty -hold 8 [get_clocks clk_srch]
@@ -65,7 +68,8 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 420 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 # Some chains begin on the FIFO's clk_smem flops, so their scan input crosses into clk_smem, which is
-# unrelated to clk_srch in this mode. The bound keeps that wire short like the other crossings.
+# unrelated to clk_srch in this mode. The bound, one clk_srch period, keeps that wire short like the
+# other crossings.
 set smem_flops [all_registers -clock clk_smem]
 set_max_delay -ignore_clock_latency 930 -from $scan_inputs -to $smem_flops
 # See above: across unrelated clocks hold is meaningless, and scan_en at 0 deselects SI in this mode.
@@ -73,7 +77,8 @@ set_false_path -hold -from $scan_inputs -to $smem_flops
 
 # Resets
 # rst_srch_n and rst_smem_n are asserted asynchronously and reach only the clear pins of their reset
-# synchronizers. The bound keeps the wire from the south and north edges short, and hold is meaningless.
+# synchronizers. The bound, one clk_srch period, keeps the wire from the south and north edges short,
+# and hold is meaningless.
 set_max_delay -ignore_clock_latency 930 -from [get_ports {rst_srch_n rst_smem_n}]
 # See above: asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_srch_n rst_smem_n}]

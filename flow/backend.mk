@@ -4,7 +4,7 @@
 
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD_DIR)/final
-STAGE_COMMON = flow/load_design.tcl flow/stage_report.tcl flow/padding.tcl constraints/func.sdc $(SETTINGS)
+STAGE_COMMON = flow/load_design.tcl flow/stage_report.tcl flow/padding.tcl $(FUNC_SDC) $(SETTINGS)
 
 # $(call pnr_stage,NAME) runs flow/NAME.tcl into NAME.log and prints its run time
 define pnr_stage
@@ -135,7 +135,7 @@ SPARE_LIST ?= $(BUILD_DIR)/spares/insertion.csv
 SPARE_CHANGES ?=
 VIEW_CORNERS = slow fast
 VIEWS_INPUTS = $(FINAL_DIR)/srch.odb $(FINAL_DIR)/srch.spef $(FINAL_DIR)/srch.def $(SPARE_LIST) $(SPARE_CHANGES) flow/views.tcl \
-  flow/spare_view.py checks/rules_report.tcl constraints/func.sdc $(SETTINGS)
+  flow/spare_view.py checks/rules_report.tcl $(FUNC_SDC) $(SETTINGS)
 VIEWS = $(addprefix $(VIEWS_DIR)/srch,.lef _pins.csv $(VIEW_CORNERS:%=_%.lib) .gds .v .spef _func.sdc _shift.sdc \
   _rules.rpt _spares.csv)
 
@@ -157,7 +157,7 @@ $(VIEWS_DIR)/srch.lef $(VIEWS_DIR)/srch_pins.csv &: $(BUILD_DIR)/views.sha
 
 # The timing model is written from the functional constraints without their set_driving_cell line
 $(BUILD_DIR)/views_model.sdc: $(BUILD_DIR)/views.sha
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 	@if grep -n 'set_driving_cell' $@; then echo "views: set_driving_cell left in $@"; rm $@; exit 1; fi
 
 $(VIEWS_DIR)/srch_%.lib: $(BUILD_DIR)/views.sha $(BUILD_DIR)/views_model.sdc
@@ -167,7 +167,12 @@ $(addprefix $(VIEWS_DIR)/srch.,gds v spef): $(VIEWS_DIR)/srch.%: $(FINAL_DIR)/sr
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/srch_%.sdc: constraints/%.sdc
+# The functional view is the constraints that the layout was made with
+$(VIEWS_DIR)/srch_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/srch_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

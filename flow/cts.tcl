@@ -146,7 +146,7 @@ puts "cts: $clock_ndr on $trunks trunk nets"
 
 # Constraints again with the tree built, so that port delays follow the mean register arrival
 set ::clock_tree_built 1
-read_sdc $flow_root/constraints/func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 stage_report cts_tree
 

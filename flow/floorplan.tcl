@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 read_verilog $build_dir/synth.v
 link_design $design
-read_sdc $flow_root/constraints/func.sdc
+read_sdc $func_sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -12,7 +12,7 @@ read_db $stage_input
 
 set ::clock_tree_built $clock_tree_built
 if {![info exists sdc_mode]} { set sdc_mode func }
-read_sdc $flow_root/constraints/$sdc_mode.sdc
+read_sdc [expr {$sdc_mode eq "func" ? $func_sdc : "$flow_root/constraints/$sdc_mode.sdc"}]
 
 source $rc_script
 # The platform prices clock wires at 51 ohm/um, well above the M5 and M6 that the trunks use

@@ -16,7 +16,7 @@ foreach query $strict_queries {
     return $found
   }]
 }
-read_sdc $flow_root/constraints/func.sdc
+read_sdc $func_sdc
 foreach query $strict_queries {
   rename $query {}
   rename strict_$query $query

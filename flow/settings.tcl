@@ -3,6 +3,9 @@
 set design srch
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$flow_root/build/srch"}]
+# Functional constraints: the base grade's by default; FUNC_SDC=constraints/func_fast.sdc lays out
+# at the fast grade's clk_srch period
+set func_sdc $flow_root/[expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -18,7 +18,7 @@ foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 read_db $database
 set block [ord::get_db_block]
 
-set out_dir $flow_root/build/checks/scan_shift
+set out_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "$flow_root/build/checks"}]/scan_shift
 file mkdir $out_dir
 
 # Expected chains, traced and held against the stitch stage's own report where there is one
