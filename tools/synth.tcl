@@ -15,7 +15,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $design -parameter HYPOTHESES=$hypotheses {*}$rtl_files
-read_sdc -read_dir /opt/signoff $flow_root/constraints/func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Clock gates
 # The wrapper clock_gate holds exactly one ICG cell, so the ICG instances of the elaborated design
