@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Writes the fast grade's functional constraints from the base grade's.
+"""Writes the fast grade's functional constraints and design description from the base grade's.
 
-constraints/func.sdc is the one source of the functional constraints. The fast grade's file,
-constraints/func_fast.sdc, is that file with the clk_srch period alone changed, from 930 ps
-(1.0752 GHz) to 813.8 ps (1.2288 GHz): in the clock's definition and in every bound that is one
-clk_srch period (set_max_delay -ignore_clock_latency 930). Every other line is copied as it is.
+constraints/func.sdc and design.json are the one source of each. The fast grade's copies differ in the
+clk_srch period alone, 813.8 ps (1.2288 GHz) in place of 930 ps (1.0752 GHz). In func_fast.sdc that is
+the clock's definition and every bound that is one clk_srch period (set_max_delay
+-ignore_clock_latency 930), and in design_fast.json the clock's period and target, so that sign-off
+runs every bench run at the fast period.
 
-    python3 constraints/fast_grade.py           writes constraints/func_fast.sdc
-    python3 constraints/fast_grade.py --check   fails when the committed file differs
+    python3 constraints/fast_grade.py           writes constraints/func_fast.sdc and design_fast.json
+    python3 constraints/fast_grade.py --check   fails when a committed copy differs
 """
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -19,6 +21,8 @@ FAST_PS = "813.8"
 ROOT = pathlib.Path(__file__).resolve().parent
 SOURCE = ROOT / "func.sdc"
 TARGET = ROOT / "func_fast.sdc"
+DESIGN = ROOT.parent / "design.json"
+DESIGN_TARGET = ROOT.parent / "design_fast.json"
 
 # Each pattern with the number of lines that it must change: a source that has more or fewer such
 # lines is not the file this script was written for, and nothing is written.
@@ -57,20 +61,42 @@ def fast_text(source_text):
     return "\n".join(header + lines) + "\n"
 
 
+def fast_design(text):
+    pattern = re.compile(r'(\{"port": "clk_srch", "period_ns": )0\.93(, "target_ns": )0\.93(\})')
+    fast, count = pattern.subn(r"\g<1>0.8138\g<2>0.8138\g<3>", text)
+    if count != 1:
+        sys.exit(f"fast_grade: {count} clk_srch entries at 0.93 ns in {DESIGN.name}, expected 1")
+    base, changed = json.loads(text), json.loads(fast)
+    base_clock = [clock for clock in base["clocks"] if clock["port"] == "clk_srch"][0]
+    base_clock.update(period_ns=0.8138, target_ns=0.8138)
+    if base != changed:
+        sys.exit(f"fast_grade: {DESIGN.name} changed in more than the clk_srch period")
+    return fast
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--check", action="store_true", help="compare with the committed file, write nothing")
     args = parser.parse_args()
-    text = fast_text(SOURCE.read_text())
-    if args.check:
-        if not TARGET.exists():
-            sys.exit(f"fast_grade: FAIL, {TARGET.name} is missing")
-        if TARGET.read_text() != text:
-            sys.exit(f"fast_grade: FAIL, {TARGET.name} differs from what {SOURCE.name} gives (make constraints)")
-        print(f"fast_grade: PASS, {TARGET.name} is {SOURCE.name} at {FAST_PS} ps")
-        return
-    TARGET.write_text(text)
-    print(f"fast_grade: wrote {TARGET.name}")
+    outputs = [
+        (TARGET, SOURCE, fast_text(SOURCE.read_text())),
+        (DESIGN_TARGET, DESIGN, fast_design(DESIGN.read_text())),
+    ]
+    failed = 0
+    for target, source, text in outputs:
+        if not args.check:
+            target.write_text(text)
+            print(f"fast_grade: wrote {target.name}")
+        elif not target.exists():
+            print(f"fast_grade: FAIL, {target.name} is missing")
+            failed += 1
+        elif target.read_text() != text:
+            print(f"fast_grade: FAIL, {target.name} differs from what {source.name} gives (make constraints)")
+            failed += 1
+        else:
+            print(f"fast_grade: PASS, {target.name} is {source.name} at {FAST_PS} ps")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
