@@ -14,8 +14,8 @@ FUNC_SDC ?= constraints/func.sdc
 export FUNC_SDC
 
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
-.PHONY: test-model test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow test-equiv test-early \
-  test-eco3-ci
+.PHONY: test-model test-constraints test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow \
+  test-equiv test-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -101,30 +101,52 @@ $(EQUIV_DIR)/place.v: $(BUILD_DIR)/place.odb
 equiv: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	$(EQUIV) $(EQUIV_NETLIST) $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/run $(RTL)
 
-# Early sign-off: constraints and taps on the placed design
+# Sign-off configurations of the two clk_srch grades, which judge one layout
 SIGNOFF_CONFIG := signoff/srch.toml
+FAST_SIGNOFF_CONFIG := signoff/srch_fast.toml
 
+# The fast grade's constraints and design description, written from the base grade's
+.PHONY: constraints constraints-check early-srch early-fast
+constraints:
+	python3 constraints/fast_grade.py
+
+constraints-check:
+	python3 constraints/fast_grade.py --check
+
+# Early sign-off: constraints and taps on the placed design, at both grades
 early: $(BUILD_DIR)/place.odb
+	@failed=0; \
+	$(MAKE) --no-print-directory early-srch || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory early-fast || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+early-srch: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
 
+early-fast: $(BUILD_DIR)/place.odb
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early-fast
+
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early
+TEST_STEPS := model constraints bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early
 
 test-model:
 	python3 tests/model/check_model.py
 
-# CI's sign-off step: the function checks of both configurations, release 2.1's (srch) and ECO 3's
-# (srch_eco3), side by side, since their mutant runs are most of CI's time and neither fills the
-# machine. Each gets 7 jobs, 14 of this machine's 15 cores; each one's lines are printed when it ends,
-# and the step fails when either does.
-CI_JOBS := 7
+# CI's sign-off step: the lock, design and bench checks of both grades, and coverage and mutants once,
+# side by side, since the mutant runs are most of CI's time and do not fill the machine. Each
+# one's lines are printed when it ends, and the step fails when either does.
+CI_JOBS := 10
+CI_FAST_JOBS := 4
 
 test-signoff:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff-srch eco3-ci
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff-srch ci-signoff-fast
 
-.PHONY: ci-signoff-srch
+.PHONY: ci-signoff-srch ci-signoff-fast
 ci-signoff-srch:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
+
+ci-signoff-fast:
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_FAST_JOBS) --out build/signoff/ci-fast
 
 test-bench: bench
 test-unit: unit
@@ -135,7 +157,7 @@ test-equiv: equiv
 test-early: early
 test-probe: probe
 test-gating: gating-check
-test-eco3-ci: eco3-ci
+test-constraints: constraints-check
 
 test:
 	@passed=0; failed=0; \
@@ -286,30 +308,28 @@ unit-step3:
 # Clock gating check and the register activity analysis
 -include checks/gating/gating.mk
 
-# ECO 3 (release 2.2) on the routed release 2.1 database
-include eco/eco3.mk
-
-# Hand-off of ECO 3: views of the ECO database, the masks that change, the picture
--include eco/eco3_views.mk
-
-# Whole sign-off: the layout rebuilt to GDS with the ECO stage, our own checks with the spare rows'
-# damaged copies, the hand-off views and their check, our simulations, the clock gating check with
-# its fault runs, then the sign-off command; then the same for ECO 3 (release 2.2) on the routed
-# release 2.1 database. Both configurations run even when the first fails.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. RELEASE=1 (or make release)
-# applies the release bars, under which nothing may be open, and reports into folders of their own.
-.PHONY: signoff signoff-srch release
+# Whole sign-off at the base grade: the layout rebuilt to GDS with the ECO stage, our own checks with
+# the spare rows' damaged copies, the hand-off views and their check, our simulations, the clock gating
+# check on both of its runs with its fault runs, then the sign-off command.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. RELEASE=1 (or make release)
+# applies the release bars, under which nothing may be open, and reports into a folder of its own.
+.PHONY: signoff release fast-baseline
 SIGNOFF_FLAGS ?=
 RELEASE ?=
 SIGNOFF_OUT = build/signoff/srch$(if $(RELEASE),-release)
-signoff-srch: layout own-checks targets-spares-faults views views-check bench unit xcheck sim-h24 probe sweep-full gating-check gating-faults
+signoff: layout own-checks targets-spares-faults views views-check bench unit xcheck sim-h24 probe sweep-full gating-checks gating-faults
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-
-signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-srch || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory eco3-signoff || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "SIGN-OFF: $$failed of 2 configurations failed"; exit 1; fi
 
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
+
+# The fast grade's baseline: the same flow with the fast grade's constraints into build/srch_fast, its
+# views and targets check, then the whole sign-off run of srch_fast on it. Until the speed work is done
+# this run fails on timing, so the target ends with the sign-off run's own exit status.
+FAST_BUILD = build/srch_fast
+FAST_LAYOUT = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_BUILD) FUNC_SDC=constraints/func_fast.sdc CHECKS_DIR=$(CURDIR)/build/checks_fast
+
+fast-baseline:
+	$(FAST_LAYOUT) layout views
+	-$(FAST_LAYOUT) targets-check
+	signoff run $(FAST_SIGNOFF_CONFIG) -D layout=$(FAST_BUILD) -j 8 --out build/signoff/srch_fast-baseline

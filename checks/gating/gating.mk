@@ -52,6 +52,18 @@ gating-run: $(GATING_NETLIST)
 gating-check: gating-run
 	@python3 checks/gating/report.py check $(GATING_DIR) --allowance $(GATING_ALLOWANCE)
 
+# Both runs that sign-off needs: the workload, and table_window, in which a table write waits through
+# the running job's decode, so that the group table gate sees its hold term
+GATING_RUNS = workload table_window
+
+.PHONY: gating-checks
+gating-checks:
+	@failed=0; for run in $(GATING_RUNS); do \
+	  $(MAKE) --no-print-directory gating-check GATING_TEST=$$run GATING_DIR=$(SIM_DIR)/gating-$$run || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "GATING PASS: $(GATING_RUNS) on $(GATING_NETLIST)"; \
+	else echo "GATING FAIL: $$failed of the runs $(GATING_RUNS) failed on $(GATING_NETLIST)"; exit 1; fi
+
 # Writes a new allowance table from the design as built; the table is committed
 gating-allowance: gating-run
 	@python3 checks/gating/report.py allowance $(GATING_DIR) --out $(GATING_ALLOWANCE) --not-judged $(GATING_NOT_JUDGED)
@@ -102,5 +114,3 @@ gating-fault:
 	esac; \
 	echo "FAIL $(FAULT): expected GATING FAIL with $$expected, log in $(GATING_FAULT_DIR)/$(FAULT)/check.log"; exit 1
 
-# Release 2.2 (ECO 3) runs on the patched copy
-include checks/gating/eco3.mk
