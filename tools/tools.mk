@@ -28,5 +28,3 @@ GATE_SIM_OPTIONS = -nospecify
 # gating check: $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) $(GATE_SIM_RANDOM_STATE) ...
 GATE_SIM_RANDOM_STATE = -initreg random:1
 
-# Registers whose next state differs between two netlists: $(REGISTER_DIFF) OLD.v NEW.v OUT_DIR
-REGISTER_DIFF = tclsh tools/register_diff.tcl
