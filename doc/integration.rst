@@ -132,8 +132,8 @@ clocks and the port budgets. What it must take anew:
 
 * the masks M2, V1, V2, M3, V3 and M4 (``srch_masks.csv`` lists them from the
   layer-by-layer comparison of the two GDS files), and the GDS;
-* the netlist, the parasitics and the timing models from ``make eco3-views``,
-  since the new wires load 14 existing nets;
+* the netlist, the parasitics and the timing models from ``make eco3-views``
+  (at release 2.2's commit), since the new wires load 14 existing nets;
 * the abstract, whose M1 to M4 obstructions follow the new wires, while its
   size, pins and the obstructions from M5 up equal release 2.1's;
 * the spare view, whose ``used`` column marks the twelve used spares;
@@ -203,8 +203,9 @@ the lockup latch. Which islands a fix uses, and whether its timing closes with
 the spares as they are, is decided with that fix. ECO 3 kept to M2 to M4 with
 island 38 and needed no register (runs/eco3.rst).
 
-The views of such a change are the same set, written by ``make eco3-views``
-from the change's final database into ``build/eco3/views/``. The abstract
+The views of such a change are the same set. Release 2.2 wrote them with
+``make eco3-views`` (at that release's commit) from the change's final
+database into ``build/eco3/views/``. The abstract
 keeps release 2.1's size, pins and obstructions on M5 to M9, and ``make
 eco3-views-check`` holds them equal. Its obstructions on M1 to M4 follow the
 new wires, because the abstract is the block's own shapes grown by four

@@ -508,3 +508,9 @@ Everything listed for release 2.1 holds for release 2.2 as well. In addition:
 * A table write that waits also stops the command stream behind it, which
   release 2.1 never did for a table write. Software that loads the bank of
   the running job must keep taking result words.
+
+Releases 2.1 and 2.2 rebuild from a fresh clone of commit 45face4 with ``make
+release``, which makes release 2.1's database from its RTL and then ECO 3 on
+it. ECO 3's configuration, patch, change list, layout stage and make targets
+stay at that commit. The main line after it holds release 2.2's function in
+its RTL and makes new layouts from it.

@@ -608,14 +608,13 @@ write out of the memory's access enable, which also drives the memory's clock
 gate. The write stays in the parser's write register, which already holds a
 write through a decoder read, and every packet behind it waits.
 
-The change is made as ECO 3 on the release 2.1 database, in the metal and via
-layers alone. The RTL above is a patch (eco/eco3.patch) that make applies to a
-copy, and the layout is release 2.1's with twelve spares of island 38 wired in
-by a hand-written change list (eco/eco3_changes.csv). They compute the hold
-from the flip-flops' inverted outputs and replace the outputs of three cells
-of release 2.1: the group table's enable, the parser's table-ready term and
-the next state of ``table_write``. runs/eco3.rst gives the list and the
-layout run.
+Release 2.2 made the change as ECO 3 on the release 2.1 database, in the
+metal and via layers alone, with twelve spares of island 38 wired in by a
+hand-written change list. They compute the hold from the flip-flops' inverted
+outputs and replace the outputs of three cells of release 2.1: the group
+table's enable, the parser's table-ready term and the next state of
+``table_write``. runs/eco3.rst gives the list and the layout run. The RTL of
+the main line holds the change since, and its layouts are made from it.
 
 Verification
 ------------
