@@ -324,7 +324,7 @@ release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
 # The fast grade's baseline: the same flow with the fast grade's constraints into build/srch_fast, its
-# views and targets check, then the whole sign-off run of srch_fast on it. Until the speed work is done
+# views, targets check and path table, then the whole sign-off run of srch_fast on it. Until the speed work is done
 # this run fails on timing, so the target ends with the sign-off run's own exit status.
 FAST_BUILD = build/srch_fast
 FAST_LAYOUT = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_BUILD) FUNC_SDC=constraints/func_fast.sdc CHECKS_DIR=$(CURDIR)/build/checks_fast
@@ -332,4 +332,5 @@ FAST_LAYOUT = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_BUILD) FUNC_SDC=cons
 fast-baseline:
 	$(FAST_LAYOUT) layout views
 	-$(FAST_LAYOUT) targets-check
+	$(FAST_LAYOUT) path-table PATH_TABLE_PERIOD_PS=813.8
 	signoff run $(FAST_SIGNOFF_CONFIG) -D layout=$(FAST_BUILD) -j 8 --out build/signoff/srch_fast-baseline

@@ -87,3 +87,12 @@ VIEWS_CHECK_DIR = $(BUILD_DIR)/views
 
 views-check:
 	$(call checked_run,$(CHECKS_DIR)/views_check.log,$(PYTHON_EXE) checks/views_check.py $(VIEWS_CHECK_DIR) $(BUILD_DIR)/final/srch.def $(SPARE_LIST),views check|[[:space:]])
+
+# Setup paths of the final database by unit and cause, an analysis and no check (checks/path_table.py).
+# PATH_TABLE_PERIOD_PS is the clk_srch period of the constraints in FUNC_SDC.
+PATH_TABLE_PERIOD_PS ?= 930
+
+.PHONY: path-table
+path-table:
+	$(call checked_run,$(BUILD_DIR)/path_table/run.log,$(PNR) checks/path_table.tcl,path table)
+	python3 checks/path_table.py $(BUILD_DIR)/path_table --period-ps $(PATH_TABLE_PERIOD_PS) | tee $(BUILD_DIR)/path_table/table.txt
