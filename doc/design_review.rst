@@ -598,3 +598,79 @@ says.
        off M1 to M4. The integration notes say that the M1 to M4
        obstructions follow the new wires.
      - ``make eco3-views-check`` on the ECO views.
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 (a fast grade with ``clk_srch`` at 1.2288 GHz, 813.8
+ps, in one layout that signs off at both grades) and the fast grade's limits
+were given with the requirements, the architecture and the repository at
+release 2.2 to one reviewer who had no part in them. The reviewer worked by
+reading and small calculations, and ran nothing. One run was made before the
+review: release 2.2's testbench and RTL at 813.8 ps passed eleven of twelve
+bench runs, and ``reset_smem`` failed. Each finding changed the plan as the
+fix column says. The groundwork answers U1 to U3 and the speed job the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - U1
+     - serious
+     - The testbench had a 1 ps time precision and a clock of half periods
+       ``period / 2``, so 0.8138 ns gave 407 ps halves and an 814 ps clock
+       against the bench's own 813.8 ps arithmetic. Edge k was predicted
+       0.2k ps early, half a cycle by edge 2,035, and the ``reset_smem``
+       sweep picked the wrong edges. And 8 x 813.8 = 6,510.4 ps is not
+       5 x 1,302 ps, so the two clocks lined up only every 651 cycles.
+     - A time precision that holds 406.9 ps halves. ``clk_smem`` is
+       simulated at 8/5 of the ``clk_srch`` period at the fast grade
+       (1,302.08 ps) and 7/5 at the base grade (1,302 ps). The sweep's
+       pattern and phase steps follow from the periods, and the bench fails
+       when the pattern does not close in simulator time.
+     - The ``reset_smem`` failure at 813.8 ps on release 2.2's testbench,
+       recorded first (runs/fast_baseline.rst), and the twelve runs passing
+       at both grades under sign-off (``srch`` and ``srch_fast``) and with
+       our simulator (tb/README.rst).
+   * - U2
+     - serious
+     - A ``rst_smem_n`` fall reaches the control logic one ``clk_smem``
+       edge and two ``clk_srch`` edges later, 1 to 3.4 cycles at 930 ps and
+       1 to 3.6 at 813.8 ps. At the fast grade a fall 3.5 cycles before the
+       group packet's last word, just after a ``clk_smem`` edge, reaches the
+       control logic after that word, so the window closes and step 3 ends
+       in error 4, while the interface promised error 4 in step 2 with the
+       write held. The bench's fixed windows and sweep offsets never placed
+       a fall in the band between the two grades' values.
+     - The interface states every figure that follows the clock ratio from
+       both periods, with each grade's value. The bench derives its windows
+       from the periods, and its sweep adds falls inside the band.
+     - The ``reset_smem`` and ``tables`` runs at both grades with falls
+       inside the band (tb/README.rst), and the interface's windows per
+       grade.
+   * - U3
+     - moderate
+     - The floorplan check holds starting utilization to 52% within a
+       point, and release 2.1 starts at 52.7%. A pipeline stage after the
+       matched filter's correlation and one in the step-3 square take about
+       54 um2 before a synthesis at a 12.5% shorter period grows any cell,
+       so the check could fail a layout that fits the outline.
+     - The outline stays. The groundwork records the starting utilization
+       of the fast grade's synthesis, and release 3.0's bound is set from it
+       before the speed work starts.
+     - The floorplan check on the fast grade's baseline (runs/fast_baseline.rst);
+       the bound itself is the speed job's.
+   * - U4
+     - minor
+     - The plan charged the clock's insertion delay in full to every output.
+       The constraints set every port delay from the mean clock arrival at
+       the registers, so only a port register's offset from that mean and
+       its clock-to-output count.
+     - The plan says so.
+     - Sign-off's port items at both grades, with the baseline's port
+       slacks in runs/fast_baseline.rst.
