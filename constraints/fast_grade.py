@@ -5,7 +5,7 @@ constraints/func.sdc and design.json are the one source of each. The fast grade'
 clk_srch period alone, 813.8 ps (1.2288 GHz) in place of 930 ps (1.0752 GHz). In func_fast.sdc that is
 the clock's definition and every bound that is one clk_srch period (set_max_delay
 -ignore_clock_latency 930), and in design_fast.json the clock's period and target, so that sign-off
-runs every bench run at the fast period.
+runs every bench run at the fast period, and the name of the layout's constraints.
 
     python3 constraints/fast_grade.py           writes constraints/func_fast.sdc and design_fast.json
     python3 constraints/fast_grade.py --check   fails when a committed copy differs
@@ -66,11 +66,16 @@ def fast_design(text):
     fast, count = pattern.subn(r"\g<1>0.8138\g<2>0.8138\g<3>", text)
     if count != 1:
         sys.exit(f"fast_grade: {count} clk_srch entries at 0.93 ns in {DESIGN.name}, expected 1")
+    # the layout's constraints, which sign-off compares with its functional mode
+    fast, count = re.subn(r'("sdc": \[)"constraints/func\.sdc"(\])', r'\g<1>"constraints/func_fast.sdc"\g<2>', fast)
+    if count != 1:
+        sys.exit(f"fast_grade: {count} flow entries naming constraints/func.sdc in {DESIGN.name}, expected 1")
     base, changed = json.loads(text), json.loads(fast)
     base_clock = [clock for clock in base["clocks"] if clock["port"] == "clk_srch"][0]
     base_clock.update(period_ns=0.8138, target_ns=0.8138)
+    base["flow"]["sdc"] = ["constraints/func_fast.sdc"]
     if base != changed:
-        sys.exit(f"fast_grade: {DESIGN.name} changed in more than the clk_srch period")
+        sys.exit(f"fast_grade: {DESIGN.name} changed in more than the clk_srch period and its constraints")
     return fast
 
 
