@@ -18,7 +18,8 @@ EQUIV = tclsh tools/equiv.tcl
 # Own simulations, all four-state: the unit benches, the top-level testbench at other
 # HYPOTHESES, the four-state reset check and the scan shift simulation
 # Four-state runs: $(SIM) $(SIM_OPTIONS) -f FILES.f --top TOP --seed N
-SIM_OPTIONS = --timescale 1ns/1ps --threads 4 --build-threads 4
+# 10 fs precision, because the fast grade's half periods (406.9 ps and 651.04 ps) are not whole ps
+SIM_OPTIONS = --timescale 1ns/10fs --threads 4 --build-threads 4
 
 # Own sign-off scripts
 # Gate-level runs with the kit's cell models: $(SIM) $(SIM_OPTIONS) $(GATE_SIM_OPTIONS) -f FILES.f NETLIST --top TOP
