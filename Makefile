@@ -14,8 +14,8 @@ FUNC_SDC ?= constraints/func.sdc
 export FUNC_SDC
 
 .PHONY: all synth floorplan pdn scan place check-floorplan ci-flow equiv early test clean-flow FORCE
-.PHONY: test-model test-constraints test-bench test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff test-ci-flow \
-  test-equiv test-early
+.PHONY: test-model test-constraints test-bench test-bench-fast test-unit test-xcheck test-sim-h24 test-probe test-gating test-signoff \
+  test-ci-flow test-equiv test-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -127,7 +127,7 @@ early-fast: $(BUILD_DIR)/place.odb
 	signoff run $(FAST_SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early-fast
 
 # CI test: every step runs, and any failure fails the target
-TEST_STEPS := model constraints bench unit xcheck sim-h24 probe signoff ci-flow gating equiv early
+TEST_STEPS := model constraints bench bench-fast unit xcheck sim-h24 probe signoff ci-flow gating equiv early
 
 test-model:
 	python3 tests/model/check_model.py
@@ -149,6 +149,7 @@ ci-signoff-fast:
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_FAST_JOBS) --out build/signoff/ci-fast
 
 test-bench: bench
+test-bench-fast: bench-fast
 test-unit: unit
 test-xcheck: xcheck
 test-sim-h24: sim-h24
@@ -178,7 +179,7 @@ clean-flow:
 SIM_DIR = $(CURDIR)/build/sims
 BUILT_HYPOTHESES := $(shell sed -n 's/.*parameter int HYPOTHESES = \([0-9]*\).*/\1/p' rtl/srch.sv)
 
-.PHONY: xcheck bench bench-run unit unit-control unit-sample-path unit-step1 unit-step2 unit-step3
+.PHONY: xcheck bench bench-run bench-fast unit unit-control unit-sample-path unit-step1 unit-step2 unit-step3
 
 # $(call logged_run,NAME,LOG,COMMAND,PASS_LINE) runs COMMAND into LOG and prints one
 # result line. A run passes on exit status 0 with PASS_LINE as its last line, not
@@ -204,7 +205,13 @@ xcheck:
 	$(call logged_run,xcheck,$(SIM_DIR)/xcheck/run.log,cd $(XCHECK_ROOT) && $(SIM) $(SIM_OPTIONS) -f tests/xcheck/files.f --top xcheck_tb --seed 1,^XCHECK PASS$$)
 
 # Top-level testbench: every run that sign-off plays, as four-state simulations
-BENCH_DIR = $(SIM_DIR)/bench
+# BENCH_PERIOD_NS sets the clk_srch period of bench, sweep-full, probe and sim-h24, the base grade's
+# by default, and bench-fast runs the twelve runs at the fast grade's. Each period logs apart.
+clock_period = $(shell python3 -c "import json; print([clock['period_ns'] for clock in json.load(open('$(1)'))['clocks'] if clock['port'] == 'clk_srch'][0])")
+BASE_PERIOD_NS := $(call clock_period,design.json)
+FAST_PERIOD_NS := $(call clock_period,design_fast.json)
+BENCH_PERIOD_NS ?= $(BASE_PERIOD_NS)
+BENCH_DIR = $(SIM_DIR)/bench/$(BENCH_PERIOD_NS)
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
 
 bench:
@@ -219,7 +226,10 @@ bench:
 	if [ $$failed -eq 0 ]; then echo "BENCH PASS"; else echo "BENCH FAIL"; exit 1; fi
 
 bench-run:
-	$(call logged_run,bench $(RUN),$(BENCH_DIR)/$(RUN).log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
+	$(call logged_run,bench $(RUN),$(BENCH_DIR)/$(RUN).log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=$(BENCH_PERIOD_NS),^BENCH PASS$$)
+
+bench-fast:
+	@$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
 
 # Top-level testbench with another HYPOTHESES (sim-h24, sim-h16, sim-h8)
 # Each size gets its own project root in $(SIM_DIR)/hN, with a copy of the RTL
@@ -246,11 +256,11 @@ sim-h%:
 	if [ $$failed -eq 0 ]; then echo "SIM-H$* PASS"; else echo "SIM-H$* FAIL"; exit 1; fi
 
 sim-run-h%:
-	$(call logged_run,sim-h$* $(RUN),$(SIM_DIR)/h$*/run_$(RUN).log,cd $(SIM_DIR)/h$* && $(SIM) $(SIM_OPTIONS) -f files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=0.93,^BENCH PASS$$)
+	$(call logged_run,sim-h$* $(RUN),$(SIM_DIR)/h$*/run_$(RUN).log,cd $(SIM_DIR)/h$* && $(SIM) $(SIM_OPTIONS) -f files.f --top srch_tb --seed 1 +test=$(RUN) +period_ns=$(BENCH_PERIOD_NS),^BENCH PASS$$)
 
 # Probe of the defect of releases 1.0 and 1.1: rst_smem_n swept across an error-2 abort. It fails
 # on those releases' RTL and passes on this one.
-PROBE_DIR = $(SIM_DIR)/probe_abort_smem_reset
+PROBE_DIR = $(SIM_DIR)/probe_abort_smem_reset/$(BENCH_PERIOD_NS)
 PROBE_SWEEP = +count=280 +start=2.0 +step=0.05
 
 .PHONY: probe sweep-full
@@ -259,7 +269,7 @@ probe:
 	@mkdir -p $(PROBE_DIR)
 	@{ python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"; ls macros/*.v; \
 	  echo tests/xcheck/icg_model.sv; echo tests/probes/abort_smem_reset/top_probe_tb.sv; } > $(PROBE_DIR)/files.f
-	$(call logged_run,probe abort smem reset,$(PROBE_DIR)/run.log,$(SIM) $(SIM_OPTIONS) -f $(PROBE_DIR)/files.f --top top_probe_tb --seed 1 $(PROBE_SWEEP),^PROBE PASS$$)
+	$(call logged_run,probe abort smem reset,$(PROBE_DIR)/run.log,$(SIM) $(SIM_OPTIONS) -f $(PROBE_DIR)/files.f --top top_probe_tb --seed 1 $(PROBE_SWEEP) +period_ns=$(BENCH_PERIOD_NS),^PROBE PASS$$)
 
 # The full abort sweep: rst_smem_n across error 2, 3 and 5 at five clock phases. The inside monitor
 # checks each event that the testbench derives at the ports against the design's own signals, which
@@ -268,7 +278,7 @@ sweep-full:
 	@mkdir -p $(BENCH_DIR)
 	@{ python3 -c "import json; design = json.load(open('design.json')); print('\n'.join(design['files'] + design['bench']['files']))"; \
 	  ls macros/*.v; echo tests/xcheck/icg_model.sv; echo tb/srch_tb_inside.sv; } > $(BENCH_DIR)/files_sweep.f
-	$(call logged_run,abort_reset_sweep full,$(BENCH_DIR)/abort_reset_sweep_full.log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files_sweep.f --top srch_tb --top srch_tb_inside --seed 1 +test=abort_reset_sweep +sweep=full +period_ns=0.93,^BENCH PASS$$)
+	$(call logged_run,abort_reset_sweep full,$(BENCH_DIR)/abort_reset_sweep_full.log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files_sweep.f --top srch_tb --top srch_tb_inside --seed 1 +test=abort_reset_sweep +sweep=full +period_ns=$(BENCH_PERIOD_NS),^BENCH PASS$$)
 
 # Unit testbenches
 UNIT_BENCHES = control sample-path step1 step2 step3

@@ -2,7 +2,7 @@
 // without it, because the testbench itself stays at the ports.
 module srch_tb_inside;
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 10fs;
 
   initial srch_tb.inside_present = 1'b1;
 

@@ -1,17 +1,32 @@
 // Probe of a known defect: rst_smem_n swept across the error-2 abort of a two-antenna step-1 job
-`timescale 1ns/1ps
+`timescale 1ns/10fs
 
 module top_probe_tb;
 
-  localparam real SRCH_PERIOD = 0.93;
-  localparam real SMEM_PERIOD = 1.302;
+  localparam real SMEM_NOMINAL_PERIOD = 1.302;
+  localparam int  SMEM_PATTERN_CYCLES = 5;
 
+  // +period_ns sets clk_srch, and clk_smem runs at the fifth of it nearest 1.302 ns, as in the
+  // testbench: 7/5 of 0.93 ns and 8/5 of 0.8138 ns
+  real  srch_period;
+  real  smem_period;
   logic clk_srch = 1'b0;
   logic clk_smem = 1'b0;
-  always #(SRCH_PERIOD / 2) clk_srch = ~clk_srch;
+
   initial begin
-    #0.37;
-    forever #(SMEM_PERIOD / 2) clk_smem = ~clk_smem;
+    if (!$value$plusargs("period_ns=%f", srch_period)) srch_period = 0.93;
+    smem_period = $rtoi(SMEM_PATTERN_CYCLES * SMEM_NOMINAL_PERIOD / srch_period + 0.5) * srch_period / SMEM_PATTERN_CYCLES;
+    if (smem_period > 1.001 * SMEM_NOMINAL_PERIOD || smem_period < 0.999 * SMEM_NOMINAL_PERIOD) begin
+      $display("PROBE FAIL: no fifth of +period_ns=%0.5f gives clk_smem near %0.3f ns", srch_period, SMEM_NOMINAL_PERIOD);
+      $finish;
+    end
+    fork
+      forever #(srch_period / 2) clk_srch = ~clk_srch;
+      begin
+        #0.37;
+        forever #(smem_period / 2) clk_smem = ~clk_smem;
+      end
+    join_none
   end
 
   logic        rst_srch_n = 1'b0;
