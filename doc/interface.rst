@@ -21,7 +21,7 @@ smem_tdata     in   64     clk_smem    N   eight samples, see below
 smem_tvalid    in   1      clk_smem    N
 smem_tlast     in   1      clk_smem    N   last beat of a pass
 smem_tready    out  1      clk_smem    N
-clk_srch       in   1                  S   searcher clock, 1.0752 GHz
+clk_srch       in   1                  S   searcher clock, 1.0752 or 1.2288 GHz by grade
 rst_srch_n     in   1                  S   searcher reset, active low, asynchronous assert
 cmd_data       in   32     clk_srch    S   command word
 cmd_valid      in   1      clk_srch    S
@@ -417,12 +417,14 @@ The order of two events is free in two places:
   edges n and n + 1) may or may not leave the waiting write in the table. One
   that falls earlier drops it, and one that falls later leaves it written.
 * A ``rst_smem_n`` near the last word of a group packet, with step 3 still to
-  run, counts as for error 5 in Reset near an error. A fall earlier than 3.4
-  cycles before the transfer of the group packet's last word ends the job with
+  run, counts as for error 5 in Reset near an error, whose window follows the
+  clock ratio. A fall earlier than 3.4 cycles (base grade) or 3.6 cycles (fast
+  grade) before the transfer of the group packet's last word ends the job with
   error 4 in step 2 right behind the group packet, and the write waits for the
-  error packet. A fall later than 1.0 cycle before it leaves the window to
-  close with the group packet, and step 3 then ends with error 4. Between the
-  two either can happen.
+  error packet. A fall later than 1.0 cycle before it, at either grade, leaves
+  the window to close with the group packet, and step 3 then ends with error 4.
+  Between the two either can happen, and the step of the error packet (2 or 3)
+  shows which did.
 
 A waiting table write moves only as the job moves, like a waiting job packet
 or register write. Step 2 starts only once the peaks packet has been taken,
@@ -483,13 +485,32 @@ Reset near an error
 ~~~~~~~~~~~~~~~~~~~
 
 The reset reaches the searcher's control one ``clk_smem`` edge and two
-``clk_srch`` edges after ``rst_smem_n`` falls, that is 1 to 3.4 ``clk_srch``
-cycles later. So when ``rst_smem_n`` falls close to the event that finds error
-2, 3 or 5, either code can come. The window below is counted in ``clk_srch``
-cycles from that event, negative before it. A fall before the window gives
-error 4, a fall after it the first error, and a fall inside it either. In
-every case the job sends exactly one error packet and drops nothing after the
-reset.
+``clk_srch`` edges after ``rst_smem_n`` falls. The wait for the ``clk_smem``
+edge is at most one ``clk_smem`` period, the wait for the first ``clk_srch``
+edge at most one ``clk_srch`` period, and the second edge comes one period
+later, so the reset arrives 1 to R + 2 ``clk_srch`` cycles after the fall,
+where R is the ``clk_smem`` period (1,302 ps at 768 MHz) in ``clk_srch``
+periods. R depends on the speed grade:
+
+=====  =====================  ===  ======================
+grade  clk_srch               R    reset arrives after
+=====  =====================  ===  ======================
+base   1.0752 GHz (930 ps)    1.4  1 to 3.4 cycles
+fast   1.2288 GHz (813.8 ps)  1.6  1 to 3.6 cycles
+=====  =====================  ===  ======================
+
+So when ``rst_smem_n`` falls close to the event that finds error 2, 3 or 5,
+either code can come. Control sees the error s cycles after its event (s is
+3 for error 2, 0 for error 3 and 1 for error 5), and the code is 4 when the
+reset arrives before that cycle. A fall earlier than s - 1 - (R + 2) cycles
+from the event therefore always gives error 4, and one later than s - 2
+always gives the first error. The window between the two is counted in
+``clk_srch`` cycles from the event, negative before it. A fall before the
+window gives error 4, a fall after it the first error, and a fall inside it
+either. In every case the job sends exactly one error packet and drops
+nothing after the reset.
+
+Base grade (930 ps):
 
 =====  ==========================================================  ==============
 error  event                                                       window
@@ -497,6 +518,16 @@ error  event                                                       window
 2      the read side takes the early tlast from the FIFO            -1.4 to +1.0
 3      step 3 finds that no window fits                            -4.4 to -2.0
 5      the peaks packet's last word is taken                       -3.4 to -1.0
+=====  ==========================================================  ==============
+
+Fast grade (813.8 ps):
+
+=====  ==========================================================  ==============
+error  event                                                       window
+=====  ==========================================================  ==============
+2      the read side takes the early tlast from the FIFO            -1.6 to +1.0
+3      step 3 finds that no window fits                            -4.6 to -2.0
+5      the peaks packet's last word is taken                       -3.6 to -1.0
 =====  ==========================================================  ==============
 
 With no beat waiting in the FIFO ahead of the early tlast, the read side
@@ -507,7 +538,8 @@ first. For a job of step 3 alone, step 3 finds that no window fits six
 ``rst_smem_n`` that falls two cycles after the peaks packet's last word of a
 job bound for error 5 always gives error 5, and the drop of the job's step-2
 pass that has begun by then ends at the reset. One that falls four cycles
-before that word gives error 4.
+before that word gives error 4, and one 3.5 cycles before it gives error 4
+at the base grade and either code at the fast grade.
 
 Releases
 --------

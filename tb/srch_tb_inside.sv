@@ -21,6 +21,9 @@ module srch_tb_inside;
       srch_tb.inside_setup_error = $realtime - srch_tb.srch_period;
     if (srch_tb.dut.u_seq.packet_done && srch_tb.dut.u_seq.state.name() == "PACKET_WAIT")
       srch_tb.inside_packet_done = $realtime;
+    if (srch_tb.dut.u_seq.packet_done && srch_tb.dut.u_seq.state.name() == "PACKET_WAIT"
+        && srch_tb.dut.u_seq.packet_kind == 2'd1)
+      srch_tb.inside_group_done = $realtime;
 
     // Where the first rise of each job lands
     if (srch_tb.dut.u_seq.smem_reset_rise && srch_tb.inside_rise_state == "")
