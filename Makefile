@@ -297,6 +297,7 @@ unit-control:
 unit-sample-path:
 	$(call logged_run,unit sample_path,$(SIM_DIR)/unit/sample_path/files.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files.f --top sample_path_tb --seed 1 +seed=1,^PASS sample_path_tb)
 	$(call logged_run,unit sample_path late synchronizer,$(SIM_DIR)/unit/sample_path/files_late.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files_late.f --top sample_path_tb --seed 1 +seed=1,^PASS sample_path_tb)
+	$(call logged_run,unit sample_path fast grade,$(SIM_DIR)/unit/sample_path/files_fast.log,$(SIM) $(SIM_OPTIONS) -f tests/unit/sample_path/files_late.f --top sample_path_tb --seed 1 +seed=1 +srch_half_ps=407,^PASS sample_path_tb)
 
 # The step-1 bench first checks the Golay seeds it uses, then runs with two seeds.
 unit-step1:

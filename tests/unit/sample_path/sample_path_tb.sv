@@ -4,7 +4,6 @@ module sample_path_tb;
   timeunit 1ps;
   timeprecision 100fs;
 
-  localparam int SRCH_HALF = 465;
   localparam int SMEM_HALF = 651;
 
   // checked figures
@@ -113,12 +112,17 @@ module sample_path_tb;
   endfunction
 
   // clocks
-  // clk_smem moves by up to 3 ps an edge, so the phase between the clocks wanders.
+  // clk_smem moves by up to 3 ps an edge, so the phase between the clocks wanders. The fast grade
+  // runs with +srch_half_ps=407, its 406.9 ps rounded so that every clock edge stays on a whole
+  // picosecond.
+
+  int srch_half = 465;
 
   initial begin
-    #($urandom(seed) % 930);
+    void'($value$plusargs("srch_half_ps=%d", srch_half));
+    #($urandom(seed) % (2 * srch_half));
     forever begin
-      #(SRCH_HALF);
+      #(srch_half);
       clk_srch = ~clk_srch;
     end
   end
