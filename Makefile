@@ -345,4 +345,4 @@ fast-baseline:
 	$(FAST_LAYOUT) layout views
 	-$(FAST_LAYOUT) targets-check
 	$(FAST_LAYOUT) path-table PATH_TABLE_PERIOD_PS=813.8
-	signoff run $(FAST_SIGNOFF_CONFIG) -D layout=$(FAST_BUILD) -j 8 --out build/signoff/srch_fast-baseline
+	signoff run $(FAST_SIGNOFF_CONFIG) -D layout=$(FAST_BUILD) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/srch_fast-baseline
