@@ -650,9 +650,9 @@ fix column says. The groundwork answers U1 to U3 and the speed job the rest.
      - The interface states every figure that follows the clock ratio from
        both periods, with each grade's value. The bench derives its windows
        from the periods, and its sweep adds falls inside the band.
-     - The ``reset_smem`` and ``tables`` runs at both grades with falls
-       inside the band (tb/README.rst), and the interface's windows per
-       grade.
+     - ``reset_smem`` (its band and group packet parts) and ``make
+       sweep-full`` at both grades, with falls inside the band
+       (tb/README.rst), and the interface's windows per grade.
    * - U3
      - moderate
      - The floorplan check holds starting utilization to 52% within a
