@@ -113,12 +113,10 @@ constraints:
 constraints-check:
 	python3 constraints/fast_grade.py --check
 
-# Early sign-off: constraints and taps on the placed design, at both grades
+# Early sign-off: constraints and taps on the placed design, at both grades side by side, each one's
+# lines printed when it ends
 early: $(BUILD_DIR)/place.odb
-	@failed=0; \
-	$(MAKE) --no-print-directory early-srch || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory early-fast || failed=$$((failed + 1)); \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early-srch early-fast
 
 early-srch: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff/early
