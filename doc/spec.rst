@@ -13,7 +13,11 @@ sequencer takes jobs from the command stream and returns one result packet per
 step to the search DSP.
 
 The block is one flat level in ASAP7 with nine SRAMs, closed at 1.0752 GHz
-(930 ps, 35 times the 30.72 MHz LTE rate). What is seen at the ports, the
+(930 ps, 35 times the 30.72 MHz LTE rate), the base grade. Release 3.0 adds a
+fast grade at 1.2288 GHz (813.8 ps, 40 times the LTE rate) with the same
+``clk_smem``, whose constraints are the base grade's with the period alone
+changed (constraints/func_fast.sdc). The budgets on this page are the base
+grade's. What is seen at the ports, the
 packet formats and the arithmetic of every step are given in the interface
 specification (doc/interface.rst). This page covers the structure, the clocks,
 the memories, the floorplan and the budgets behind them. It describes release
