@@ -372,3 +372,27 @@ explains the run.
      - 0
      - 28,846
      - release_2_2.rst
+   * - main line at release 2.2's function, new layout at 930 ps, record run
+     - faee08f
+     - 8
+     - GDS, SIGNOFF PASS (srch)
+     - 57,959 + 1,643 spares
+     - 11.3
+     - 0.0
+     - 11.1
+     - 0
+     - 0
+     - 28,846
+     - main_line_2_2.rst
+   * - fast grade baseline, the same RTL and flow with the constraints at 813.8 ps
+     - 4c56f5f
+     - 8
+     - GDS, SIGNOFF PASS (srch_fast)
+     - 59,024 + 1,717 spares
+     - 26.7
+     - 0.0
+     - 12.8
+     - 0
+     - 0
+     - 28,846
+     - fast_baseline.rst
