@@ -164,27 +164,41 @@ into the groups below. Each has at least 21 ps, and the table gives what the
 speed job would change if it wants more margin on the one layout that must
 sign off at both grades, and the rule of the plan that the change must keep.
 
-=======================================  ========================================  ========================================  ==============================================
-group                                    cause                                     fix                                       rule kept
-=======================================  ========================================  ========================================  ==============================================
-step 1 matched filter, ``history`` to    14 to 17 levels of adders for four        Vt and sizing first; else a register      step 1 takes 1,280 cycles per slot per
-``inner_i`` / ``inner_q``, +21 ps        samples of one lane                       stage inside the inner sum (RTL)          antenna: a stage adds latency, not cycles
-step 1 energy, ``correlation`` to        the 24-bit square and sum in one cycle    a register between the squares and their  the same
-``magnitude``, +32 ps                                                              sum (RTL)
-profile write-back, ``word_energy`` or   the 16-bit add, saturation and mux of     placement of the slices next to their     the energy word is written back at most four
-``stored`` to ``memory_write_data``,     the profile slice, and a 17.7 to 25.4     profile SRAMs; a stage only if the        cycles after its read
-+39 ps                                   ps wire to slice 2                        read-to-write time stays within four
-                                                                                   cycles
-step 3 energy, ``round_value`` to        a 13-bit signed square in one cycle       a register inside the square (RTL)        one chip per cycle in step 3
-``square_value``, +40 ps
-step 2 FHT, ``out`` / ``stage3`` to      the last butterfly stages and the         Vt and sizing                             the interface's cycle figures for step 2
-``energy_middle``, +42 ps                energy's square
-``res_ready`` into ``u_res_if``, +30 ps  the 465 ps input budget leaves 349 ps     placement of ``u_res_if`` at its pins and  ``res_ready``'s cycle figures of the
-                                         for the port's input buffer and 7 or 8    sizing; no register at the port           interface: a register would move them
-                                         levels of word and handshake logic
-``scan_in`` to ``clk_smem`` chain heads  the 420 ps scan budget against the        placement of the chain heads near their   none
-(``SI``), +45 ps                         813.8 ps bound of the crossing            pins
-=======================================  ========================================  ========================================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cause
+     - fix
+     - rule kept
+   * - step 1 matched filter, ``history`` to ``inner_i`` / ``inner_q``, +21 ps
+     - 14 to 17 levels of adders over four samples of one lane
+     - Vt and sizing first, else a register stage inside the inner sum (RTL)
+     - step 1 takes 1,280 cycles per slot per antenna, so a stage adds latency and no cycles
+   * - step 1 energy, ``correlation`` to ``magnitude``, +32 ps
+     - the 24-bit squares and their sum in one cycle
+     - a register between the squares and their sum (RTL)
+     - the same
+   * - profile write-back, ``word_energy`` or ``stored`` to ``memory_write_data``, +39 ps
+     - the 16-bit add, saturation and select of the profile slice, with 17.7 to 25.4 ps of wire to slice 2
+     - placement of each slice next to its profile SRAM, and a stage only if the read-to-write time stays within four cycles
+     - the energy word is written back at most four cycles after its read
+   * - step 3 energy, ``round_value`` to ``square_value``, +40 ps
+     - a 13-bit signed square in one cycle
+     - a register inside the square (RTL)
+     - one chip per cycle in step 3
+   * - step 2 FHT, ``out`` / ``stage3`` to ``energy_middle``, +42 ps
+     - the last butterfly stages and the energy's square
+     - Vt and sizing
+     - the interface's cycle figures for step 2
+   * - ``res_ready`` into ``u_res_if``, +30 ps
+     - the 465 ps input budget leaves 349 ps for the port's input buffer and 7 or 8 levels of word and handshake logic
+     - placement of ``u_res_if`` at its pins and sizing, with no register at the port
+     - the interface's cycle figures for ``res_ready``, which a register would move
+   * - ``scan_in`` to the ``clk_smem`` chain heads (``SI``), +45 ps
+     - the 420 ps scan budget against the 813.8 ps bound of the crossing
+     - placement of the chain heads near their pins
+     - none
 
 Clock gate enables arrive early in this layout. None of the 20 worst paths
 ends at one, so the plan's rule that an enable arrives ahead of its gate,
@@ -202,21 +216,36 @@ the same layout, with the testbench of commit 1ee5d93 at 930 ps. Its goals
 check judged both power goals (pass) and could not judge the step-1 cycles
 and the die area, which that partial run does not measure.
 
-=====================================  ==================  ==================
-figure                                 fast grade          base grade
-=====================================  ==================  ==================
-power, ``power_mw``                    24.21 mW (goal      21.36 mW (goal
-                                       28.5)               25.0)
-standard cells, clock + sequential +   2.53 + 6.06 + 3.26  2.23 + 5.32 + 2.86
-combinational                          = 11.85 mW (goal    = 10.42 mW (goal
-                                       15.4)               13.5)
-SRAMs, Liberty plus stated             12.36 mW            10.94 mW
-coverage, lines / branches             98.8% / 96.5%
-mutants, all / control                 30 of 30 / 19 of 20
-static IR drop, VDD / VSS              1.61% / 1.92%       1.42% / 1.70%
-setup at SS, func                      +26.7 ps            +142.9 ps
-hold at FF                             +12.8 ps            +12.8 ps
-=====================================  ==================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fast grade
+     - base grade
+   * - power, ``power_mw``
+     - 24.21 mW (goal 28.5)
+     - 21.36 mW (goal 25.0)
+   * - standard cells, clock + sequential + combinational
+     - 2.53 + 6.06 + 3.26 = 11.85 mW (goal 15.4)
+     - 2.23 + 5.32 + 2.86 = 10.42 mW (goal 13.5)
+   * - SRAMs, Liberty plus stated
+     - 12.36 mW
+     - 10.94 mW
+   * - coverage, lines / branches
+     - 98.8% / 96.5%
+     -
+   * - mutants, all / control
+     - 30 of 30 / 19 of 20
+     -
+   * - static IR drop, VDD / VSS
+     - 1.61% / 1.92%
+     - 1.42% / 1.70%
+   * - setup at SS, func
+     - +26.7 ps
+     - +142.9 ps
+   * - hold at FF
+     - +12.8 ps
+     - +12.8 ps
 
 The plan estimated about 24.5 mW and 1.61% and 1.93% of drop at the fast
 grade from release 2.1's cells.

@@ -79,29 +79,69 @@ Before and after
 Release 2.1's column is its database as the release run of commit 4278fa7
 rebuilt it (runs/release_2_2.rst), the main line's the record run.
 
-=========================================  ===============  ===============
-figure                                     release 2.1      main line
-=========================================  ===============  ===============
-synthesis cells                            49,705           49,767
-cells at global placement                  51,949           52,109
-setup at global placement (flow)           +0.7 ps          +24.7 ps
-setup after repair at global route (flow)  +39.4 ps         -23.0 ps
-setup after detailed routing (flow)        +41.9 ps         +3.2 ps
-placed cells, design and spare             57,883 + 1,717   57,959 + 1,643
-spare islands                              71               68
-cell area (um²)                            9,661.1          9,603.2
-wire length (um) / vias                    306,425 / 544,697  309,097 / 545,190
-setup, SS, func (sign-off)                 +50.4 ps         +11.3 ps
-hold, FF (sign-off)                        +14.0 ps         +11.1 ps
-worst output port                          +147.4 ps        +117.6 ps
-clk_srch skew / insertion                  29.0 ps / 224.7 to 253.7 ps  31.5 ps / 204.7 to 236.2 ps
-SLVT share                                 7.8%             5.3%
-power / standard cells (mW)                21.41 / 10.47    21.28 / 10.34
-static IR drop, VDD / VSS                  1.41% / 1.69%    1.42% / 1.70%
-coverage, lines / branches                 98.8% / 96.5%    98.9% / 96.6%
-mutants, all / control                     30 of 30 / 19 of 20  30 of 30 / 19 of 20
-DRC and router violations                  0 / 0            0 / 0
-=========================================  ===============  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - main line
+   * - synthesis cells
+     - 49,705
+     - 49,767
+   * - cells at global placement
+     - 51,949
+     - 52,109
+   * - setup at global placement (flow)
+     - +0.7 ps
+     - +24.7 ps
+   * - setup after repair at global route (flow)
+     - +39.4 ps
+     - -23.0 ps
+   * - setup after detailed routing (flow)
+     - +41.9 ps
+     - +3.2 ps
+   * - placed cells, design and spare
+     - 57,883 + 1,717
+     - 57,959 + 1,643
+   * - spare islands
+     - 71
+     - 68
+   * - cell area (um²)
+     - 9,661.1
+     - 9,603.2
+   * - wire length (um) / vias
+     - 306,425 / 544,697
+     - 309,097 / 545,190
+   * - setup, SS, func (sign-off)
+     - +50.4 ps
+     - +11.3 ps
+   * - hold, FF (sign-off)
+     - +14.0 ps
+     - +11.1 ps
+   * - worst output port
+     - +147.4 ps
+     - +117.6 ps
+   * - clk_srch skew / insertion
+     - 29.0 ps / 224.7 to 253.7 ps
+     - 31.5 ps / 204.7 to 236.2 ps
+   * - SLVT share
+     - 7.8%
+     - 5.3%
+   * - power / standard cells (mW)
+     - 21.41 / 10.47
+     - 21.28 / 10.34
+   * - static IR drop, VDD / VSS
+     - 1.41% / 1.69%
+     - 1.42% / 1.70%
+   * - coverage, lines / branches
+     - 98.8% / 96.5%
+     - 98.9% / 96.6%
+   * - mutants, all / control
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+   * - DRC and router violations
+     - 0 / 0
+     - 0 / 0
 
 The function changed only in the group table's enable, the parser's
 table-ready term and the write register (62 cells more after synthesis), so
