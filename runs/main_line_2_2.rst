@@ -69,6 +69,13 @@ times left out::
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS srch: 30 passed; not applicable: frozen, antenna, levels, record
 
+Then ``signoff run signoff/srch.toml -j 14`` at commit 0e6964e, which adds
+the record, compared the figures with it on the same layout::
+
+   PASS  faults       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS srch: 31 passed; not applicable: frozen, antenna, levels
+
 An earlier try of the same target stopped in the full sweep, which the new
 reset edge check of the testbench failed at one clock phase. The testbench
 was fixed (tb/README.rst) before the record run.

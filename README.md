@@ -14,7 +14,9 @@ alone, is folded into the RTL, the model, the testbench and the cases, and the
 block is laid out anew from that RTL at the base grade, with its spare
 islands. `make signoff` gives SIGNOFF PASS for `signoff/srch.toml`
 (runs/main_line_2_2.rst, with a before-and-after table against release 2.1's
-database).
+database). The record run at commit faee08f wrote the figures, and a sign-off
+run at commit 0e6964e found them again (SIGNOFF PASS srch, 31 passed, record
+17 of 17).
 
 **Release 3.0 (open)** adds a fast grade with `clk_srch` at 1.2288 GHz (813.8
 ps), to sign off on one layout with the base grade. The groundwork is done:
