@@ -93,6 +93,11 @@ module seq (
   localparam logic [2:0] ERROR_SMEM_RESET  = 3'd4;
   localparam logic [2:0] ERROR_NO_PEAK     = 3'd5;
 
+  // Cycles from a job's start before a sample memory reset counts against it (see
+  // smem_reset_seen below): the five edges of the crossing's longest delay at
+  // either grade, and one more
+  localparam logic [2:0] ACCEPT_WAIT_CYCLES = 3'd6;
+
   typedef enum logic [3:0] {
     IDLE,
     GATE_OPEN,
@@ -122,6 +127,7 @@ module seq (
   logic       smem_reset_seen;
   logic       smem_reset_rise;
   logic       smem_reset_at_abort;
+  logic [2:0] accept_wait;
   logic       error_pending;
   logic [2:0] passes_due;
 
@@ -155,7 +161,11 @@ module seq (
 
   // Only a reset that begins during the job counts. The FIFO is emptied by it,
   // so a job that starts while the sample memory is still in reset gets a
-  // fresh burst once it comes out.
+  // fresh burst once it comes out. A rst_smem_n fall reaches smem_in_reset up to
+  // one clk_smem cycle and three clk_srch edges later, so its rise is seen here up
+  // to five edges after the job starts. The job therefore waits ACCEPT_WAIT_CYCLES
+  // before its first pass, and a rise in that time empties the FIFO ahead of the
+  // pass like a reset before the job, without error 4.
   always_ff @(posedge clk) begin
     if (reset) begin
       smem_reset_seen <= 1'b0;
@@ -165,6 +175,16 @@ module seq (
   end
 
   assign smem_reset_rise = smem_in_reset & ~smem_reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accept_wait <= 3'd0;
+    end else if (job_accept) begin
+      accept_wait <= ACCEPT_WAIT_CYCLES;
+    end else if (accept_wait != 3'd0) begin
+      accept_wait <= accept_wait - 3'd1;
+    end
+  end
 
   // A reset that begins in the cycle that aborts a job is kept for the ABORT
   // cycle after it. A sample memory that has been reset sends no more of the
@@ -186,7 +206,7 @@ module seq (
       error_cause = ERROR_PASS_EARLY;
     end else if ((state == SETUP_WAIT) && step3_setup_error) begin
       error_cause = ERROR_NO_WINDOW;
-    end else if (!(smem_reset_rise && pass_expected)) begin
+    end else if (!(smem_reset_rise && pass_expected && (accept_wait == 3'd0))) begin
       error_found = 1'b0;
     end
   end
@@ -225,6 +245,8 @@ module seq (
         if (error_found) begin
           issue_abort = 1'b1;
           state_next = ABORT;
+        end else if (accept_wait != 3'd0) begin
+          state_next = GATE_OPEN;
         end else if (step_select[2]) begin
           issue_setup = 1'b1;
           state_next = SETUP_WAIT;

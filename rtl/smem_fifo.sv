@@ -3,12 +3,15 @@
 // prefetches the oldest beat into an output register. Gray pointers and the reset levels of both
 // sides cross through two-stage synchronizers. After a reset of either side the read side copies
 // the write pointer until the write side has closed and opened again, which empties the FIFO
-// without a pointer ever jumping while the other side still uses it.
+// without a pointer ever jumping while the other side still uses it. The port closes as soon as
+// either reset falls: rst_smem_n through the write side's own reset, rst_srch_n through its copy
+// on clk_smem, which keeps the write side closed until it has seen the read side inactive.
 
 module smem_fifo (
   input  logic        clk_smem,
   input  logic        test_enable,
   input  logic        smem_reset,
+  input  logic        srch_reset_at_smem,
   input  logic [63:0] smem_tdata,
   input  logic        smem_tvalid,
   input  logic        smem_tlast,
@@ -109,6 +112,7 @@ module smem_fifo (
   // write side, clk_smem
 
   logic                     write_reset_delayed;
+  logic                     srch_reset_held;
   logic                     tready_register;
   logic                     beat_pending;
   logic [64:0]              beat_register;
@@ -125,13 +129,15 @@ module smem_fifo (
   logic [3:0]               fresh_count;
   logic                     fresh_done;
 
-  assign smem_tready = tready_register & ~smem_reset;
+  assign smem_tready = tready_register & ~smem_reset & ~srch_reset_at_smem;
   assign port_take = smem_tvalid & smem_tready;
   assign port_keep = port_take & ~dropping;
   assign mid_pass_next = port_take ? ~smem_tlast : mid_pass;
 
-  // open two cycles after the reset, so the pointer cleared below has settled on the read side
-  assign write_open_next = ~smem_reset & ~write_in_reset & ~write_reset_delayed & srch_active_seen;
+  // open two cycles after the reset, so the pointer cleared below has settled on the read side,
+  // and after a rst_srch_n only once the read side has been seen inactive and active again
+  assign write_open_next = ~smem_reset & ~write_in_reset & ~write_reset_delayed & srch_active_seen
+                         & ~srch_reset_at_smem & ~srch_reset_held;
 
   // fullness after this edge, against the last read pointer seen
   // For the first cycles after our own reset the read pointer seen may still be an old one, or
@@ -145,6 +151,19 @@ module smem_fifo (
   always_ff @(posedge clk_smem) begin
     write_in_reset <= smem_reset;
     write_reset_delayed <= write_in_reset;
+  end
+
+  // rst_srch_n seen on this clock
+  // srch_active_seen still shows the read side active for a few cycles after rst_srch_n falls. The
+  // port is masked from the fall, and write_open stays low until srch_active_seen has been low, so
+  // that no beat is taken that the read side's flush would then throw away and no pass begins
+  // before the drop that the reset starts.
+  always_ff @(posedge clk_smem) begin
+    if (srch_reset_at_smem) begin
+      srch_reset_held <= 1'b1;
+    end else if (!srch_active_seen) begin
+      srch_reset_held <= 1'b0;
+    end
   end
 
   // port handshake

@@ -35,19 +35,37 @@ module srch #(
   assign scan_out = 16'd0;
 
   // Resets
+  // clk_srch's reset releases after three edges. A pulse that the step gates' enable flops miss at
+  // the first edge still reaches them at the second, and their gates then pass the third edge
+  // while the reset holds, so every flop behind a step gate sees at least one edge in reset.
+  // The write side of the FIFO also takes rst_srch_n on its own clock, so that the sample port
+  // closes as soon as rst_srch_n falls.
   logic srch_reset;
   logic smem_reset;
+  logic srch_reset_at_smem;
 
-  reset_sync u_reset_srch (
+  reset_sync #(
+    .STAGES (3)
+  ) u_reset_srch (
     .clk        (clk_srch),
     .reset_n_in (rst_srch_n),
     .reset      (srch_reset)
   );
 
-  reset_sync u_reset_smem (
+  reset_sync #(
+    .STAGES (2)
+  ) u_reset_smem (
     .clk        (clk_smem),
     .reset_n_in (rst_smem_n),
     .reset      (smem_reset)
+  );
+
+  reset_sync #(
+    .STAGES (2)
+  ) u_reset_srch_at_smem (
+    .clk        (clk_smem),
+    .reset_n_in (rst_srch_n),
+    .reset      (srch_reset_at_smem)
   );
 
   // Samples
@@ -58,20 +76,21 @@ module srch #(
   logic        smem_in_reset;
 
   smem_fifo u_smem_fifo (
-    .clk_smem      (clk_smem),
-    .test_enable   (scan_en),
-    .smem_reset    (smem_reset),
-    .smem_tdata    (smem_tdata),
-    .smem_tvalid   (smem_tvalid),
-    .smem_tlast    (smem_tlast),
-    .smem_tready   (smem_tready),
-    .clk_srch      (clk_srch),
-    .srch_reset    (srch_reset),
-    .fifo_valid    (fifo_valid),
-    .fifo_data     (fifo_data),
-    .fifo_last     (fifo_last),
-    .fifo_ready    (fifo_ready),
-    .smem_in_reset (smem_in_reset)
+    .clk_smem           (clk_smem),
+    .test_enable        (scan_en),
+    .smem_reset         (smem_reset),
+    .srch_reset_at_smem (srch_reset_at_smem),
+    .smem_tdata         (smem_tdata),
+    .smem_tvalid        (smem_tvalid),
+    .smem_tlast         (smem_tlast),
+    .smem_tready        (smem_tready),
+    .clk_srch           (clk_srch),
+    .srch_reset         (srch_reset),
+    .fifo_valid         (fifo_valid),
+    .fifo_data          (fifo_data),
+    .fifo_last          (fifo_last),
+    .fifo_ready         (fifo_ready),
+    .smem_in_reset      (smem_in_reset)
   );
 
   logic        dist_pass_start;
@@ -414,5 +433,8 @@ module srch #(
 
   no_sample_in_reset: assert property (@(posedge clk_smem)
     smem_reset |-> !(smem_tvalid && smem_tready));
+
+  no_sample_in_search_reset: assert property (@(posedge clk_smem)
+    srch_reset_at_smem |-> !(smem_tvalid && smem_tready));
 
 endmodule

@@ -8,7 +8,7 @@ GATING_TEST ?= workload
 GATING_DIR ?= $(SIM_DIR)/gating
 GATING_ACTIVITY_DIR ?= $(SIM_DIR)/gating-activity
 GATING_ALLOWANCE ?= checks/gating/allowance.txt
-GATING_RESETS = --reset 'clk_srch=u_reset_srch.stages[1]' --reset 'clk_smem=u_reset_smem.stages[1]'
+GATING_RESETS = --reset 'clk_srch=u_reset_srch.stages[2]' --reset 'clk_smem=u_reset_smem.stages[1]'
 GATING_NOT_JUDGED = u_gate_step1 u_gate_step2 u_gate_step3
 GATING_FAULT_SET ?= checks/gating/faults
 GATING_FAULT_RTL ?= rtl

@@ -17,6 +17,7 @@ module sample_path_tb;
   logic        rst_smem_n = 1'b0;
   logic        srch_reset;
   logic        smem_reset;
+  logic        srch_reset_at_smem;
 
   logic [63:0] smem_tdata = '0;
   logic        smem_tvalid = 1'b0;
@@ -49,21 +50,34 @@ module sample_path_tb;
 
   // design
 
-  reset_sync u_srch_reset_sync (
+  reset_sync #(
+    .STAGES (3)
+  ) u_srch_reset_sync (
     .clk        (clk_srch),
     .reset_n_in (rst_srch_n),
     .reset      (srch_reset)
   );
 
-  reset_sync u_smem_reset_sync (
+  reset_sync #(
+    .STAGES (2)
+  ) u_smem_reset_sync (
     .clk        (clk_smem),
     .reset_n_in (rst_smem_n),
     .reset      (smem_reset)
   );
 
+  reset_sync #(
+    .STAGES (2)
+  ) u_srch_reset_at_smem_sync (
+    .clk        (clk_smem),
+    .reset_n_in (rst_srch_n),
+    .reset      (srch_reset_at_smem)
+  );
+
   smem_fifo u_smem_fifo (
     .clk_smem      (clk_smem),
     .smem_reset    (smem_reset),
+    .srch_reset_at_smem (srch_reset_at_smem),
     .smem_tdata    (smem_tdata),
     .smem_tvalid   (smem_tvalid),
     .smem_tlast    (smem_tlast),
