@@ -379,8 +379,9 @@ These are the limits of the hand-off package as a whole, stated here once.
   synchronizer asserts its output without a clock, and no tool times that
   edge against the registers of its domain. It rests on the reasoning of the
   Clifden-SRCH specification, section Clocks, resets and test: every
-  flip-flop that samples the asserting reset is held in reset for at least
-  two edges. The constraints exempt the resets' hold, so the models give
+  flip-flop on a free clock that samples the asserting reset is held in reset
+  for at least two more edges, and every flip-flop behind a step gate sees an
+  edge in reset. The constraints exempt the resets' hold, so the models give
   ``rst_srch_n`` and ``rst_smem_n`` a setup arc only.
 
 How the models were written adds these:

@@ -313,25 +313,40 @@ leaf's buffer would, beside the macro's clock pin, and is sized to drive it.
 The gates change no function and no cycle count, and the data registers keep
 their own enables behind them.
 
-Each reset is synchronized in its own domain, asserted at once and released
-after two edges. A reset of either domain also empties the FIFO on both
-sides, because each side receives the other's reset through a synchronizer.
-What each reset does at the ports is given in the interface specification.
+Each reset is synchronized in its own domain and asserted at once.
+``rst_smem_n`` is released after two ``clk_smem`` edges and ``rst_srch_n``
+after three ``clk_srch`` edges, for the step gates below. A third
+synchronizer brings ``rst_srch_n`` onto ``clk_smem``, so that the sample port
+closes as soon as ``rst_srch_n`` falls, as it does for ``rst_smem_n``. A
+reset of either domain also empties the FIFO on both sides, because each side
+receives the other's reset through a synchronizer. What each reset does at
+the ports is given in the interface specification.
+
 The datapath uses synchronous resets, because ASAP7's scan flip-flops have no
-asynchronous reset. Only the two reset synchronizers use flip-flops with an
+asynchronous reset. Only the three reset synchronizers use flip-flops with an
 asynchronous set. Their outputs change without a clock, so they feed only
-the synchronous resets of their own domain, the reset gating of ``cmd_ready``,
-``res_valid`` and ``smem_tready``, and the first flip-flop of the level that
-the other domain sees. The clk_srch side learns of a ``rst_smem_n`` only from
-the write side's registered reset level through a two-stage synchronizer, and
-the write side learns of a ``rst_srch_n`` only from the read side's registered
-``srch_active`` flag, so the logic that must keep running, such as the
-sequencer that returns error 4, never sees an untimed edge. Within a domain
-every flip-flop that samples the asserting reset is itself held in reset for
-at least two edges, and the clock gate enables are flip-flops. The group
-table keeps its contents through a reset, and its pins come from flip-flops,
-so a table write that meets the asserting reset either takes place whole or
-not at all.
+the synchronous resets and port enables of their own clock, the reset gating
+of ``cmd_ready``, ``res_valid`` and ``smem_tready``, and the first flip-flop
+of the level that the other domain sees. The clk_srch side learns of a
+``rst_smem_n`` only from the write side's registered reset level through a
+two-stage synchronizer, so the logic that must keep running, such as the
+sequencer that returns error 4, never sees an untimed edge. The write side
+keeps the port closed after a ``rst_srch_n`` until it has seen the read
+side's registered ``srch_active`` flag low, so no beat is taken that the read
+side's flush would drop.
+
+A flip-flop on a free clock that samples the asserting reset at a marginal
+edge is held in reset for at least two more edges, so it settles. A flip-flop
+behind a clock gate samples the reset only on the edges that its gate passes.
+The step gates' enables are flip-flops on the free clock that the reset sets,
+and a pulse that comes too late for them at the first edge reaches them at
+the second. Their gates then pass the third edge, and because ``clk_srch``'s
+reset is released only after that edge, every flip-flop behind a step gate
+sees at least one edge with the reset settled. No gate below a step gate
+opens for a reset, because the registers behind those gates have no reset.
+The group table keeps its contents through a reset, and its pins come from
+flip-flops, so a table write that meets the asserting reset either takes
+place whole or not at all.
 
 Scan has 16 chains balanced within 10%, stitched by location after the first
 global placement, with lockup latches where a chain passes from ``clk_smem``

@@ -24,7 +24,7 @@ Wrappers
 module         ports
 =============  ===========================================================================
 clock_gate     clk, enable, test_enable, gated_clk (ICGx2_ASAP7_75t_L inside)
-reset_sync     clk, reset_n_in, reset (async assert, release after two clk edges)
+reset_sync     clk, reset_n_in, reset (async assert, release after STAGES clk edges, 2 by default)
 sync_bit       clk, reset, data_in, data_out (two flip-flops, for levels only)
 sram_256x128   clk, enable, write, address[7:0], write_data[127:0], read_data[127:0]
 sram_256x32    clk, enable, write, address[7:0], write_data[31:0], read_data[31:0]
@@ -47,6 +47,7 @@ smem_fifo
 port                                          dir  meaning
 ============================================  ===  ===========================================
 clk_smem, smem_reset                          in   write side clock and synchronized reset
+srch_reset_at_smem                            in   rst_srch_n synchronized to clk_smem
 smem_tdata[63:0], smem_tvalid, smem_tlast     in   sample port
 smem_tready                                   out
 clk_srch, srch_reset                          in   read side clock and synchronized reset

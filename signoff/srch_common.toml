@@ -85,7 +85,7 @@ output_ns = [0.0, 3.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_srch_n", "rst_smem_n"]
-reason = "asserted asynchronously at the port, each reaches only the clear of its own two-stage reset synchronizer"
+reason = "asserted asynchronously at the port, each reaches only the clears of its reset synchronizers: rst_srch_n those of a three-stage one on clk_srch and a two-stage one on clk_smem, rst_smem_n that of a two-stage one on clk_smem"
 
 [[crossing]]
 scheme = "synchroniser"
