@@ -195,12 +195,13 @@ define logged_run
 	fi
 endef
 
-# Four-state reset check
+# Four-state reset check, at the base grade and then at the fast grade
 # XCHECK_ROOT runs it from another project root, such as a changed copy of the RTL.
 XCHECK_ROOT = .
 
 xcheck:
-	$(call logged_run,xcheck,$(SIM_DIR)/xcheck/run.log,cd $(XCHECK_ROOT) && $(SIM) $(SIM_OPTIONS) -f tests/xcheck/files.f --top xcheck_tb --seed 1,^XCHECK PASS$$)
+	$(call logged_run,xcheck,$(SIM_DIR)/xcheck/run.log,cd $(XCHECK_ROOT) && $(SIM) $(SIM_OPTIONS) -f tests/xcheck/files.f --top xcheck_tb --seed 1 +period_ns=$(BASE_PERIOD_NS),^XCHECK PASS$$)
+	$(call logged_run,xcheck fast,$(SIM_DIR)/xcheck/run_fast.log,cd $(XCHECK_ROOT) && $(SIM) $(SIM_OPTIONS) -f tests/xcheck/files.f --top xcheck_tb --seed 1 +period_ns=$(FAST_PERIOD_NS),^XCHECK PASS$$)
 
 # Top-level testbench: every run that sign-off plays, as four-state simulations
 # BENCH_PERIOD_NS sets the clk_srch period of bench, sweep-full, probe and sim-h24, the base grade's

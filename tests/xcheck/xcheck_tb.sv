@@ -1,10 +1,11 @@
-// Four-state reset check of srch: power-up, a clk_srch reset in step 3 and the shortest one
+// Four-state reset check of srch: power-up, a clk_srch reset in step 3, the shortest one and
+// narrow pulses through a delayed reset tree
 
 module xcheck_tb;
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 10fs;
 
-  localparam real SRCH_HALF_PERIOD = 0.465;
+  localparam real BASE_PERIOD = 0.93;
   localparam real SMEM_HALF_PERIOD = 0.651;
   localparam real SMEM_PHASE = 0.377;
   localparam int  PASS_BEATS = 2 * 640 + 64;
@@ -52,11 +53,31 @@ module xcheck_tb;
     {1'b1, 32'h0000_17c1}
   };
 
+  // Delayed reset sweep
+  // Refill job: the case's first job with step 2 added (tag 2, two slots, one antenna, peak 0,
+  // bank 0)
+  localparam logic [31:0] REFILL_JOB = 32'h1210_1003;
+  localparam int          GROUP_PACKET_WORDS = 4;
+  localparam int          TABLE_WORDS = 3 * 64;
+  localparam int          TABLE_FIRST_LINE = 4;
+  localparam int          SWEEP_DELAYS = 8;
+  localparam real         SWEEP_DELAY [SWEEP_DELAYS] = '{0.10, 0.15, 0.20, 0.25, 0.30, 0.35, 0.40, 0.45};
+  localparam int          SWEEP_LEADS = 7;
+  localparam real         SWEEP_LEAD [SWEEP_LEADS] = '{0.05, 0.10, 0.20, 0.30, 0.35, 0.45, 0.80};
+  localparam int          SWEEP_WIDTHS = 4;
+  localparam real         SWEEP_WIDTH [SWEEP_WIDTHS] = '{0.15, 0.30, 0.93, 1.50};
+  localparam real         EDGE_MARGIN = 0.01;
+
   // Clocks
+  // +period_ns sets the clk_srch period, the base grade's by default.
+  real  srch_period = BASE_PERIOD;
   logic clk_srch = 1'b0;
   logic clk_smem = 1'b0;
 
-  always #(SRCH_HALF_PERIOD) clk_srch = ~clk_srch;
+  initial begin
+    void'($value$plusargs("period_ns=%f", srch_period));
+    forever #(srch_period / 2) clk_srch = ~clk_srch;
+  end
 
   initial begin
     #(SMEM_PHASE);
@@ -111,16 +132,47 @@ module xcheck_tb;
     .scan_out    (scan_out)
   );
 
+  // Reset tree delay
+  // For the sweep, srch_reset is forced to a transport-delayed copy of the synchronizer's last
+  // stage, so that the sequencer, the step units and every other flop on clk_srch see the reset
+  // late, as through the buffer tree. The copy is taken inside the synchronizer, because the
+  // force may also reach its output port.
+  real  tree_delay = 0.0;
+  logic reset_at_synchronizer;
+  logic reset_at_flops;
+
+  assign reset_at_synchronizer = dut.u_reset_srch.stages[$left(dut.u_reset_srch.stages)];
+
+  always @(reset_at_synchronizer)
+    reset_at_flops <= #(tree_delay) reset_at_synchronizer;
+
+  // Step clock edges in reset
+  int step_edges_in_reset [3];
+
+  always @(posedge dut.clk_step1)
+    if (dut.u_step1.reset === 1'b1)
+      step_edges_in_reset[0]++;
+
+  always @(posedge dut.clk_step2)
+    if (dut.u_step2.reset === 1'b1)
+      step_edges_in_reset[1]++;
+
+  always @(posedge dut.clk_step3)
+    if (dut.u_step3.reset === 1'b1)
+      step_edges_in_reset[2]++;
+
   // Case files
   logic [63:0] burst [PASS_BEATS];
   logic [35:0] case_commands [4];
   logic [35:0] case_expected [EXPECTED_WORDS];
+  logic [35:0] table_commands [TABLE_FIRST_LINE + TABLE_WORDS];
   int          expected_total;
 
   initial begin
     $readmemh("tests/cases/step1/burst0.hex", burst);
     $readmemh("tests/cases/step1/commands.hex", case_commands);
     $readmemh("tests/cases/step1/expected.hex", case_expected);
+    $readmemh("tests/cases/config/commands.hex", table_commands);
     // Only the first job's peaks packet, which ends in the first word with last set
     expected_total = 0;
     while (expected_total < EXPECTED_WORDS && case_expected[expected_total] !== 36'hf_ffff_ffff
@@ -128,9 +180,11 @@ module xcheck_tb;
       expected_total++;
   end
 
-  // Error count
-  int    errors = 0;
-  string phase = "power-up";
+  // Error count and phase
+  int     errors = 0;
+  string  phase = "power-up";
+  longint cycles = 0;
+  longint phase_start = 0;
 
   initial $timeformat(-9, 3, " ns", 12);
 
@@ -142,6 +196,7 @@ module xcheck_tb;
 
   function automatic void enter_phase(string name);
     phase = name;
+    phase_start = cycles;
     $display("xcheck: %s phase from %t", name, $realtime);
   endfunction
 
@@ -190,8 +245,11 @@ module xcheck_tb;
   end
 
   // Unknown and reset checks
-  // Outputs are read at the falling edges, half a cycle away from any change.
+  // Outputs are read at the falling edges, half a cycle away from any change. While the reset
+  // tree is delayed, cmd_ready and res_valid fall late too, so they are held to the delayed reset
+  // rather than to rst_srch_n.
   logic srch_checking = 1'b0;
+  logic tree_delayed = 1'b0;
   logic smem_checking = 1'b0;
 
   always @(negedge clk_srch) begin
@@ -201,7 +259,8 @@ module xcheck_tb;
                        cmd_ready, res_valid, res_last));
       if (res_valid === 1'b1 && $isunknown(res_data))
         fail($sformatf("unknown res_data %h with res_valid", res_data));
-      if (rst_srch_n === 1'b0 && (cmd_ready !== 1'b0 || res_valid !== 1'b0))
+      if ((tree_delayed ? reset_at_flops === 1'b1 : rst_srch_n === 1'b0)
+          && (cmd_ready !== 1'b0 || res_valid !== 1'b0))
         fail("cmd_ready or res_valid high during the clk_srch reset");
     end
   end
@@ -216,11 +275,10 @@ module xcheck_tb;
   end
 
   // Watchdog
-  longint cycles = 0;
-
+  // The limit counts from the start of each phase and of each refill in the sweep.
   always @(posedge clk_srch) begin
     cycles <= cycles + 1;
-    if (cycles == CYCLE_LIMIT) begin
+    if (cycles - phase_start == CYCLE_LIMIT) begin
       fail($sformatf("stuck in the %s phase after %0d clk_srch cycles", phase, CYCLE_LIMIT));
       finish_run();
     end
@@ -345,6 +403,152 @@ module xcheck_tb;
     if (dut.u_step2.u_cfd.u_group_table.u_macro.memory[TABLE_ADDRESS] !== TABLE_ENTRY)
       fail($sformatf("group table entry %h changed by the short reset: %h", TABLE_ADDRESS,
                      dut.u_step2.u_cfd.u_group_table.u_macro.memory[TABLE_ADDRESS]));
+  endtask
+
+  // Delayed reset sweep
+  // Group table bank 0 is loaded with the config case's comma-free table, so that the refill
+  // job's step 2 decodes known entries. Bank 1 entry 0x6d is left as written.
+  task automatic load_table_bank0();
+    for (int line = TABLE_FIRST_LINE; line < TABLE_FIRST_LINE + TABLE_WORDS; line++)
+      command_queue.push_back(table_commands[line][32:0]);
+    wait (command_queue.size() == 0 && cmd_valid === 1'b0);
+    repeat (8) @(posedge clk_srch);
+  endtask
+
+  function automatic bit gated_state_full();
+    return dut.peak_valid === 8'hff && dut.group !== 6'd0 && !$isunknown({dut.group, dut.frame_slot});
+  endfunction
+
+  // Steps 1 and 2 on the case's burst: the peak list fills and group and frame slot leave 0.
+  // The peaks packet must be the case's, and the group packet the same in every refill.
+  logic [32:0] refill_group_word = 'x;
+
+  task automatic refill(string where);
+    int first;
+
+    phase_start = cycles;
+    first = received.size();
+    command_queue.push_back({1'b1, REFILL_JOB});
+    wait_for_words(first + expected_total + GROUP_PACKET_WORDS);
+    repeat (4) @(posedge clk_srch);
+    compare_step1_results(first);
+    if (received[first + expected_total][31:24] !== 8'h22)
+      fail($sformatf("refill %s: group packet header %h", where, received[first + expected_total]));
+    if ($isunknown(refill_group_word))
+      refill_group_word = received[first + expected_total + 1];
+    else if (received[first + expected_total + 1] !== refill_group_word)
+      fail($sformatf("refill %s: group word %h, expected %h", where,
+                     received[first + expected_total + 1], refill_group_word));
+    if (!gated_state_full())
+      fail($sformatf("refill %s: peak list valid %b, group %0d, frame slot %0d",
+                     where, dut.peak_valid, dut.group, dut.frame_slot));
+  endtask
+
+  // One rst_srch_n pulse that falls lead ns before a rising edge of clk_srch. The reset must
+  // reach the flops exactly tree_delay after the fall, and not before.
+  task automatic delayed_pulse(real lead, real width);
+    @(posedge clk_srch);
+    #(srch_period - lead);
+    step_edges_in_reset = '{0, 0, 0};
+    rst_srch_n = 1'b0;
+    fork
+      begin
+        #(tree_delay / 2);
+        if (reset_at_synchronizer !== 1'b1 || dut.u_seq.reset !== 1'b0 || dut.u_step1.reset !== 1'b0
+            || dut.u_step2.reset !== 1'b0 || dut.u_step3.reset !== 1'b0)
+          fail($sformatf("reset tree delay not applied: synchronizer %b, sequencer %b, steps %b%b%b",
+                         reset_at_synchronizer, dut.u_seq.reset, dut.u_step1.reset,
+                         dut.u_step2.reset, dut.u_step3.reset));
+        #(tree_delay / 2 + EDGE_MARGIN);
+        if (dut.u_seq.reset !== 1'b1 || dut.u_step1.reset !== 1'b1 || dut.u_step2.reset !== 1'b1
+            || dut.u_step3.reset !== 1'b1)
+          fail($sformatf("delayed reset not seen: sequencer %b, steps %b%b%b", dut.u_seq.reset,
+                         dut.u_step1.reset, dut.u_step2.reset, dut.u_step3.reset));
+      end
+      begin
+        #(width);
+        rst_srch_n = 1'b1;
+      end
+    join
+    wait (dut.srch_reset === 1'b0);
+    repeat (2) @(negedge clk_srch);
+  endtask
+
+  // Every point of the grid at this period. A point whose delayed reset would arrive on the edge
+  // itself, or whose rst_srch_n would rise on one, is left out, because that is a setup or
+  // recovery violation with no defined outcome.
+  function automatic bit on_edge(real delay, real lead, real width);
+    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      real rise;
+
+      rise = width - lead - edge_index * srch_period;
+      if (rise < EDGE_MARGIN && rise > -EDGE_MARGIN)
+        return 1'b1;
+    end
+    return lead - delay < EDGE_MARGIN && delay - lead < EDGE_MARGIN;
+  endfunction
+
+  task automatic run_sweep();
+    int pulses;
+    int missed;
+    int skipped;
+    int fewest_edges;
+
+    pulses = 0;
+    missed = 0;
+    skipped = 0;
+    fewest_edges = -1;
+    load_table_bank0();
+    refill("before the sweep");
+
+    tree_delayed = 1'b1;
+    force dut.srch_reset = reset_at_flops;
+    foreach (SWEEP_DELAY[delay_index]) begin
+      foreach (SWEEP_LEAD[lead_index]) begin
+        foreach (SWEEP_WIDTH[width_index]) begin
+          real delay;
+          real lead;
+          real width;
+          string point;
+
+          delay = SWEEP_DELAY[delay_index];
+          lead = SWEEP_LEAD[lead_index];
+          width = SWEEP_WIDTH[width_index];
+          if (on_edge(delay, lead, width)) begin
+            skipped++;
+            continue;
+          end
+          point = $sformatf("delay %.2f fall %.2f width %.2f", delay, lead, width);
+
+          tree_delay = delay;
+          if (!gated_state_full())
+            refill(point);
+          delayed_pulse(lead, width);
+          pulses++;
+          foreach (step_edges_in_reset[step])
+            if (fewest_edges < 0 || step_edges_in_reset[step] < fewest_edges)
+              fewest_edges = step_edges_in_reset[step];
+
+          if (dut.peak_valid !== '0 || dut.peak_position !== '0 || dut.peak_energy !== '0
+              || dut.group !== '0 || dut.frame_slot !== '0 || step_edges_in_reset[0] == 0
+              || step_edges_in_reset[1] == 0 || step_edges_in_reset[2] == 0) begin
+            missed++;
+            $display("xcheck: missed at %s: peak list valid %b, group %0d, frame slot %0d, step clock edges in reset %0d %0d %0d",
+                     point, dut.peak_valid, dut.group, dut.frame_slot, step_edges_in_reset[0],
+                     step_edges_in_reset[1], step_edges_in_reset[2]);
+          end
+        end
+      end
+    end
+    release dut.srch_reset;
+    tree_delay = 0.0;
+    #(EDGE_MARGIN);
+    tree_delayed = 1'b0;
+
+    $display("xcheck: delayed reset sweep at %.4f ns: %0d pulses, %0d missed, %0d on an edge left out, fewest step clock edges in reset %0d",
+             srch_period, pulses, missed, skipped, fewest_edges);
+    if (missed > 0)
+      fail($sformatf("%0d of %0d delayed reset pulses left a step unit out of reset", missed, pulses));
   endtask
 
   task automatic wait_for_words(int count);
@@ -484,6 +688,10 @@ module xcheck_tb;
       compare_code_packet(expected_total + 1);
       compare_step1_results(expected_total + 5);
     end
+
+    // Narrow pulses through a delayed reset tree
+    enter_phase("delayed reset sweep");
+    run_sweep();
     finish_run();
   end
 
