@@ -70,8 +70,10 @@ Bits 31:28 of a packet's first word give its type. Every packet ends with
 type  packet             words  contents
 ====  =================  =====  ===============================================
 1     job                1      the job word below
-2     register write     2      word 0 bits 7:0 the register address, word 1 the value
-3     group table write  3      word 0 bits 6:0 the table address, words 1 and 2 the entry
+2     register write     2      word 0 bits 7:0 the register address and bits
+                                27:8 ignored, word 1 the value
+3     group table write  3      word 0 bits 6:0 the table address and bits 27:7
+                                ignored, words 1 and 2 the entry
 ====  =================  =====  ===============================================
 
 Job word
