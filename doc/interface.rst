@@ -120,7 +120,8 @@ slots 0 to 7 (slot i in bits 4i+3:4i), word 2 holds slots 8 to 14 (slot i in
 bits 4(i-8)+3:4(i-8)), and bits 31:28 of word 2 are ignored. The table is a
 memory and is not cleared by reset, so a bank must be loaded before a job uses
 it. In the field it is loaded with the comma-free code of the 3GPP
-specification for spreading and modulation (FDD), section 5.2.3.2.
+specification for spreading and modulation (FDD), section 5.2.3.2, with each
+secondary code number less one.
 
 A bad command is a packet of an unknown type, a packet whose length differs
 from the table above (``cmd_last`` early or late), a register write to an
