@@ -444,7 +444,8 @@ Each reset is asserted asynchronously and released synchronously inside the
 block.
 
 ``rst_srch_n``
-  Drops the running job and any result in flight. ``cmd_ready`` and
+  Drops the running job, any result in flight and every command word that the
+  input buffer holds. ``cmd_ready`` and
   ``res_valid`` are low from the moment ``rst_srch_n`` falls until the
   internal reset has been released, at most four ``clk_srch`` cycles after
   ``rst_srch_n`` rises. A command word presented in the first cycle after that
