@@ -338,14 +338,17 @@ step-3 passes, and sends error 5 with step 2.
 Ordering and contention
 -----------------------
 
-* Packets are taken in order. While a job runs, a job packet, a register
-  write or a bad packet waits, with ``cmd_ready`` low, until the job's last
-  result word has been taken. A group table write is taken during a job, and
-  so are the packets behind it until one of the kinds that wait, or until a
-  table write that waits for the job's step 2 (release 2.2, see Table writes
-  during a job).
+* Packets are taken in order. While a job runs, a job packet, a register write
+  or a bad packet waits until the job's last result word has been taken. The
+  port first takes up to two words of such packets into its two-word input
+  buffer and then holds ``cmd_ready`` low. A job that waits there starts, and
+  counts as taken (for error 4, Resets and the window of Table writes during a
+  job), only after that last result word. A group table write is taken during
+  a job, and so are the packets behind it until one of the kinds that wait, or
+  until a table write that waits for the job's step 2 (release 2.2, see Table
+  writes during a job).
 * A group table write and a step-2 decoder read can meet in one cycle. The
-  read goes first and the write waits one cycle, with ``cmd_ready`` low.
+  read goes first and the write waits one cycle.
   Up to release 2.1 a write to the bank that the running step 2 decodes also
   takes effect at that cycle, so the decoder sees the old or the new entry
   depending on timing. Release 2.2 holds such a write back.

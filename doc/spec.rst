@@ -156,8 +156,7 @@ cyclic shifts, sums the energies of the S measured slots, at most
 64 x 15 x 15 = 14,400 single-port reads. The table holds two banks of 64
 words of fifteen 4-bit code numbers, so a configuration packet can load one
 bank while a job uses the other. A table write that meets a decoder read
-waits a cycle with ``cmd_ready`` low, and the table's clock is not behind the
-step-2 gate.
+waits a cycle, and the table's clock is not behind the step-2 gate.
 
 Step 3
 ~~~~~~
