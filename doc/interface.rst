@@ -142,7 +142,9 @@ A step that is not requested keeps its last result: step 2 then uses the peak
 list of the last step 1, and step 3 the group and frame slot of the last step
 2, or their reset values (no valid peaks, group 0, frame slot 0). A step
 that ends with an error does not count as the last one, so the earlier peak
-list, group and frame slot stay. The one exception is an error during the
+list, group and frame slot stay. A step counts once its scan or decoding has
+ended, so an error 4 with or after its result packet leaves its new peak list,
+or group and frame slot. The one exception is an error during the
 peak list scan (a ``rst_smem_n`` while step 2 or 3 is still to come), which
 leaves the entries that the scan had found so far.
 
