@@ -155,10 +155,10 @@ Further figures are in runs/release_2_2.rst.
 
 A table write to the running job's bank waits with the job, like a job
 packet or register write, and every packet behind it waits too. Step 2
-starts only after the peaks packet has been taken, and the write is taken
-only after the group packet or the job's error packet. The search DSP must
-therefore go on taking result words while it loads a table, or both streams
-stop. Loading the bank that the running job does not use never waits.
+starts only after the peaks packet has been taken, and the write reaches the
+table only after the group packet or the job's error packet. The search DSP
+must therefore go on taking result words while it loads a table, or both
+streams stop. Loading the bank that the running job does not use never waits.
 
 Spares and metal-only changes
 -----------------------------
