@@ -471,8 +471,8 @@ block.
   is emptied on both sides and the write side's mid-pass flag is cleared. A
   running job that still expects a pass ends with error 4, because the burst
   behind a reset sample memory is not trusted. A job expects a pass from the
-  moment it is taken until the last beat that its last pass is expected to
-  hold (S x 640 + 64 beats) reaches the read side, so this holds in the
+  moment it is taken until the read side takes the last beat that its last
+  pass is expected to hold (S x 640 + 64 beats), so this holds in the
   middle of a pass, with a tlast beat that was taken at the port but is still
   in the FIFO, and in the gaps between passes and between steps (during the
   peak list scan, for example). The tail of an over-long last pass, which is
@@ -519,6 +519,11 @@ window gives error 4, a fall after it the first error, and a fall inside it
 either. In every case the job sends exactly one error packet and drops
 nothing after the reset.
 
+The end of a job follows the same rule. Its event is the read side's take of
+the last beat that the job's last pass is expected to hold, and s is 4, or 6
+when that pass belongs to step 3. A fall before the window gives error 4, and
+one after it leaves the job to end normally.
+
 Base grade (930 ps):
 
 =====  ==========================================================  ==============
@@ -527,6 +532,8 @@ error  event                                                       window
 2      the read side takes the early tlast from the FIFO            -1.4 to +1.0
 3      step 3 finds that no window fits                            -4.4 to -2.0
 5      the peaks packet's last word is taken                       -3.4 to -1.0
+none   the read side takes the job's last expected beat            -0.4 to +2.0
+none   the same, when the job's last pass is a step-3 pass         +1.6 to +4.0
 =====  ==========================================================  ==============
 
 Fast grade (813.8 ps):
@@ -537,11 +544,14 @@ error  event                                                       window
 2      the read side takes the early tlast from the FIFO            -1.6 to +1.0
 3      step 3 finds that no window fits                            -4.6 to -2.0
 5      the peaks packet's last word is taken                       -3.6 to -1.0
+none   the read side takes the job's last expected beat            -0.6 to +2.0
+none   the same, when the job's last pass is a step-3 pass         +1.4 to +4.0
 =====  ==========================================================  ==============
 
-With no beat waiting in the FIFO ahead of the early tlast, the read side
-takes it on the fourth ``clk_srch`` edge after the first ``clk_smem`` edge
-that follows the tlast's handshake, and each beat waiting ahead of it comes
+With no beat waiting in the FIFO ahead of the early tlast or
+the last expected beat, the read side takes that beat on the
+fourth ``clk_srch`` edge after the first ``clk_smem`` edge that
+follows its handshake, and each beat waiting ahead of it comes
 first. For a job of step 3 alone, step 3 finds that no window fits six
 ``clk_srch`` cycles after the job word is taken. For example, a
 ``rst_smem_n`` that falls two cycles after the peaks packet's last word of a
