@@ -477,10 +477,13 @@ block.
   in the FIFO, and in the gaps between passes and between steps (during the
   peak list scan, for example). The tail of an over-long last pass, which is
   dropped up to its tlast, is no longer expected, so a reset during that tail
-  gives no error 4. The error packet
-  gives the step in progress, or the step whose result packet was going out.
-  A job whose passes have all been delivered finishes normally. Commands,
-  registers and results are not affected.
+  gives no error 4. The error packet gives the step in progress, or the step
+  whose result packet was going out. Near the last word of a result packet
+  with a step still to run, the step follows the window of error 5 in Reset
+  near an error, counted from that word's transfer. A fall before the window
+  gives the packet's step, and one after it the next step. A job whose passes
+  have all been delivered finishes normally. Commands, registers and results
+  are not affected.
 
 A beat taken at the port in the few ``clk_smem`` cycles after ``rst_srch_n``
 falls, before the reset reaches the write side, is dropped with the rest of the
