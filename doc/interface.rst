@@ -456,8 +456,9 @@ block.
   ``rst_srch_n`` rises. A command word presented in the first cycle after that
   rise is taken once ``cmd_ready`` rises. Registers return to their reset
   values, the peak list empties, and group and frame slot return to 0. The
-  group table keeps its contents. The FIFO is emptied on both sides, and
-  ``smem_tready`` stays low until both sides are out of reset. With
+  group table keeps its contents. The FIFO is emptied on both sides.
+  ``smem_tready`` is low from the moment ``rst_srch_n`` falls, as it is for
+  ``rst_smem_n``, so no beat is taken while the read side is in reset. With
   ``rst_smem_n`` high, ``smem_tready`` rises at most 20 ``clk_smem`` cycles
   after ``rst_srch_n`` rises, because the read side holds the write side
   closed for twelve ``clk_srch`` cycles after its own release. If the sample
@@ -484,10 +485,6 @@ block.
   gives the packet's step, and one after it the next step. A job whose passes
   have all been delivered finishes normally. Commands, registers and results
   are not affected.
-
-A beat taken at the port in the few ``clk_smem`` cycles after ``rst_srch_n``
-falls, before the reset reaches the write side, is dropped with the rest of the
-FIFO.
 
 A ``rst_smem_n`` that falls while a job is taken is not asserted during that
 job. The job waits for the fresh burst behind the reset and runs on it, and
@@ -555,7 +552,7 @@ With no beat waiting in the FIFO ahead of the early tlast or
 the last expected beat, the read side takes that beat on the
 fourth ``clk_srch`` edge after the first ``clk_smem`` edge that
 follows its handshake, and each beat waiting ahead of it comes
-first. For a job of step 3 alone, step 3 finds that no window fits six
+first. For a job of step 3 alone, step 3 finds that no window fits twelve
 ``clk_srch`` cycles after the job word is taken. For example, a
 ``rst_smem_n`` that falls two cycles after the peaks packet's last word of a
 job bound for error 5 always gives error 5, and the drop of the job's step-2
