@@ -210,12 +210,15 @@ clock_period = $(shell python3 -c "import json; print([clock['period_ns'] for cl
 BASE_PERIOD_NS := $(call clock_period,design.json)
 FAST_PERIOD_NS := $(call clock_period,design_fast.json)
 BENCH_PERIOD_NS ?= $(BASE_PERIOD_NS)
-BENCH_DIR = $(SIM_DIR)/bench/$(BENCH_PERIOD_NS)
+# BENCH_RTL runs bench, bench-fast and sweep-full on another copy of the RTL, such as a checkout
+# of an earlier commit, and keeps its logs apart.
+BENCH_RTL ?= rtl
+BENCH_DIR = $(SIM_DIR)/bench/$(BENCH_PERIOD_NS)$(if $(filter rtl,$(BENCH_RTL)),,$(subst /,-,$(abspath $(BENCH_RTL))))
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
 
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c "import json; design = json.load(open('design.json')); print('\n'.join(design['files'] + design['bench']['files']))" > $(BENCH_DIR)/files.f
+	@python3 -c "import json; design = json.load(open('design.json')); print('\n'.join([name.replace('rtl/', '$(BENCH_RTL)/', 1) for name in design['files']] + design['bench']['files']))" > $(BENCH_DIR)/files.f
 	@ls macros/*.v >> $(BENCH_DIR)/files.f
 	@echo tests/xcheck/icg_model.sv >> $(BENCH_DIR)/files.f
 	@test -n "$(BENCH_RUNS)" || { echo "FAIL bench: no runs in design.json"; exit 1; }
@@ -276,7 +279,7 @@ probe:
 # short form.
 sweep-full:
 	@mkdir -p $(BENCH_DIR)
-	@{ python3 -c "import json; design = json.load(open('design.json')); print('\n'.join(design['files'] + design['bench']['files']))"; \
+	@{ python3 -c "import json; design = json.load(open('design.json')); print('\n'.join([name.replace('rtl/', '$(BENCH_RTL)/', 1) for name in design['files']] + design['bench']['files']))"; \
 	  ls macros/*.v; echo tests/xcheck/icg_model.sv; echo tb/srch_tb_inside.sv; } > $(BENCH_DIR)/files_sweep.f
 	$(call logged_run,abort_reset_sweep full,$(BENCH_DIR)/abort_reset_sweep_full.log,$(SIM) $(SIM_OPTIONS) -f $(BENCH_DIR)/files_sweep.f --top srch_tb --top srch_tb_inside --seed 1 +test=abort_reset_sweep +sweep=full +period_ns=$(BENCH_PERIOD_NS),^BENCH PASS$$)
 
