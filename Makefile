@@ -273,10 +273,10 @@ probe:
 	  echo tests/xcheck/icg_model.sv; echo tests/probes/abort_smem_reset/top_probe_tb.sv; } > $(PROBE_DIR)/files.f
 	$(call logged_run,probe abort smem reset,$(PROBE_DIR)/run.log,$(SIM) $(SIM_OPTIONS) -f $(PROBE_DIR)/files.f --top top_probe_tb --seed 1 $(PROBE_SWEEP) +period_ns=$(BENCH_PERIOD_NS),^PROBE PASS$$)
 
-# The full abort sweep: rst_smem_n across error 2, 3 and 5 and the group packet's last word at five
-# clock phases. The inside monitor checks each event that the testbench derives at the ports against
-# the design's own signals, which the testbench never reads; the bench's reset_smem run plays the
-# short form.
+# The full abort sweep: rst_smem_n across error 2, 3 and 5, the group packet's last word and the
+# start of a job at five clock phases. The inside monitor checks each event that the testbench
+# derives at the ports against the design's own signals, which the testbench never reads; the
+# bench's reset_smem run plays the short form.
 sweep-full:
 	@mkdir -p $(BENCH_DIR)
 	@{ python3 -c "import json; design = json.load(open('design.json')); print('\n'.join([name.replace('rtl/', '$(BENCH_RTL)/', 1) for name in design['files']] + design['bench']['files']))"; \
