@@ -486,9 +486,27 @@ block.
   have all been delivered finishes normally. Commands, registers and results
   are not affected.
 
-A ``rst_smem_n`` that falls while a job is taken is not asserted during that
+A ``rst_smem_n`` that falls before a job is taken is not asserted during that
 job. The job waits for the fresh burst behind the reset and runs on it, and
-after error 2, 3 or 5 it drops the passes it still expects in full.
+after error 2, 3 or 5 it drops the passes it still expects in full. A job is
+taken at its job word's handshake, or, when it waited in the input buffer
+behind a running job, when it starts after that job's last result word. The
+reset reaches control 1 to R + 2 cycles after the fall (see Reset near an
+error), and a job ignores a reset that arrives in its first six cycles, so
+falls shortly after the job is taken are treated like earlier ones. In the
+window below, counted in ``clk_srch`` cycles from the job word's handshake,
+or from the handshake of the running job's last result word, a fall can give
+either outcome: no error, with the job running on the fresh burst, or error
+4. A fall before the window never gives error 4, and one after it always does.
+In both outcomes the sample memory sends the fresh burst once, and it is
+taken by the job or, after error 4, by the job sent again in its place.
+
+============================  =============  =============
+job                           base grade     fast grade
+============================  =============  =============
+taken at the port             +3.6 to +6.0   +3.4 to +6.0
+waiting in the input buffer   +4.6 to +7.0   +4.4 to +7.0
+============================  =============  =============
 
 Reset near an error
 ~~~~~~~~~~~~~~~~~~~
