@@ -188,8 +188,8 @@ what the design does about it and which test or run shows it.
        ready and valid outputs, and the first flip-flop of the level that the
        other side sees through a two-stage synchronizer. Within a domain every
        flip-flop on a free clock that samples the asserting reset is in reset
-       for at least two more edges, and every flip-flop behind a step gate
-       sees an edge in reset.
+       for at least one more edge, two on ``clk_srch``, and every flip-flop
+       behind a step gate sees an edge in reset.
      - Sign-off ``crossings`` in the whole run (a path from a reset
        synchronizer to the other clock's flip-flops is an unlisted crossing
        and fails). Bench run ``reset_smem``. The timing of a reset's assertion

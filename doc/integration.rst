@@ -380,8 +380,8 @@ These are the limits of the hand-off package as a whole, stated here once.
   edge against the registers of its domain. It rests on the reasoning of the
   Clifden-SRCH specification, section Clocks, resets and test: every
   flip-flop on a free clock that samples the asserting reset is held in reset
-  for at least two more edges, and every flip-flop behind a step gate sees an
-  edge in reset. The constraints exempt the resets' hold, so the models give
+  for at least one more edge, two on ``clk_srch``, and every flip-flop behind
+  a step gate sees an edge in reset. The constraints exempt the resets' hold, so the models give
   ``rst_srch_n`` and ``rst_smem_n`` a setup arc only.
 
 How the models were written adds these:

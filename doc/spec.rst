@@ -335,14 +335,16 @@ side's registered ``srch_active`` flag low, so no beat is taken that the read
 side's flush would drop.
 
 A flip-flop on a free clock that samples the asserting reset at a marginal
-edge is held in reset for at least two more edges, so it settles. A flip-flop
+edge is held in reset for at least one more edge, two on ``clk_srch``, so it
+settles. A flip-flop
 behind a clock gate samples the reset only on the edges that its gate passes.
 The step gates' enables are flip-flops on the free clock that the reset sets,
 and a pulse that comes too late for them at the first edge reaches them at
 the second. Their gates then pass the third edge, and because ``clk_srch``'s
 reset is released only after that edge, every flip-flop behind a step gate
-sees at least one edge with the reset settled. No gate below a step gate
-opens for a reset, because the registers behind those gates have no reset.
+sees at least one edge with the reset settled. The one gate below a step
+gate that opens for a reset is the shadow chain's, and since its enable holds
+the reset itself, it passes the same third edge as the step-3 gate.
 The group table keeps its contents through a reset, and its pins come from
 flip-flops, so a table write that meets the asserting reset either takes
 place whole or not at all.
