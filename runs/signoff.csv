@@ -1,19 +1,19 @@
 name,figure,value
 srch,bench_step1_cycles,38400
-srch,cell_area_um2,9603.18
+srch,cell_area_um2,9602.46
 srch,core_area_um2,28846.5
 srch,die_area_um2,29746
-srch,excepted_endpoints,200
+srch,excepted_endpoints,212
 srch,exceptions,12
-srch,hold_slack_ns,0.011056
+srch,hold_slack_ns,0.011655
 srch,max_delays_ns,0.93
 srch,period_ns,0.93
-srch,power_mw,21.2801
-srch,setup_slack_ns,0.011343
-srch,standard_cell_power_mw,10.3396
-srch,synth_cells,49767
-srch,timed_endpoints,54504
-srch,wire_length_um,309097
+srch,power_mw,21.1926
+srch,setup_slack_ns,0.031325
+srch,standard_cell_power_mw,10.2525
+srch,synth_cells,49994
+srch,timed_endpoints,54542
+srch,wire_length_um,302966
 srch_eco1,bench_step1_cycles,38400
 srch_eco1,cell_area_um2,9208.09
 srch_eco1,core_area_um2,28846.5
@@ -58,17 +58,17 @@ srch_eco3,synth_cells,49767
 srch_eco3,timed_endpoints,54522
 srch_eco3,wire_length_um,306752
 srch_fast,bench_step1_cycles,38400
-srch_fast,cell_area_um2,9745.55
+srch_fast,cell_area_um2,9672.14
 srch_fast,core_area_um2,28846.5
 srch_fast,die_area_um2,29746
-srch_fast,excepted_endpoints,200
+srch_fast,excepted_endpoints,208
 srch_fast,exceptions,12
-srch_fast,hold_slack_ns,0.012834
+srch_fast,hold_slack_ns,0.007617
 srch_fast,max_delays_ns,1.7438
 srch_fast,period_ns,0.8138
-srch_fast,power_mw,24.2125
-srch_fast,setup_slack_ns,0.026728
-srch_fast,standard_cell_power_mw,11.8533
-srch_fast,synth_cells,50847
-srch_fast,timed_endpoints,54520
-srch_fast,wire_length_um,316381
+srch_fast,power_mw,24.2106
+srch_fast,setup_slack_ns,0.011239
+srch_fast,standard_cell_power_mw,11.8511
+srch_fast,synth_cells,50686
+srch_fast,timed_endpoints,54534
+srch_fast,wire_length_um,315499
