@@ -396,3 +396,27 @@ explains the run.
      - 0
      - 28,846
      - fast_baseline.rst
+   * - main line with the reset mends, new layout at 930 ps, record run
+     - 524ab37
+     - 8
+     - GDS, SIGNOFF PASS (srch)
+     - 58,144 + 1,693 spares
+     - 31.3
+     - 0.0
+     - 11.7
+     - 0
+     - 0
+     - 28,846
+     - reset_fixes.rst
+   * - fast grade baseline with the reset mends, new layout at 813.8 ps, record run
+     - 524ab37
+     - 8
+     - GDS, SIGNOFF PASS (srch_fast)
+     - 58,428 + 1,668 spares
+     - 11.2
+     - 0.0
+     - 7.6
+     - 0
+     - 0
+     - 28,846
+     - reset_fixes.rst
