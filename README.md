@@ -8,37 +8,43 @@ common pilot (step 3), and returns result packets to the search DSP. It is one
 flat ASAP7 block with nine SRAMs, closed at 1.0752 GHz (930 ps) on `clk_srch`
 with a 768 MHz sample clock, and HYPOTHESES = 8 half-chip timings in step 3.
 
-**The main line** holds release 2.2's function in its RTL. ECO 3's rule for a
-group table write that meets a job, which release 2.2 made in the metal layers
-alone, is folded into the RTL, the model, the testbench and the cases, and the
-block is laid out anew from that RTL at the base grade, with its spare
-islands. `make signoff` gives SIGNOFF PASS for `signoff/srch.toml`
-(runs/main_line_2_2.rst, with a before-and-after table against release 2.1's
-database). The record run at commit faee08f wrote the figures, and a sign-off
-run at commit 0e6964e found them again (SIGNOFF PASS srch, 31 passed, record
-17 of 17).
+**The main line** holds release 2.2's function in its RTL, with three reset
+defects mended since (runs/reset_fixes.rst): the sample port closes as soon
+as `rst_srch_n` falls, so no pass is lost behind a short reset; a
+`rst_smem_n` that falls just before a job is taken no longer ends that job
+with error 4; and every flip-flop behind a step clock gate sees an edge in
+reset for any `rst_srch_n` pulse. The block is laid out anew from that RTL
+(commit 3a72ffe) at both grades, with its spare islands. `make signoff` gives
+SIGNOFF PASS for `signoff/srch.toml`. The record run at commit 524ab37
+wrote the figures (SIGNOFF PASS srch, 30 passed), and a sign-off run at
+commit 94db713 from an empty build folder found the same figures
+(runs/signoff.csv unchanged).
 
 **Release 3.0 (open)** adds a fast grade with `clk_srch` at 1.2288 GHz (813.8
 ps), to sign off on one layout with the base grade. The groundwork is done:
 the testbench runs every check at both grades (tb/README.rst), the
 functional constraints and design description of both grades come from one
 source (`constraints/fast_grade.py`), and `signoff/srch_fast.toml` holds the
-fast grade's locked limits. The fast grade's baseline, the main line's RTL
-laid out with the flow unchanged apart from the period
-(runs/fast_baseline.rst), gave SIGNOFF PASS for srch_fast, with +26.7 ps
-of setup and +12.8 ps of hold at 813.8 ps, 24.21 mW (goal 28.5) and 1.61%
-and 1.92% of IR drop. It starts at 53.0% utilization, the top of the
-floorplan check's band. The same layout meets the base grade's timing with
-+142.9 ps and draws 21.36 mW there. What is open for release 3.0 is one layout signed off in
-full under both configurations, the lock of the testbench, and the bound on
-starting utilization.
+fast grade's locked limits. The fast grade's baseline is the main line's
+RTL laid out with the flow unchanged apart from the period (`make
+fast-baseline`, runs/fast_baseline.rst). Laid out anew from the RTL of commit
+3a72ffe, it gave SIGNOFF PASS for srch_fast (runs/reset_fixes.rst), with
++11.2 ps of setup and +7.6 ps of hold at 813.8 ps, 24.21 mW (goal 28.5) and
+1.61% and 1.92% of IR drop. It starts at 53.0% utilization, the top of the
+floorplan check's band. This layout was not signed off at the base grade.
+What is open for release 3.0 is one layout signed off in full under both
+configurations, the lock of the testbench, and the bound on starting
+utilization.
 
 **Release 2.2** was release 2.1's layout with ECO 3 made in the metal and via
 layers alone (runs/eco3.rst, runs/release_2_2.rst). **Release 2.1** added 71
 islands of spare cells to release 2.0's layout (runs/release_2_1.rst).
 Releases 2.1 and 2.2 rebuild from a fresh clone of commit 45face4 with `make
 release`, where ECO 3's configuration, patch, change list, layout stage and
-make targets still are. **Release 2.0** is release 1.2's function with 45
+make targets still are. The scripts and patches of ECOs 1 to 3, which the
+main line's layout no longer needs, are kept in eco/ outside the build and
+CI; ECOs 1 and 2 run at commit 844e3f0 and ECO 3 at commit 45face4
+(eco/README.rst). **Release 2.0** is release 1.2's function with 45
 clock gates for less power, and rebuilds from commit f64302a; releases 1.0,
 1.1 and 1.2 rebuild from commit 937ae0d. The release notes of every release
 are in doc/release.rst.
@@ -58,10 +64,10 @@ routed layout is in doc/images/routed.png.
 ## Targets and results
 
 The main line's column comes from `make signoff` with `--record` at commit
-faee08f (runs/main_line_2_2.rst), and the fast grade's from `make
-fast-baseline` with `--record` at commit 4c56f5f, a layout of the same RTL
-and flow with the fast grade's constraints (runs/fast_baseline.rst). Release
-2.1's and 2.2's figures are in doc/release.rst. Timing rests on typical-only
+524ab37, and the fast grade's from `make fast-baseline` with `--record` on
+the files of the same commit, a layout of the same RTL and flow with the
+fast grade's constraints (runs/reset_fixes.rst). Later commits change
+documents only. Release 2.1's and 2.2's figures are in doc/release.rst. Timing rests on typical-only
 SRAM views derated by 10%, and power on typical-only SRAM views and a
 simulation without cell delays, so both are estimates. Design cells and
 spare cells are counted apart; sign-off's placed-cell count holds both.
@@ -69,32 +75,32 @@ spare cells are counted apart; sign-off's placed-cell count holds both.
 | target | specification | main line, base grade (srch) | fast grade baseline (srch_fast) | checked by |
 |---|---|---|---|---|
 | clk_srch period | 930 ps base, 813.8 ps fast | 930 ps | 813.8 ps | sign-off `slack`, `power` |
-| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | +11.3 ps | +26.7 ps | sign-off `slack` |
-| hold, SS and FF, both modes | slack >= 0 | +11.1 ps (FF) | +12.8 ps (FF) | sign-off `slack` |
-| port budgets, outputs at SS | slack >= 0 | +117.6 ps (chain 13's last flop to `scan_out[13]`) | +105.8 ps (chain 3's last flop to `scan_out[3]`) | sign-off `slack` |
-| clk_srch skew | within 80 ps | 31.5 ps | 23.9 ps | `make targets-check` |
-| clk_srch insertion delay at the flops, SS |  | 204.7 to 236.2 ps | 214.7 to 238.7 ps | `make targets-check` |
-| SLVT share | at most 28% | 5.3% | 6.8% | `make targets-check` |
+| setup, SS 0.63 V 100 C, 5% OCV, func | slack >= 0 | +31.3 ps | +11.2 ps (`scan_in[10]` to a spare flop's scan input) | sign-off `slack` |
+| hold, SS and FF, both modes | slack >= 0 | +11.7 ps (FF) | +7.6 ps (FF, shift mode) | sign-off `slack` |
+| port budgets, outputs at SS | slack >= 0 | +179.0 ps (chain 7's last flop to `scan_out[7]`) | +95.7 ps (`rst_srch_n`'s synchronizer to `res_valid`) | sign-off `slack` |
+| clk_srch skew | within 80 ps | 26.8 ps | 21.8 ps | `make targets-check` |
+| clk_srch insertion delay at the flops, SS |  | 231.5 to 258.3 ps | 239.5 to 261.3 ps | `make targets-check` |
+| SLVT share | at most 28% | 6.4% | 8.1% | `make targets-check` |
 | static IR drop per rail | within 3% | 1.42% VDD, 1.70% VSS | 1.61% VDD, 1.92% VSS | sign-off `ir` |
-| reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | not run | `make rules-report` |
-| scan chains | 16, balanced within 10% | 16 of 829 to 830 flops, spares in | 16 of 829 to 830 flops, spares in | `make targets-check`, `make scan-sim` |
+| reserved M7 tracks, clock trunks off M5/M6, padding | zero violations | 0, 0, 0 | 0, 0, 0 | `make rules-report` |
+| scan chains | 16, balanced within 10% | 16 of 830 to 831 flops, spares in | 16 of 829 to 830 flops, spares in | `make targets-check`, `make scan-sim` |
 | starting utilization | 52% | 52.7% (spares come later) | 53.0% (spares come later) | floorplan check |
 | die area, outline frozen at RTL freeze | at most 29,746 um² (327.888 by 90.720 um) | 29,746 um² | 29,746 um² | sign-off `goals` |
 | pins and pin order | release 1.2's | equal to release 1.2's pin-order view | equal to release 1.2's pin-order view | sign-off `rebuilt` |
 | step-1 cycles, 15 slots, two antennas | at most 38,400 | 38,400 | 38,400 | bench run `workload` |
 | table writes that meet a job | interface, section Table writes during a job | the `tables` run passes at RTL and at gate level; three faults fail it | the `tables` run passes at RTL and at gate level at 813.8 ps | sign-off `bench`, `gatesim`, `faults` |
-| placed cells | about 52,000 | 57,959 design cells and 1,643 spare cells (59,602) | 59,024 design cells and 1,717 spare cells (60,741) | `make targets-check`, sign-off `placement` |
-| spare islands whole and in place | every island of the insertion list | 68 of 68, worst cell 2.4 um from its island's place | 71 of 71, worst 2.1 um | `make targets-check` |
-| spare flops on their clock and in a chain | every spare flop | 147 of 147 (136 `clk_srch`, 11 `clk_smem`) | 155 of 155 (142 `clk_srch`, 13 `clk_smem`) | `make targets-check` |
-| islands in reach of every standard cell | three within 40 um around the macros | every cell, the worst's third at 35.3 um | every cell, the worst's third at 33.3 um | `make targets-check` |
+| placed cells | about 52,000 | 58,144 design cells and 1,693 spare cells (59,837) | 58,428 design cells and 1,668 spare cells (60,096) | `make targets-check`, sign-off `placement` |
+| spare islands whole and in place | every island of the insertion list | 70 of 70, worst cell 2.5 um from its island's place | 69 of 69, worst 2.2 um | `make targets-check` |
+| spare flops on their clock and in a chain | every spare flop | 153 of 153 (140 `clk_srch`, 13 `clk_smem`) | 150 of 150 (138 `clk_srch`, 12 `clk_smem`) | `make targets-check` |
+| islands in reach of every standard cell | three within 40 um around the macros | every cell, the worst's third at 33.1 um | every cell, the worst's third at 39.2 um | `make targets-check` |
 | spare rows seen failing | on both damaged copies | island row on a 20 um move, reach row with islands removed | not run | `make targets-spares-faults` |
 | router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
-| coverage, lines and branches | 90% | 98.9% and 96.6% | 98.8% and 96.5% | sign-off `coverage` |
+| coverage, lines and branches | 90% | 99.0% and 96.7% | 99.0% and 96.7% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants`; tb/README.rst |
 | clock gates: misses, SRAM idle pulses, bank idle pulses | none, none, within the analysis's allowance | 0, 0, within, on the workload and `table_window` | not run | `make gating-checks` |
 | clock gates kept by synthesis | every gate of the RTL | 48 of 48 | 48 of 48 | synthesis |
-| power on the whole workload run, `power_mw` | at most 25.0 mW base, 28.5 mW fast (goals) | 21.28 mW | 24.21 mW | sign-off `power`, `goals` |
-| standard cells: clock + sequential + combinational | at most 13.5 mW base, 15.4 mW fast (goals) | 2.25 + 5.26 + 2.82 = 10.34 mW | 2.53 + 6.06 + 3.26 = 11.85 mW | sign-off `power`, `goals` |
+| power on the whole workload run, `power_mw` | at most 25.0 mW base, 28.5 mW fast (goals) | 21.19 mW | 24.21 mW | sign-off `power`, `goals` |
+| standard cells: clock + sequential + combinational | at most 13.5 mW base, 15.4 mW fast (goals) | 2.16 + 5.31 + 2.78 = 10.25 mW | 2.53 + 6.07 + 3.26 = 11.85 mW | sign-off `power`, `goals` |
 | SRAMs: Liberty power plus the stated SRAM power |  | 10.94 mW | 12.36 mW | sign-off `power` |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (srch) | SIGNOFF PASS (srch_fast) | `make signoff`, `make fast-baseline` |
 
@@ -109,6 +115,26 @@ the pin-order view of the layout equal to the committed view of the release
 1.2 database (signoff/pins/srch_pins.csv).
 
 Closed on the main line since release 2.2:
+
+- three reset defects mended in the RTL, each with a test that fails on the
+  earlier RTL and passes now (runs/reset_fixes.rst): the sample port closes
+  as soon as `rst_srch_n` falls (a third synchronizer brings it onto
+  `clk_smem`), a job waits six cycles before its first pass so that a
+  `rst_smem_n` that fell before the job was taken gives no error 4, and
+  `clk_srch`'s reset releases after three edges so that every flip-flop
+  behind a step gate sees one in reset; one new layout at each grade from
+  that RTL, with SIGNOFF PASS of srch on the base grade's and of srch_fast
+  on the fast grade's;
+- the interface's section Resets gives, per grade, the window after a job is
+  taken in which a `rst_smem_n` can give either outcome, and the window at
+  the end of a job; the specification's reset reasoning states what holds
+  on each clock and for the shadow chains' gate;
+- the interface's corrections to the type table's ignored bits, the
+  secondary code number, the input buffer's words at `rst_srch_n`, the
+  ordering rules and the step counts, and the integration notes' release
+  2.2 wording;
+- the ECO files of releases 1.2 and 2.2 kept in eco/ with the commits at
+  which they run;
 
 - ECO 3's patch folded into the RTL, model, testbench, cases and unit benches,
   with the testbench reading tests/cases again, and the wrong fixes of ECOs 2
@@ -174,30 +200,45 @@ Open, each for the reason given (all carried from release 1.0 unless marked):
   0.25 mW is the tree to the islands and 0.04 mW the spare flops' clock pins,
   an attribution with bounds given in runs/eco3.rst. Both power goals are
   still met (release 2.1).
-- The main line's base-grade layout has 11.3 ps of setup slack, against
-  release 2.1's 50.4 ps from the same flow and nearly the same RTL. Its
-  placement put profile slice 2's adder chain about 44 um west of the stored
-  word and write-data registers, which sit by their SRAM's pins, so an
-  INVx1 and an AOI21x1 on the worst path drive 15 and 10 fF
-  (runs/main_line_2_2.rst). The fast grade's layout of the same RTL meets
-  930 ps with 142.9 ps.
-- The main line's layout has 68 spare islands where release 2.1 had 71,
-  since the spare stage places islands by query in the rows that the
-  placement leaves free. Every cell still has three within 40 um.
+- The main line's layouts have 70 spare islands at the base grade and 69 at
+  the fast grade, where release 2.1 had 71, since the spare stage places
+  islands by query in the rows that the placement leaves free. Every cell
+  still has three within 40 um.
 - The repository holds no tag: the release commits are named by their hash.
 
 - The testbench's sweeps report how many clock phases they cover and fail
   when a phase is missed, but no check bounds the number of falls at each
   phase (tb/README.rst).
 - The sign-off command asks for the twelve bench runs to take under 40 s
-  together. They took 33.8 s in the record run's build, and 37 to 44 s in
-  runs made while two layouts loaded the machine.
+  together. They took 32.3 s in the base grade's record run at commit
+  524ab37, 18.7 s in its second run at 94db713, 20.3 s in the fast grade's
+  run, and up to 38.3 s in other runs of the same RTL on a loaded machine,
+  so a run on a loaded machine may go over.
+- The four-state reset check's sweep delays the synchronized reset by the
+  same amount to every flip-flop and sends its pulses only while the block
+  is idle; no simulation covers a `rst_srch_n` pulse shorter than the
+  synchronizer cell's minimum pulse width for its set pin, which the kit's
+  timing views give no figure for.
+- The interface's window for a `rst_smem_n` after a job is taken (section
+  Resets) is one cycle wider at its early end than the crossing's delays
+  allow: error 4 needs the reset at control from the eighth edge after the
+  job is taken (runs/reset_fixes.rst), which no fall before +4.6 cycles at
+  the base grade or +4.4 at the fast grade reaches. It does not say that a command packet half taken when `rst_srch_n`
+  falls loses the words already taken. Its section Table writes during a job
+  says that a job's window opens with the transfer of its job word, which for
+  a job that waited in the input buffer is when the job starts.
+- The SUMMARY lines that tb/README.rst gives under Results at both grades
+  are from commit 29aa920 and were not taken again after the reset mends,
+  which changed the counts of `reset_srch` and `reset_smem`.
 - A comment in rtl/smem_fifo.sv gives the read side's reset hold as 11.2 ns,
   which is 12 cycles at 930 ps. At 813.8 ps the same 12 cycles are 9.8 ns,
   still more than the 8.0 ns that it must cover; the file is unchanged.
-- The fast grade's record run was made before commit faee08f, which keeps an
-  abort's reset release clear of clock edges in the testbench. CI ran the
-  fast grade's bench checks on the later testbench.
+- The fast grade's layout has 11.2 ps of setup slack, against 26.7 ps in
+  its first baseline. The worst path is not a register path: it runs from
+  `scan_in[10]` to the first flop of chain 10, a `clk_smem` spare, which the
+  constraints bound by one `clk_srch` period from the clock's mean arrival
+  at the registers; the worst register path has 56.1 ps
+  (runs/reset_fixes.rst).
 - Release 3.0 is open: one layout that signs off in full under srch and
   srch_fast, the testbench's lock, and the bound on starting utilization,
   which the fast grade's baseline puts at the top of the floorplan check's
