@@ -106,8 +106,9 @@ spare cells are counted apart; sign-off's placed-cell count holds both.
 
 ## State
 
-The main line is release 2.2's function in a new layout from its RTL. Its
-RTL freeze is release 2.0's (commit 0ec1ab0) with ECO 3's change since. The
+The main line is release 2.2's function, with the three reset mends, in a
+new layout from its RTL. Its RTL freeze is release 2.0's (commit 0ec1ab0)
+with ECO 3's change and the reset mends (commit 3a72ffe) since. The
 outline is release 1.0's, frozen from 52% starting utilization: core 325.728
 by 88.560 um, die 327.888 by 90.720 um (29,746 um²). The floorplan, macro
 places and pin order are release 1.2's, and sign-off's `rebuilt` check holds
@@ -190,7 +191,7 @@ Open, each for the reason given (all carried from release 1.0 unless marked):
 - The testbench has no run for a `rst_srch_n` after a waiting table write
   has reached the table (release 2.2).
 - The machine's speed varies by up to 1.8 times between days for the same
-  steps (release 2.2), so CI's time on record (18 min 11 s, under the 20
+  steps (release 2.2), so CI's time on record (9 min 18 s, under the 20
   minutes aimed at) holds for the day it was measured.
 - The reach row counts paths around the macros and their halos only, not
   over them on M5 to M7, and its grid overstates straight paths by up to
@@ -250,11 +251,12 @@ holds no row.
 ## Using it
 
 CI runs `.ci/run`, which installs what the checks use and then runs `make
-test`. From a fresh clone of commit e583426 it passed all 13 steps in 18 min
-11 s, while the base grade's record sign-off ran beside it on this machine.
-The sign-off step, which runs the lock, design and bench checks of both
-grades with coverage and mutants at the base grade, took 531 s, the
-gating check 168 s and the early sign-off of both grades 189 s.
+test`. From a fresh clone of commit e19d589, with an empty home folder and
+an empty build folder and nothing else running on this machine, it passed
+all 13 steps in 9 min 18 s. The sign-off step, which runs the lock, design
+and bench checks of both grades with coverage and mutants at the base
+grade, took 325 s, the gating check 55 s and the early sign-off of both
+grades 87 s.
 
 | command | does |
 |---|---|
