@@ -338,8 +338,8 @@ release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
 # The fast grade's baseline: the same flow with the fast grade's constraints into build/srch_fast, its
-# views, targets check and path table, then the whole sign-off run of srch_fast on it. Until the speed work is done
-# this run fails on timing, so the target ends with the sign-off run's own exit status.
+# views, targets check and path table, then the whole sign-off run of srch_fast on it. The target ends with the
+# sign-off run's own exit status.
 FAST_BUILD = build/srch_fast
 FAST_LAYOUT = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_BUILD) FUNC_SDC=constraints/func_fast.sdc CHECKS_DIR=$(CURDIR)/build/checks_fast
 
