@@ -376,10 +376,11 @@ taken, with every table write ahead of the job word on the command stream
 applied and none behind it. To keep this, a table write to the job's bank
 waits until the job's step 2 can no longer read the table.
 
-The window of a job opens with the transfer of its job word, if the job asks
-for step 2 (bit 1 of steps). A table write behind that word whose address bit
-6 equals the job word's bank (bit 18) waits. The window closes with the first
-of these events at the ports:
+If a job asks for step 2 (bit 1 of steps), its window opens when the job is
+taken (see Ordering and contention), that is with the transfer of its job
+word or, for a job that waited in the input buffer, when it starts. A table
+write behind that word whose address bit 6 equals the job word's bank (bit
+18) waits. The window closes with the first of these events at the ports:
 
 ===================================================  ==================================================
 the job                                              event that closes the window
@@ -450,11 +451,13 @@ block.
 
 ``rst_srch_n``
   Drops the running job, any result in flight and every command word that the
-  input buffer holds. ``cmd_ready`` and
-  ``res_valid`` are low from the moment ``rst_srch_n`` falls until the
-  internal reset has been released, at most four ``clk_srch`` cycles after
-  ``rst_srch_n`` rises. A command word presented in the first cycle after that
-  rise is taken once ``cmd_ready`` rises. Registers return to their reset
+  input buffer holds. The words already taken of a packet that was only
+  partly taken are dropped too, so the first word after the rise must start a
+  new packet. ``cmd_ready`` and ``res_valid`` are low from the moment
+  ``rst_srch_n`` falls until the internal reset has been released, at most
+  four ``clk_srch`` cycles after ``rst_srch_n`` rises. A command word
+  presented in the first cycle after that rise is taken once ``cmd_ready``
+  rises. Registers return to their reset
   values, the peak list empties, and group and frame slot return to 0. The
   group table keeps its contents. The FIFO is emptied on both sides.
   ``smem_tready`` is low from the moment ``rst_srch_n`` falls, as it is for

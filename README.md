@@ -228,11 +228,7 @@ Open, each for the reason given (all carried from release 1.0 unless marked):
   cycles at the base grade, or +4.4 and +5.4 at the fast grade, reaches.
   The windows of Reset near an error come from the same kind of formula and
   may be one cycle wider at their early end in the same way; that was not
-  checked against the sweeps. The interface does not say that a command
-  packet half taken when `rst_srch_n` falls loses the words already taken.
-  Its section Table writes during a job says that a job's window opens with
-  the transfer of its job word, which for a job that waited in the input
-  buffer is when the job starts.
+  checked against the sweeps.
 - The SUMMARY lines that tb/README.rst gives under Results at both grades
   are from commit 29aa920 and were not taken again after the reset mends,
   which changed the counts of `reset_srch` and `reset_smem`.
